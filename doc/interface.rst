@@ -1,0 +1,250 @@
+=================
+chp interface
+=================
+
+This is what is seen at the ports and registers of ``chp``. The formats and the phase rules that it refers to are
+in the plan (sections Snapshot order, Configuration, History and the head, and Number formats).
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 813.8 ps
+   * - rst_n
+     - in
+     - 1
+     - clk
+     - core reset, active low, synchronous
+   * - hclk
+     - in
+     - 1
+     -
+     - AHB fabric clock, 2.5 ns, asynchronous to clk
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - AHB reset, active low, synchronous
+   * - s_axis_tdata
+     - in
+     - 128
+     - clk
+     - ingress beat, four coefficients
+   * - s_axis_tvalid
+     - in
+     - 1
+     - clk
+     - ingress beat valid
+   * - s_axis_tlast
+     - in
+     - 1
+     - clk
+     - last beat of a snapshot
+   * - s_axis_tready
+     - out
+     - 1
+     - clk
+     - ingress ready
+   * - m_axis_tdata
+     - out
+     - 128
+     - clk
+     - predicted beat, four coefficients
+   * - m_axis_tvalid
+     - out
+     - 1
+     - clk
+     - egress beat valid
+   * - m_axis_tlast
+     - out
+     - 1
+     - clk
+     - last beat of a prediction
+   * - m_axis_tready
+     - in
+     - 1
+     - clk
+     - egress ready
+   * - hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready
+     - in
+     -
+     - hclk
+     - AHB-Lite subordinate inputs
+   * - hreadyout, hresp, hrdata[31:0]
+     - out
+     -
+     - hclk
+     - AHB-Lite subordinate outputs
+   * - scan_en
+     - in
+     - 1
+     - clk, hclk
+     - scan shift enable, 0 in functional operation
+   * - scan_in
+     - in
+     - 16
+     - clk, hclk
+     - chain inputs; chains 0 to 14 on clk, chain 15 on hclk
+   * - scan_out
+     - out
+     - 16
+     - clk, hclk
+     - chain outputs
+
+Ingress stream
+==============
+
+A beat is taken in a cycle when s_axis_tvalid and s_axis_tready are both 1 at the rising edge of clk. The beats of
+a snapshot follow the plan's snapshot order. s_axis_tready is a register ANDed with rst_n. It is 0 in every cycle
+in which rst_n is 0, and 0 while the core holds no configuration (after a core reset, until the register port has
+sent it).
+
+Between snapshots, s_axis_tready is 1 only when a new snapshot may start (the plan's start rule for INGEST) and the
+block is enabled. Within a snapshot it stays 1, since the history store takes a beat in every cycle. The first beat
+accepted while no snapshot is open opens one and latches the configuration. The snapshot closes on the first beat
+with s_axis_tlast = 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - tlast on beat 64 U - 1
+     - the snapshot is kept; SNAPSHOTS rises; the head moves
+   * - tlast before beat 64 U - 1
+     - the beats up to tlast are taken and dropped; DROPPED rises; the next kept snapshot is fresh
+   * - no tlast on beat 64 U - 1
+     - beats are taken and dropped up to and including the next beat with tlast; DROPPED rises once
+   * - core reset during a snapshot
+     - the snapshot is discarded without a count; the next snapshot after the reset is fresh
+   * - ENABLE written 0 during a snapshot
+     - the snapshot goes on to its end; no new snapshot opens while ENABLE is 0
+   * - RESTART or USERS written during a snapshot
+     - takes effect from the next snapshot opened after CFG_PENDING has fallen
+
+Egress stream
+=============
+
+The prediction of snapshot n+1 is 64 U beats in the plan's order, with m_axis_tlast on the last. m_axis_tvalid is
+a register ANDed with rst_n. A beat is handed over in a cycle when m_axis_tvalid and m_axis_tready are both 1. While
+m_axis_tvalid is 1 and m_axis_tready is 0, m_axis_tdata and m_axis_tlast hold. The block accepts any pattern of
+m_axis_tready. Under backpressure PREDICT slows down, and with it the start of the next SOLVE and INGEST, but no
+beat is lost or repeated. A core reset during a prediction ends it without tlast. The beats already handed over
+stand, and the next prediction starts with its own first beat.
+
+AHB-Lite register port
+======================
+
+The port is an AHB-Lite subordinate on hclk. A transfer is taken when hsel, htrans[1] and hready are 1 at a rising
+edge of hclk with hresetn high. Every transfer is a 32-bit access to the word at haddr[11:2]; hsize and haddr[1:0]
+are ignored, and hwdata is taken whole. hresp is always 0 (OKAY).
+
+- IDLE and BUSY transfers, and transfers with hsel low, take no wait state and have no effect.
+- A write takes no wait state. The register is written at the end of the data phase.
+- A read takes one wait state. hreadyout is 0 in the first data-phase cycle and 1 in the second, with hrdata valid.
+  hrdata is 0 outside a read's last data-phase cycle.
+- A read that follows a write to the same register returns the written value (after the write rules below).
+- hreadyout is 1 from the first rising edge of hclk with hresetn low, and no transfer is taken while hresetn is 0.
+  A transfer in its data phase when hresetn falls is abandoned. A write there does not happen.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+     - meaning
+   * - 0x000
+     - CTRL
+     - RW
+     - [0] ENABLE, [1] RESTART
+     - 0x1
+     - ENABLE lets new snapshots open. Writing 1 to RESTART requests a new history. RESTART reads 1 until the
+       request has reached the core.
+   * - 0x004
+     - USERS
+     - RW
+     - [3:0]
+     - 8
+     - active users; a write of 0 is stored as 1, and of 9 to 15 as 8
+   * - 0x008
+     - FORGET
+     - RW
+     - [15:0]
+     - 0xF2DD
+     - mu, the square root of the forgetting factor, Q0.16; a write below 0xC000 is stored as 0xC000
+   * - 0x00C
+     - REGULARIZE
+     - RW
+     - [23:0]
+     - 0x000100
+     - delta, added to r_0 on the diagonal, in the correlation unit (2^-13)
+   * - 0x010
+     - STATUS
+     - RO
+     - [0] CORE_RESET, [1] CFG_PENDING, [5:2] BUSY (INGEST, ABSORB, SOLVE, PREDICT), [31:16] SNAPSHOTS
+     - 0x1
+     - CORE_RESET is 1 while the core is in reset as seen on hclk. CFG_PENDING is 1 from a write to CTRL, USERS,
+       FORGET or REGULARIZE, or from either reset, until the core holds the register values. SNAPSHOTS counts kept
+       snapshots.
+   * - 0x014
+     - ERRORS
+     - RO
+     - [15:0] DROPPED
+     - 0
+     - dropped snapshots
+   * - 0x018
+     - SATURATION
+     - RO
+     - [15:0] CORR, [31:16] SOLVER
+     - 0
+     - CORR counts saturated correlation entries; SOLVER counts solves that stopped before order 8 or were
+       degenerate
+   * - 0x01C
+     - SOLVE_CYCLES
+     - RO
+     - [15:0]
+     - 0
+     - the longest solve since the core reset, in clk cycles from the correlation read to the last tap write
+
+Unlisted addresses read 0 and ignore writes. Unlisted bits read 0. The counters wrap at 16 bits and clear on a core
+reset. The read-only registers are copies that the core refreshes through the status handshake, so they lag the
+core by a few hclk cycles. STATUS.CORE_RESET, STATUS.CFG_PENDING and CTRL.RESTART come from the hclk side itself.
+
+Resets
+======
+
+Each reset alone, and both together, have the outcomes below. The minimum lengths are given in the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - rst_n low alone
+     - s_axis_tready and m_axis_tvalid are 0 from the first cycle; the core clears; the registers keep their
+       values; STATUS.CORE_RESET and CFG_PENDING rise; after the reset the configuration is sent again, and
+       s_axis_tready rises once the core holds it
+   * - hresetn low alone
+     - hreadyout is 1 from the first edge; the registers return to their reset values, RESTART included, and
+       CFG_PENDING rises; the core goes on with the configuration it holds until the defaults arrive
+   * - both together
+     - as both of the above; the first snapshot after the resets is fresh and uses the register defaults
+   * - an access in the first cycle after a reset
+     - is served normally: a beat with s_axis_tready 1, or an AHB transfer once hresetn is high

@@ -1,0 +1,364 @@
+=========================================
+chp sounding channel predictor, the plan
+=========================================
+
+The block ``chp`` predicts the sounded channel of every user one sounding period ahead. It serves 8 users, 16
+antennas and 16 subbands. A snapshot is 2,048 complex coefficients of 16-bit I and Q, estimated from one sounding
+and sent by the SRS channel estimator on a 128-bit AXI4-Stream. For each user and subband (an entry) the block keeps
+exponentially forgotten correlations of lags 0 to 8 over the antennas, solves the order-8 Wiener predictor by a
+Levinson-Durbin recursion, and applies the eight taps to the eight newest snapshots. The prediction leaves on a
+second 128-bit AXI4-Stream to the precoder. A 32-bit AHB-Lite port carries the configuration and status.
+
+The block is one flat ASAP7 macro. The core clock is 1.2288 GHz (813.8 ps), ten times the 122.88 Msps sample rate,
+and the register port runs at 400 MHz. The chip carries four blocks, one for each 16-antenna group of a 64T64R radio.
+
+L, the number of complex MAC lanes in the correlation engine and again in the predictor, is ``LANES`` in
+``chp_pkg``. It is accepted from 2 to 5 and set to bring the cell count nearest the planned 80,000.
+
+Data flow
+=========
+
+A snapshot passes four phases. Each phase runs on its own unit, and each starts on its own dependencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - unit
+     - reads
+     - writes
+     - cycles
+   * - INGEST n
+     - ingress
+     - ingress stream
+     - the ingest slot
+     - 64 U beats, one a cycle at most
+   * - ABSORB n
+     - correlation engine
+     - slots n to n-8, correlation store
+     - correlation store
+     - ceil(9/L) x 64 x 16 U / 4 x 4, that is ceil(9/L) x 256 U
+   * - SOLVE n
+     - solver
+     - correlation store
+     - tap store
+     - 16 U solves of at most 290, and a preamble
+   * - PREDICT n
+     - predictor
+     - slots n to n-7, tap store
+     - egress stream
+     - ceil(8/L) x 256 U, or longer under backpressure
+
+U is the number of active users of the snapshot (1 to 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - may start when
+   * - INGEST n (first beat accepted)
+     - the block is enabled, the core holds a configuration, no ABSORB is running or waiting, and no PREDICT of a
+       snapshot older than the head is running or waiting
+   * - ABSORB n
+     - INGEST n has kept the snapshot and SOLVE n-1 has ended
+   * - SOLVE n
+     - ABSORB n and PREDICT n-1 have ended
+   * - PREDICT n
+     - SOLVE n has ended
+
+With snapshots back to back, INGEST n+1 runs beside SOLVE n, and ABSORB n+1 runs beside PREDICT n. These pairs share
+no written state. The snapshot period is then T_solve + max(T_absorb, T_predict). At L = 4 and U = 8 this is
+37,120 + 6,144 = 43,264 cycles at the longest solve, and at L = 2 it is 37,120 + 10,240 = 47,360, so every accepted
+L meets the 48,000 cycles of the requirement. The prediction of snapshot n+1 therefore leaves about 40 us after
+snapshot n arrived, long before n+1 is sounded at the 5 ms period.
+
+Snapshot order
+--------------
+
+A snapshot of U users is 64 U beats. Beat b carries user u = b div 64, subband s = (b div 4) mod 16 and antennas
+4 (b mod 4) to 4 (b mod 4) + 3. Coefficient c of a beat (c = 0 to 3, antenna 4 (b mod 4) + c) lies in bits
+[32 c + 31 : 32 c], with I in the lower half and Q in the upper half, both two's complement. Entry e = 16 u + s.
+The egress stream uses the same order and format.
+
+Configuration
+-------------
+
+The configuration (enable, restart, active users, forgetting factor, regularization) is written on the register port
+and crosses to the core as one word. The core latches the word that it holds when it accepts the first beat of a
+snapshot. That configuration then travels with the snapshot through all four phases. A change therefore applies
+from the next snapshot whose first beat is accepted after the change has reached the core. STATUS.CFG_PENDING is 1
+from a register write until the core holds the written value.
+
+History and the head
+--------------------
+
+The history store has nine slots. The head is the slot of the newest kept snapshot. A snapshot is always written
+into the ingest slot, (head + 1) mod 9. It is kept only when tlast comes exactly on beat 64 U - 1, with U the latched
+user count. Then the head moves to the ingest slot, the snapshot count rises, and ABSORB follows. Otherwise the beats
+up to tlast are taken and dropped, the head stays, and the drop count rises. The head moves at no other time. Each
+phase keeps the base slot of its own snapshot, so a later head never disturbs a running phase.
+
+A kept snapshot is fresh, the first of a new history, when any of these holds: it is the first kept snapshot after a
+core reset, a restart is pending, its user count differs from that of the previous kept snapshot, or a snapshot was
+dropped since the previous kept one. A restart stays pending from the write that requests it until a snapshot is
+kept. Each snapshot carries a nine-bit slot-valid mask. A fresh snapshot's mask holds its own slot alone, and any
+other snapshot's mask is the previous kept snapshot's mask with its own slot added. The ABSORB of a fresh snapshot
+takes the stored correlations as zero. In every engine, a sample from a slot outside the mask reads as zero.
+
+Memories are never cleared. Words that a snapshot of fewer users did not write are never read as valid history,
+and taps are read only after a SOLVE has written them, so no result depends on the power-up contents of a macro.
+
+Number formats
+==============
+
+Every operation below is on integers and is exact unless it names a rounding. Both the reference model and the RTL
+follow it bit for bit.
+
+Notation
+--------
+
+- rnd(x, n) for n >= 1 is (x + 2^(n-1)) >> n with an arithmetic shift, so halves round towards plus infinity.
+- sat(x, w) clamps x to the signed range of w bits, [-2^(w-1), 2^(w-1) - 1].
+- A complex value is a pair (I, Q) of integers. Operations on it apply to both parts unless a formula is given.
+- For a format Qa.b the integer v stands for v x 2^-b.
+
+Samples
+-------
+
+A sample x is a 16-bit I and Q pair in Q1.15. Samples from a slot outside the snapshot's mask are zero.
+
+Lag products and sums
+---------------------
+
+For entry e, lag k (0 to 8) and antenna a (0 to 15), with x the sample of snapshot n and y that of snapshot n-k:
+
+- p_I = x_I y_I + x_Q y_Q
+- p_Q = x_Q y_I - x_I y_Q
+
+These are x times the conjugate of y, in units of 2^-30. S_k is the exact sum of p over the 16 antennas of the
+entry (37 bits with sign). The lag sum is s_k = rnd(S_k, 17), which fits 21 bits with sign. Its unit, 2^-13, is
+the unit of the correlation store.
+
+Lag weights
+-----------
+
+The forgetting factor is programmed as its square root mu, 16 bits unsigned in Q0.16, so that lambda = mu^2.
+Values below 0xC000 (0.75) are raised to 0xC000 when written. At the start of every ABSORB phase the weights c_k = mu^k
+(Q1.17, 18 bits unsigned) are formed from the snapshot's mu:
+
+- m = 2 mu (Q1.17)
+- c_0 = 2^17
+- c_(k+1) = rnd(c_k m, 17) for k = 0 to 7
+
+The forgetting factor used in the update is lambda = c_2.
+
+Correlation update
+------------------
+
+The correlation store holds r_0 to r_8 of each entry as 24-bit I and Q in units of 2^-13. ABSORB n forms, for each
+lag k, with r_k the stored value (zero in a fresh snapshot):
+
+- t_k = rnd(lambda r_k, 17) + rnd(c_k s_k, 17)
+
+If any part of any t_k lies outside the signed 24-bit range, the entry saturates as a whole: every part of every
+t_k is shifted right by one (arithmetically), then clamped to 24 bits, and the saturation count rises. The new r_k is
+t_k after this step. The weight c_k = lambda^(k/2) makes r_k the autocorrelation of the history windowed by
+lambda^(age/2), so the system stays positive semidefinite (the design review, R7). r_0 has Q = 0 and I >= 0 by
+construction, and the scaling keeps the lags in proportion.
+
+Solver normalization
+--------------------
+
+The regularization delta is 24 bits unsigned in the correlation unit and is added to r_0 on the diagonal.
+
+- P = r_0,I + delta (26 bits unsigned).
+- If P = 0 the entry is degenerate. Its taps are all zero and the solver stop count rises.
+- Otherwise let h be the position of the leading one of P (0 to 25) and d = 16 - h. The normalization N(v) is v << d
+  when d >= 0 and v >> (-d) (arithmetic, towards minus infinity) when d < 0.
+- rho_0 = N(P), which lies in [2^16, 2^17), a value in [0.5, 1) in Q1.17.
+- rho_k = sat(N(r_k), 18) for each part of k = 1 to 8, in Q1.17.
+
+Recursion
+---------
+
+The taps a_1 to a_8 are 18-bit I and Q in Q5.13, all zero at the start. The error E is 18 bits in Q1.17 and starts as
+rho_0. The error floor is E_FLOOR = 64 (2^-11). For each order m from 1 to 8:
+
+1. Numerator. num = rho_m x 2^13 - (sum over i = 1 to m-1 of a_i rho_(m-i)), exact, with the complex product
+   (a_I rho_I - a_Q rho_Q, a_I rho_Q + a_Q rho_I) in units of 2^-30. Then n = sat(rnd(num, 13), 18), in Q1.17.
+2. Reciprocal. z is the number of left shifts that bring E into [2^16, 2^17), and e = E << z. The radix-4 divider
+   gives q = floor(2^33 / e), 18 bits unsigned in Q1.16, in (2^16, 2^17].
+3. Reflection coefficient. k = sat(rnd(n q, 16 - z), 18) for each part, then each part is clamped to
+   [-(2^17 - 1), 2^17 - 1]. z is at most 10 above the floor, so the shift is at least 6.
+4. Error. E_new = E - rnd(k_I n_I + k_Q n_Q, 17). If E_new < E_FLOOR the recursion stops: the taps keep their values
+   from order m-1, the remaining reflection coefficients are zero, and the solver stop count rises. This also
+   catches a coefficient whose magnitude reaches 1.
+5. Taps. Otherwise, with the old taps on the right side, a_i = sat(a_i - rnd(k conj(a_(m-i)), 17), 18) for i = 1 to
+   m-1, where k conj(a) = (k_I a_I + k_Q a_Q, k_Q a_I - k_I a_Q), and a_m = rnd(k, 4). Then E = E_new.
+
+Tap scaling
+-----------
+
+The recursion solves for the windowed history, whose sample of age j is weighted by mu^j. Applied to the plain
+history, tap k must carry mu^-k. Without this a constant channel at lambda = 0.9 would be predicted at 0.949 of its
+value. At the start of every SOLVE phase the solver forms, from the snapshot's mu:
+
+- g = floor(2^33 / (2 mu)) by the same divider, 1/mu in Q1.16.
+- v_0 = 2^14, and v_(k+1) = rnd(v_k g, 16) for k = 0 to 7, in Q4.14 (18 bits unsigned; v_8 is below 10 since mu is
+  at least 0.75).
+
+The tap written for lag k is w_k = sat(rnd(a_k v_k, 15), 18), 18-bit I and Q in Q6.12.
+
+Prediction
+----------
+
+For each entry and antenna, with y_k the sample of snapshot n+1-k (zero outside the mask):
+
+- P = sum over k = 1 to 8 of w_k y_k, exact, with the complex product (w_I y_I - w_Q y_Q, w_I y_Q + w_Q y_I) in
+  units of 2^-27.
+- The predicted coefficient is sat(rnd(P, 12), 16) for each part, in Q1.15.
+
+Memories
+========
+
+All 27 macros are single-port. Their outputs are registered beside them and their inputs are driven from registers
+beside them, so a read requested in cycle t is seen by the engine's lane register in cycle t + 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - word
+     - layout
+   * - history
+     - 9 slots x 2 fakeram_256x128
+     - 128 bits, four coefficients
+     - word b of a slot lies in macro b mod 2 (even on the south band, odd on the north), address b div 2
+   * - correlation
+     - 4 fakeram7_64x256
+     - 512 bits, 432 used
+     - entry e lies in pair e mod 2 at address e div 2; lag k at bits [48 k + 47 : 48 k], I below Q
+   * - tap
+     - 5 fakeram7_128x64
+     - 320 bits, 288 used
+     - entry e at address e; tap k (1 to 8) at bits [36 (k-1) + 35 : 36 (k-1)], I below Q
+
+The history slot ports are shared in a fixed four-cycle frame. Cycle 0 of the frame reads for ABSORB and cycle 2
+for PREDICT. INGEST may write in any cycle, since no running engine reads the ingest slot. Each engine takes one word
+of a slot in each frame and spends the frame on its four antennas, one a lane a cycle. A lane multiplexer picks the
+slot (base - k) mod 9, constant through a group, into a word register of that lane. The correlation side takes 1,152
+bits (nine slots of 128) and the predictor 1,024 of the same buses. These converging buses are the main wiring risk,
+and they are registered twice between a macro and a lane.
+
+ABSORB reads each correlation entry once, updates it and writes it back. Consecutive entries lie in different pairs,
+so the write of one entry and the read of the next never meet on one macro. SOLVE reads each entry once. The phases
+that share a store never overlap (ABSORB with SOLVE, SOLVE with PREDICT), by the start rules.
+
+Engines
+=======
+
+Correlation engine
+------------------
+
+The engine takes the entries in order. For each entry it runs ceil(9/L) groups. In group g, lane j forms the lag
+k = g L + j (lanes past lag 8 are idle). A group reads the entry's four words in four frames, from the base slot and
+from each lane's slot, and each lane accumulates its 16 antenna products. At the end of the entry the update unit
+reads the stored entry, applies the update above to the nine lags one after another, and writes the entry back
+while the lanes go on with the next entry.
+
+Solver
+------
+
+The solver has one pipelined complex MAC and a radix-4 divider that retires two quotient bits a cycle, with the
+partial remainder fed back every cycle. For each order it forms the numerator (m - 1 products), divides once to get
+the reciprocal of the normalized error, forms both parts of the reflection coefficient and the new error on the MAC,
+and updates the taps in pairs. The schedule is given under Solver schedule. The divider's remainder loop is the
+hardest timing path of the block.
+
+Predictor
+---------
+
+The predictor reads each entry's taps once. For each of the entry's four words it runs ceil(8/L) groups of one frame.
+In group g, lane j applies tap k = g L + j + 1 to the word from slot (base - k + 1) mod 9. The lane products are
+summed across the lanes and accumulated over the groups for each antenna, and each word gives one egress beat. A
+small FIFO in front of the output register absorbs the pipeline, and the predictor issues a word only when the FIFO
+has room for every beat in flight.
+
+Solver schedule
+===============
+
+The solver is timed from the correlation read to the last tap write. A solve of order 8 takes the cycles below, and
+the bench reports the longest solve it saw as FIGURE solve_cycles, which must stay at or under 290.
+
+(The cycle table is given by the solver's implementation, see below.)
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - mode
+     - domain
+   * - core
+     - clk
+     - 813.8 ps
+     - func
+     - everything but the register port
+   * - AHB fabric
+     - hclk
+     - 2.5 ns
+     - func
+     - register port, asynchronous to clk
+   * - scan shift
+     - clk and hclk
+     - 10 ns
+     - shift
+     - every chain
+
+Setup uncertainty is 24 ps and hold uncertainty 8 ps on every clock in both modes. The modes are func (scan_en held
+at 0) and shift (scan_en held at 1). The only crossings are between clk and hclk, through the synchronizer wrapper
+and two handshakes whose data is held stable. A crossing is bounded by one core period, and no other timing
+exception is planned.
+
+rst_n and hresetn are active low and synchronous to their clocks. The core registers rst_n once and resets every
+core register from that copy, so the core reset acts one cycle after rst_n falls. s_axis_tready and m_axis_tvalid
+each pass one AND with rst_n itself, so no beat is taken or offered in any cycle of a core reset, the first
+included. The core reset is ORed into every clock-gate enable, and the port handshake registers run on the ungated
+clock. The register port resets from hresetn directly. hreadyout resets to 1 and is high from the first hclk edge of
+an AHB reset, and no transfer is taken while hresetn is low.
+
+Each domain's reset is synchronized into the other domain, where it clears that side of both handshakes. The data
+registers of both handshakes have no reset and are loaded only while their handshake is idle on both sides, so a
+reset on either side never changes data that the other side may be sampling.
+
+A core reset alone keeps the registers. It clears the core, ends an INGEST in progress without keeping it, and ends
+a PREDICT in progress without tlast. When it ends, the register port sends the whole configuration again, and
+s_axis_tready stays low until the core holds it. An AHB reset alone returns the registers to their defaults and
+requests a restart. The core keeps running on the configuration it holds, and takes the defaults when they arrive,
+from the next snapshot.
+
+Minimum reset lengths (derived in Reset timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+   * - rst_n
+     - 16 clk cycles
+   * - hresetn
+     - 4 hclk cycles
+
+Scan and clock gating
+=====================
+
+Every flop is scanned (SDFHx1 after synthesis) in 16 chains stitched by location, chains 0 to 14 on clk and chain
+15 on hclk, so no chain changes clock and none needs a lockup latch. scan_en, scan_in[15:0] and scan_out[15:0] are
+ports of the RTL, with the outputs tied low until stitching. The clock-gate wrapper holds an ICGx1 cell whose test
+enable is scan_en. Each engine (correlation engine, solver, predictor) and the history write path has its own gate,
+enabled by the sequencer. Macro clocks run free, and ce_in gates each access.
