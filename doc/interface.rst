@@ -138,7 +138,8 @@ Egress stream
 
 The prediction of snapshot n+1 is 64 U beats in the plan's order, with m_axis_tlast on the last. m_axis_tvalid is
 a register ANDed with rst_n. A beat is handed over in a cycle when m_axis_tvalid and m_axis_tready are both 1. While
-m_axis_tvalid is 1 and m_axis_tready is 0, m_axis_tdata and m_axis_tlast hold. The block accepts any pattern of
+m_axis_tvalid is 1 and m_axis_tready is 0, m_axis_tdata and m_axis_tlast hold. The prediction that follows a fresh
+snapshot is zero in every coefficient, since its lags 1 to 8 are zero. The block accepts any pattern of
 m_axis_tready. Under backpressure PREDICT slows down, and with it the start of the next SOLVE and INGEST, but no
 beat is lost or repeated. A core reset during a prediction ends it without tlast. The beats already handed over
 stand, and the next prediction starts with its own first beat.
@@ -188,7 +189,8 @@ Registers
      - RW
      - [15:0]
      - 0xF2DD
-     - mu, the square root of the forgetting factor, Q0.16; a write below 0xC000 is stored as 0xC000
+     - mu, the square root of the forgetting factor, Q0.16; a write below 0xC000 is stored as 0xC000, and above
+       0xFF00 as 0xFF00
    * - 0x00C
      - REGULARIZE
      - RW

@@ -95,13 +95,14 @@ History and the head
 The history store has nine slots. The head is the slot of the newest kept snapshot. A snapshot is always written
 into the ingest slot, (head + 1) mod 9. It is kept only when tlast comes exactly on beat 64 U - 1, with U the latched
 user count. Then the head moves to the ingest slot, the snapshot count rises, and ABSORB follows. Otherwise the beats
-up to tlast are taken and dropped, the head stays, and the drop count rises. The head moves at no other time. Each
+up to tlast are taken and dropped, the head stays, and the drop count rises. Beats from index 64 U on are taken
+but never written, so a long snapshot stays in its slot. The head moves at no other time. Each
 phase keeps the base slot of its own snapshot, so a later head never disturbs a running phase.
 
 A kept snapshot is fresh, the first of a new history, when any of these holds: it is the first kept snapshot after a
 core reset, a restart is pending, its user count differs from that of the previous kept snapshot, or a snapshot was
-dropped since the previous kept one. A restart stays pending from the write that requests it until a snapshot is
-kept. Each snapshot carries a nine-bit slot-valid mask. A fresh snapshot's mask holds its own slot alone, and any
+dropped since the previous kept one. A restart request travels with the configuration. The first snapshot that opens
+after it has reached the core takes it, and it stays pending in the core until a snapshot is kept. Each snapshot carries a nine-bit slot-valid mask. A fresh snapshot's mask holds its own slot alone, and any
 other snapshot's mask is the previous kept snapshot's mask with its own slot added. The ABSORB of a fresh snapshot
 takes the stored correlations as zero. In every engine, a sample from a slot outside the mask reads as zero.
 
@@ -136,14 +137,15 @@ For entry e, lag k (0 to 8) and antenna a (0 to 15), with x the sample of snapsh
 - p_Q = x_Q y_I - x_I y_Q
 
 These are x times the conjugate of y, in units of 2^-30. S_k is the exact sum of p over the 16 antennas of the
-entry (37 bits with sign). The lag sum is s_k = rnd(S_k, 17), which fits 21 bits with sign. Its unit, 2^-13, is
+entry (37 bits with sign). The lag sum is s_k = rnd(S_k, 17), which fits 20 bits with sign. Its unit, 2^-13, is
 the unit of the correlation store.
 
 Lag weights
 -----------
 
 The forgetting factor is programmed as its square root mu, 16 bits unsigned in Q0.16, so that lambda = mu^2.
-Values below 0xC000 (0.75) are raised to 0xC000 when written. At the start of every ABSORB phase the weights c_k = mu^k
+Values below 0xC000 (0.75) are raised to 0xC000 when written, and values above 0xFF00 are lowered to 0xFF00. A
+static channel at a larger factor leaves an order-1 error below the floor, so its taps would all be zero. At the start of every ABSORB phase the weights c_k = mu^k
 (Q1.17, 18 bits unsigned) are formed from the snapshot's mu:
 
 - m = 2 mu (Q1.17)
@@ -187,7 +189,7 @@ rho_0. The error floor is E_FLOOR = 64 (2^-11). For each order m from 1 to 8:
 1. Numerator. num = rho_m x 2^13 - (sum over i = 1 to m-1 of a_i rho_(m-i)), exact, with the complex product
    (a_I rho_I - a_Q rho_Q, a_I rho_Q + a_Q rho_I) in units of 2^-30. Then n = sat(rnd(num, 13), 18), in Q1.17.
 2. Reciprocal. z is the number of left shifts that bring E into [2^16, 2^17), and e = E << z. The radix-4 divider
-   gives q = floor(2^33 / e), 18 bits unsigned in Q1.16, in (2^16, 2^17].
+   gives q = floor(2^33 / e), 18 bits unsigned in Q1.16, in [2^16, 2^17].
 3. Reflection coefficient. k = sat(rnd(n q, 16 - z), 18) for each part, then each part is clamped to
    [-(2^17 - 1), 2^17 - 1]. z is at most 10 above the floor, so the shift is at least 6.
 4. Error. E_new = E - rnd(k_I n_I + k_Q n_Q, 17). If E_new < E_FLOOR the recursion stops: the taps keep their values
@@ -362,3 +364,65 @@ Every flop is scanned (SDFHx1 after synthesis) in 16 chains stitched by location
 ports of the RTL, with the outputs tied low until stitching. The clock-gate wrapper holds an ICGx1 cell whose test
 enable is scan_en. Each engine (correlation engine, solver, predictor) and the history write path has its own gate,
 enabled by the sequencer. Macro clocks run free, and ce_in gates each access.
+
+Floorplan
+=========
+
+The outline is a W x H rectangle (W = 1.6 H) with its north-east corner, W/4 by H/3, removed for the precoder's
+weight memory. Utilization is counted as standard cells, taps and macros over the core area without the notch, and
+starts at 63%. The 27 macros take 33,310 um2 (18 x 1,404.5, 4 x 1,556.1 and 5 x 361.2). The outline follows from
+the first synthesis and is given with the region budgets below.
+
+The layout follows the data flow from west to east. The ingress pins sit on the west edge at the height of the
+middle band, and the write bus runs east along that band to every slot. The 18 history macros form two bands of
+nine, one macro of each slot on the south edge (even words) and one on the north edge (odd words), over about the
+western 60% of the width. Each macro is 84 um high, so the middle band between them is the rest of the height.
+Macros stand upright (R0 or MY, never turned by 90 degrees, since all their pins are on M4 along one vertical edge),
+in pairs whose pin edges face a shared vertical channel of about 12 um. Each channel holds its macros' capture
+registers and write drivers and opens into the middle band. The middle band holds the correlation lanes, their
+update logic and the lane multiplexers. The predictor lanes sit in the full-height strip east of the history bands,
+between about 0.6 W and 0.75 W, since both engines' lanes would fill over 80% of the middle band (the design review,
+R10). The egress pins are on the west wall of the notch (its vertical edge, facing east into the notch), at the top
+of that strip. The correlation store lies east of the strip in the south-east corner, the solver above it, and the
+tap store under the floor of the notch beside the predictor. The AHB pins and the register file are on the south
+edge, and so are the clock, reset and scan pins.
+
+Power grid and IR drop
+======================
+
+Supply enters from a bump array at 50 um pitch over the block, with VDD and VSS bumps alternating in a checkerboard.
+Bump centres are at (25 + 50 i, 25 + 50 j) um from the die origin, and the bumps over the notch belong to the
+precoder. Each bump feeds the M9 straps under its 16 um pad. The grid runs from the M1 and M2 rails through M5 and
+M6 to M7, with M8 and M9 carrying power only, and each macro gets its own M5 grid down to its M4 supply pins.
+
+The virus window is a steady-state PREDICT beside ABSORB, after nine snapshots have filled every slot with random
+data. The SRAMs are charged at the requirement's full-rate figures of 4 mW (256x128), 3.5 mW (64x256) and 2 mW
+(128x64), 96 mW for the 27 macros. The kit's macro Liberty charges 1.345 pJ a clock edge, about 3.3 mW a macro at
+full rate, so the power view of each macro is derived at build time from the kit's file with that internal power
+removed, and only the requirement's figures are counted (the design review, R11). These figures are estimates,
+since the macros carry no power data, and every IR figure that rests on them is marked as an estimate.
+
+Static drop is linear in current, so 3% at 1.25 times virus power is 2.4% at virus power, the limit that sign-off
+holds. A first estimate of virus power is 96 mW of macros and 100 to 150 mW of logic, about 350 mA at 0.7 V, against
+16.8 mV of drop on each rail. The chip's own grid above the block takes its share of the 3% at the chip level, so
+the block's figure is quoted at its bumps.
+
+Timing budgets
+==============
+
+At SS (0.63 V, 100 C) one core period is 813.8 ps. A register-to-register stage loses the flop's clock to output
+(about 94 ps derated for an RVT scan flop), its setup, 24 ps of uncertainty, skew and clock OCV, which leaves about
+590 ps of nominal logic and wire, or 620 ps with LVT flops. The divider's remainder loop and the MAC stages are
+sized to that. A macro's typical-only view takes a 10% derate, so a read gives about 240 ps clock to output and a
+write needs about 55 ps of setup. Macro outputs are therefore registered beside the macro, and macro inputs are
+driven from registers beside it.
+
+That leaves hold short by 9 to 28 ps at FF on every macro input, since the view asks 50 ps (the design review, R12).
+The macro clock pins are therefore taken from the tree about 30 ps early, which the read and write paths can
+afford, and the hold buffers that remain are counted in the size.
+
+The port budgets count from the mean clock arrival at the registers. The ingress data goes straight into a register
+and s_axis_tready comes from one, within the 325 ps budget. m_axis_tready enables the egress output register and the
+FIFO read through one mux level, which leaves about 425 ps of the period for that fan-out after the 365 ps budget.
+The AHB address phase is decoded into the hreadyout register within the 1.25 ns budget. rst_n has an input budget of
+250 ps, which leaves room for the AND on the two stream handshakes.
