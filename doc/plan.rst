@@ -284,8 +284,9 @@ Predictor
 The predictor reads each entry's taps once. For each of the entry's four words it runs ceil(8/L) groups of one frame.
 In group g, lane j applies tap k = g L + j + 1 to the word from slot (base - k + 1) mod 9. The lane products are
 summed across the lanes and accumulated over the groups for each antenna, and each word gives one egress beat. A
-small FIFO in front of the output register absorbs the pipeline, and the predictor issues a word only when the FIFO
-has room for every beat in flight.
+small FIFO of three beats in front of the output register absorbs the pipeline, and the predictor issues a word
+only when the FIFO has room for every beat in flight. PREDICT ends when its last beat has left the FIFO for the
+output register, so that no returning credit meets a stopped clock.
 
 Solver schedule
 ===============

@@ -14,6 +14,7 @@ package chp_pkg;
   localparam int TAPS = 8;
   localparam int ABSORB_GROUPS = (LAGS + LANES - 1) / LANES;
   localparam int PREDICT_GROUPS = (TAPS + LANES - 1) / LANES;
+  localparam int EGRESS_DEPTH = 3;
 
   // number formats
   localparam int SAMPLE_W = 16;
