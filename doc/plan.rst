@@ -67,10 +67,12 @@ U is the number of active users of the snapshot (1 to 8).
      - SOLVE n has ended
 
 With snapshots back to back, INGEST n+1 runs beside SOLVE n, and ABSORB n+1 runs beside PREDICT n. These pairs share
-no written state. The snapshot period is then T_solve + max(T_absorb, T_predict). At L = 4 and U = 8 this is
-37,120 + 6,144 = 43,264 cycles at the longest solve, and at L = 2 it is 37,120 + 10,240 = 47,360, so every accepted
-L meets the 48,000 cycles of the requirement. The prediction of snapshot n+1 therefore leaves about 40 us after
-snapshot n arrived, long before n+1 is sounded at the 5 ms period.
+no written state. The snapshot period is then T_solve + max(T_absorb, T_predict). With every solve at the limit of
+290 cycles this is 37,120 + 6,144 = 43,264 cycles at L = 4 and U = 8, and 37,120 + 10,240 = 47,360 at L = 2, so every
+accepted L meets the 48,000 cycles of the requirement. The solver's schedule takes 190 cycles for an order-8 solve,
+and a phase of 40 + 3,040 U cycles (Solver schedule), so the period at L = 4 and U = 8 is about 24,360 + 6,144 =
+30,504 cycles. The prediction of snapshot n+1 therefore leaves about 25 us after snapshot n arrived, long
+before n+1 is sounded at the 5 ms period.
 
 Snapshot order
 --------------
@@ -173,9 +175,10 @@ Solver normalization
 
 The regularization delta is 24 bits unsigned in the correlation unit and is added to r_0 on the diagonal.
 
-- P = r_0,I + delta (26 bits unsigned).
-- If P = 0 the entry is degenerate. Its taps are all zero and the solver stop count rises.
-- Otherwise let h be the position of the leading one of P (0 to 25) and d = 16 - h. The normalization N(v) is v << d
+- P = r_0,I + delta (25 bits, signed in principle, since r_0,I is read as stored).
+- If P <= 0 the entry is degenerate. Its taps are all zero and the solver stop count rises. The update never
+  stores a negative r_0,I, so only P = 0 occurs in operation.
+- Otherwise let h be the position of the leading one of P (0 to 24) and d = 16 - h. The normalization N(v) is v << d
   when d >= 0 and v >> (-d) (arithmetic, towards minus infinity) when d < 0.
 - rho_0 = N(P), which lies in [2^16, 2^17), a value in [0.5, 1) in Q1.17.
 - rho_k = sat(N(r_k), 18) for each part of k = 1 to 8, in Q1.17.
@@ -291,10 +294,135 @@ output register, so that no returning credit meets a stopped clock.
 Solver schedule
 ===============
 
-The solver is timed from the correlation read to the last tap write. A solve of order 8 takes the cycles below, and
-the bench reports the longest solve it saw as FIGURE solve_cycles, which must stay at or under 290.
+The solver runs one entry at a time on its complex MAC and its divider. The MAC has four stages: operand
+registers, products, sums with the accumulator, and rounding with write-back. An operation issued in cycle c
+writes its result at the end of cycle c + 3, so the next operation that depends on it issues in cycle c + 4. The
+divider takes the first quotient digit in its start cycle and one more digit in each of the next eight cycles, so a
+quotient started in cycle c can be used by an operation issued in cycle c + 9.
 
-(The cycle table is given by the solver's implementation, see below.)
+Each step of the recursion is one MAC operation, with the rounding constant added in the sum stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - product
+     - issued
+   * - numerator
+     - -2^13 rho_m, then a_i rho_(m-i) for i = 1 to m-1, accumulated
+     - m, in consecutive cycles
+   * - reflection coefficient
+     - n q
+     - 1
+   * - error
+     - the real part of k conj(n)
+     - 1
+   * - tap update
+     - k conj(a_(m-i)), taken from a_i at write-back
+     - m-1, in consecutive cycles
+   * - tap scaling
+     - a_k v_k
+     - 8, in consecutive cycles
+
+The numerator is accumulated negated, so that every product adds. The tap updates go in pairs (1, m-1),
+(2, m-2) and so on, so that each update reads its partner before either is written. They issue right behind the
+error, before the error is known, and their write-back is dropped when the recursion stops at that order. a_m is
+written with the new error. The error is normalized in the cycle after it is written, and the divider starts on it
+in the cycle after that.
+
+Timing of one entry
+-------------------
+
+Cycle 0 is the cycle of the correlation read request. The entry arrives in cycle 3 and is registered. Cycle 4
+forms P and its leading zeros, and cycle 5 writes rho_0 into the error and the divisor. The lags are normalized
+as the MAC takes them, so the numerator of order 1 issues in cycle 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - numerator
+     - divider start
+     - reflection coefficient
+     - error
+     - tap updates
+     - error written
+   * - 1
+     - 5
+     - 6
+     - 15
+     - 19
+     -
+     - 22
+   * - 2
+     - 24 to 25
+     - 24
+     - 33
+     - 37
+     - 38
+     - 40
+   * - 3
+     - 43 to 45
+     - 42
+     - 51
+     - 55
+     - 56 to 57
+     - 58
+   * - 4
+     - 62 to 65
+     - 60
+     - 69
+     - 73
+     - 74 to 76
+     - 76
+   * - 5
+     - 81 to 85
+     - 78
+     - 89
+     - 93
+     - 94 to 97
+     - 96
+   * - 6
+     - 102 to 107
+     - 98
+     - 111
+     - 115
+     - 116 to 120
+     - 118
+   * - 7
+     - 125 to 131
+     - 120
+     - 135
+     - 139
+     - 140 to 145
+     - 142
+   * - 8
+     - 150 to 157
+     - 144
+     - 161
+     - 165
+     - 166 to 172
+     - 168
+
+The table gives issue cycles, and the end of the cycle for the error. Up to order 4 the reflection coefficient
+waits for the quotient, and from order 5 on it waits for the numerator, whose m products follow the m-1 tap
+updates of the order before. The tap scaling issues in cycles 177 to 184, and the tap-store write request follows
+in cycle 189. A solve of order 8 therefore takes 190 cycles, 100 under the limit of 290.
+
+A recursion that stops at order m skips the later orders and goes on to the scaling. A degenerate entry writes
+its zero taps in cycle 5, so it takes 6 cycles.
+
+Phase
+-----
+
+At solve_start the divider forms g from 2 mu, and the MAC then forms v_1 to v_8 one after another, four cycles
+each. The first correlation read request comes 40 cycles after solve_start. Each entry's read request follows the
+write request of the entry before by one cycle, and solve_done follows the last write request by one cycle. A
+phase in which no recursion stops takes 40 + 3,040 U cycles from solve_start to solve_done, which is 24,360 at
+U = 8.
+
+The bench reports the longest solve it saw as FIGURE solve_cycles, read from the SOLVE_CYCLES register, which must
+stay at or under 290.
 
 Clocks, resets and modes
 ========================

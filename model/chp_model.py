@@ -136,7 +136,7 @@ def update_correlations(stored, sums, weights):
 def normalize(correlations, delta):
     """Returns rho_0 to rho_8 in Q1.17, or None for a degenerate entry."""
     power = correlations[0][0] + delta
-    if power == 0:
+    if power <= 0:
         return None
     shift = 16 - (power.bit_length() - 1)
 
