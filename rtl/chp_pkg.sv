@@ -29,6 +29,7 @@ package chp_pkg;
   localparam logic [3:0] USERS_RESET = 4'd8;
   localparam logic [MU_W-1:0] MU_RESET = 16'hF2DD;
   localparam logic [MU_W-1:0] MU_MIN = 16'hC000;
+  localparam logic [MU_W-1:0] MU_MAX = 16'hFF00;
   localparam logic [DELTA_W-1:0] DELTA_RESET = 24'h000100;
 
   // configuration and history of one snapshot, carried through its phases
