@@ -1,0 +1,147 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the
+plan. Each finding below came with a failing case, was checked against the plan and the kit's files, and was fixed
+in the plan before the RTL was written. A second reading of the plan (S1 to S6) came later and was settled in the
+specification and the reference model. The last column names the test or run that covers each finding. Bench runs
+are named by their plusargs (``+test=NAME``), model tests by their function in the model's test file, and layout
+runs by their record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - PREDICT n was paired with ABSORB n+1, so at a 5 ms period the prediction of n+1 left after n+1 had arrived,
+       from the wrong eight snapshots, and the last snapshot of a stream was never predicted.
+     - blocking
+     - Each phase starts on its own dependencies, and PREDICT n starts when SOLVE n ends, with its own base slot.
+     - ``+test=config`` (idle gaps: every prediction leaves before the next snapshot starts, and the last one is
+       predicted)
+   * - R2
+     - Raising the users from 4 to 8 after 20 snapshots made ABSORB read words and entries never written, and
+       PREDICT n-1 could run with the new count. An AHB reset alone (default 8 users) took the same path.
+     - blocking
+     - The configuration is latched at the first beat and travels with its snapshot. A user-count change or a
+       restart starts a new history. Each snapshot carries its own slot-valid mask.
+     - ``+test=config`` (users both ways and after an AHB reset alone), ``+test=vectors`` case users, gate
+       simulation from random memory contents
+   * - R3
+     - A snapshot cut short by a core reset, or with tlast early or late, marked stale words valid or shifted every
+       later snapshot.
+     - blocking
+     - A snapshot is kept only with tlast exactly on beat 64 U - 1; otherwise it is dropped to tlast, the head
+       stays and the count rises. A reset in PREDICT ends the egress without tlast.
+     - ``+test=stream_errors``, ``+test=resets`` (core reset at a random beat of INGEST and of PREDICT)
+   * - R4
+     - Synchronous resets never reached flops behind a closed clock gate, so engine state stayed unknown for the
+       whole reset and m_axis_tvalid could be unknown after it.
+     - blocking
+     - The core reset is ORed into every gate enable, the port handshake registers run on the free clock, and the
+       minimum reset counts the gate latency.
+     - the four-state reset check, gate simulation from random starts
+   * - R5
+     - A registered s_axis_tready or m_axis_tvalid could be 1 at the first edge of reset, so a beat crossed while
+       the logic behind it was reset.
+     - blocking
+     - Both pass one AND with rst_n, which has a 250 ps input budget; hreadyout is high from the first edge of an
+       AHB reset.
+     - the bench assertion in every run that no beat is taken or offered with rst_n low, ``+test=resets``,
+       ``+test=reset_sweep``
+   * - R6
+     - A registered m_axis_tready cannot carry the stream handshake, and a fully registered AHB port cannot give
+       IDLE transfers their zero-wait OKAY.
+     - blocking
+     - m_axis_tready enables the output register and the FIFO read through one mux level; the AHB address phase is
+       decoded into the hreadyout register.
+     - ``+test=traffic`` (random egress backpressure), ``+test=ahb``
+   * - R7
+     - Exponentially forgotten lag products are not positive definite: a constant channel at lambda = 0.8 gave a
+       negative order-5 error, and Rayleigh fading at lambda = 0.9 gave reflection coefficients of magnitude 1 or
+       more in 85 of 150 entries.
+     - serious
+     - Lag k is weighted by lambda^(k/2) in ABSORB.
+     - model tests on constant and Rayleigh channels (every abs(k_m) below 1, error bounded, and failing without
+       the weight), ``+test=traffic`` on fading data
+   * - R8
+     - Saturated or degenerate correlations (full scale, static user, zero regularization) gave reflection
+       coefficients above 1 and a zero or negative error.
+     - serious
+     - Whole-entry saturation, clamped reflection coefficients, a stop at an error floor with a count, and a
+       non-zero regularization at reset.
+     - ``+test=degenerate``, ``+test=vectors`` case full_scale, model tests
+   * - R9
+     - Two real quotients an order with a three-stage MAC gave about 286 cycles a solve against 290.
+     - serious
+     - One reciprocal an order and both parts of k on the MAC; the schedule is written cycle by cycle.
+     - FIGURE solve_cycles in every run that solves, held to 290 by the sign-off goal
+   * - R10
+     - Both engines' lanes would fill over 80% of the middle band before the multiplexers and buffers.
+     - serious
+     - The predictor lanes moved to the full-height strip east of the history bands, with the egress pins beside
+       them.
+     - the placed design's utilization by region and its congestion map (runs/)
+   * - R11
+     - The kit's macro Liberty charges 1.345 pJ a clock edge, so adding the specified macro power counted the
+       macros twice.
+     - serious
+     - A power view of each macro is derived at build time without that internal power.
+     - the sign-off power report's macro figure against 27 macros at the specified figures
+   * - R12
+     - Every macro input misses hold at FF by 9 to 28 ps, about 3,900 pins, and the repair buffers were not in
+       the size.
+     - serious
+     - Macro clock pins are taken from the tree about 30 ps early, and the remaining hold buffers are counted.
+     - FF hold in the sign-off timing run, and the hold-buffer count in runs/
+   * - R13
+     - The stage budget of 660 ps left out the flop's derated clock to output and clock OCV.
+     - minor
+     - The stage budget is 590 ps of nominal logic and wire (620 with LVT flops).
+     - placed timing at SS within 5% of the period (runs/)
+   * - S1
+     - A configuration latched when the slot fell free could be a whole period older than the snapshot, so a user
+       count written in between dropped a correct snapshot.
+     - blocking
+     - The configuration is latched at the first accepted beat, and STATUS.CFG_PENDING shows a write not yet in the
+       core.
+     - ``+test=config`` (a write between the slot falling free and the first beat)
+   * - S2
+     - A dropped snapshot that carried a restart or a user-count change lost it, so later snapshots used history
+       from power-up contents.
+     - blocking
+     - A restart stays pending until a snapshot is kept, and the user count is compared with that of the last kept
+       snapshot.
+     - model tests on restarts across drops, ``+test=vectors`` case drops, ``+test=stream_errors``
+   * - S3
+     - Taps solved on the lambda^(k/2)-weighted correlations were applied to the plain history, so a constant
+       channel was predicted at 0.949 of its value.
+     - serious
+     - Tap k is scaled by mu^-k before it is written (Tap scaling).
+     - the model test on a noise-free constant channel against the channel itself, ``+test=vectors`` case
+       constant
+   * - S4
+     - After a core reset alone the core did not hold the configuration that the registers showed, and a snapshot
+       in the first cycle after the reset latched reset values.
+     - blocking
+     - The register port sends the whole configuration after every core reset, and s_axis_tready stays low until
+       the core holds it.
+     - ``+test=resets``
+   * - S5
+     - A dropped snapshot closed up the time axis of the history, so later lag products paired the wrong snapshots.
+     - serious
+     - The next kept snapshot after a drop is fresh, and the head moves only when a snapshot is kept.
+     - the model test on an alternating channel with a drop, ``+test=vectors`` case drops
+   * - S6
+     - An AHB reset could change the configuration bus while the core was sampling it, so the core could store a
+       mixture of old and default bits.
+     - serious
+     - The data registers of both handshakes have no reset and load only while the handshake is idle on both
+       sides.
+     - ``+test=reset_sweep`` (resets in each cycle of a transfer between the clocks)

@@ -1,0 +1,1952 @@
+module chp_tb;
+  import chp_ref_pkg::*;
+
+  localparam int LANES = chp_pkg::LANES;
+  localparam int ABSORB_GROUPS = (9 + LANES - 1) / LANES;
+  localparam int PREDICT_GROUPS = (8 + LANES - 1) / LANES;
+
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_USERS = 12'h004;
+  localparam logic [11:0] ADDR_FORGET = 12'h008;
+  localparam logic [11:0] ADDR_REGULARIZE = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_ERRORS = 12'h014;
+  localparam logic [11:0] ADDR_SATURATION = 12'h018;
+  localparam logic [11:0] ADDR_SOLVE_CYCLES = 12'h01C;
+
+  localparam int KIND_FADING = 0;
+  localparam int KIND_RANDOM = 1;
+  localparam int KIND_ZERO = 2;
+  localparam int KIND_STATIC = 3;
+  localparam int KIND_FULL = 4;
+
+  localparam int EGRESS_READY = 0;
+  localparam int EGRESS_RANDOM = 1;
+  localparam int EGRESS_BLOCKED = 2;
+
+  // PREDICT ends when its last beat leaves the FIFO, so one beat may wait in the output register
+  localparam int EGRESS_SLACK = 2;
+
+  // clocks
+  real clk_period_ns;
+  real hclk_period_ns;
+  real hclk_phase_ns;
+  logic clk;
+  logic hclk;
+  bit hclk_hold;
+
+  initial begin
+    clk_period_ns = 0.8138;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk = 1'b0;
+    forever begin
+      #(clk_period_ns / 2.0 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  // hclk starts at a phase that no multiple of the clk period meets
+  initial begin
+    hclk_period_ns = 2.5;
+    hclk_phase_ns = 0.3717;
+    hclk = 1'b0;
+    hclk_hold = 1'b0;
+    #(hclk_phase_ns * 1ns);
+    forever begin
+      #(hclk_period_ns / 2.0 * 1ns);
+      if (hclk || !hclk_hold) begin
+        hclk = ~hclk;
+      end
+    end
+  end
+
+  longint cycle;
+  longint hclk_edge;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge hclk) begin
+    hclk_edge <= hclk_edge + 1;
+  end
+
+  // design
+  logic rst_n;
+  logic hresetn;
+  logic [127:0] s_axis_tdata;
+  logic s_axis_tvalid;
+  logic s_axis_tlast;
+  logic s_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tlast;
+  logic m_axis_tready;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  chp dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .hrdata        (hrdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // reference and test data
+  chp_ref model;
+  data_source source;
+  data_source traffic;
+  fading_channel channel;
+  string test_name;
+  int seed;
+  int failures;
+  bit verbose;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL %0.1f ns cycle %0d: %s", $realtime / 1ns, cycle, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL too many failures");
+      $finish;
+    end
+  endfunction
+
+  // registers as the hclk side holds them
+  bit reg_enable;
+  int reg_users;
+  int reg_mu;
+  longint reg_delta;
+
+  // core-side configuration as far as the bench knows it
+  snap_cfg_t core_cfg;
+  bit core_cfg_known;
+  bit core_enable;
+  bit core_enable_known;
+  bit core_unconfigured;
+  bit restart_from_ahb_reset;
+
+  // ingress driver
+  beat_t ingress_data[$];
+  bit ingress_last[$];
+  int ingress_gap[$];
+  int ingress_wait;
+  bit ingress_flush;
+
+  always @(posedge clk) begin
+    if (ingress_flush) begin
+      ingress_flush = 1'b0;
+      ingress_wait = 0;
+      s_axis_tvalid <= 1'b0;
+    end else if (!s_axis_tvalid || s_axis_tready) begin
+      if (ingress_data.size() == 0) begin
+        s_axis_tvalid <= 1'b0;
+      end else if (ingress_wait < ingress_gap[0]) begin
+        ingress_wait++;
+        s_axis_tvalid <= 1'b0;
+      end else begin
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= ingress_data.pop_front();
+        s_axis_tlast <= ingress_last.pop_front();
+        void'(ingress_gap.pop_front());
+        ingress_wait = 0;
+      end
+    end
+  end
+
+  // egress expectations, one entry a beat
+  beat_t expect_data[$];
+  bit expect_last[$];
+  int expect_snapshot[$];
+  int newest_kept;
+  int newest_users;
+  int egress_mode;
+  int egress_ready_percent;
+  int egress_taken;
+  real prediction_first_time[int];
+  real prediction_last_time[int];
+  int prediction_beats[int];
+
+  // ingress monitor and the snapshot parser of the bench
+  bit snapshot_open;
+  snap_cfg_t open_cfg;
+  beat_t open_beats[$];
+  int snapshots_opened;
+  int snapshots_kept_total;
+  int beats_taken;
+  longint absorb_until;
+  longint kept_cycle[int];
+  longint first_beat_cycle[int];
+  bit reset_seen;
+  bit in_core_reset;
+  longint reset_release_cycle;
+
+  // after a core reset the core is sent exactly the registers again
+  function automatic void core_takes_registers();
+    core_cfg.users = reg_users;
+    core_cfg.mu = reg_mu;
+    core_cfg.delta = reg_delta;
+    core_cfg.restart = 1'b0;
+    core_enable = reg_enable;
+    core_cfg_known = 1'b1;
+    core_enable_known = 1'b1;
+  endfunction
+
+  function automatic void close_snapshot();
+    bit kept;
+    snap_cfg_t cfg;
+    int index;
+    cfg = open_cfg;
+    kept = model.ingest(open_beats, cfg);
+    snapshot_open = 1'b0;
+    if (!kept) begin
+      return;
+    end
+    index = snapshots_kept_total;
+    snapshots_kept_total++;
+    kept_cycle[index] = cycle;
+    newest_kept = index;
+    newest_users = cfg.users;
+    absorb_until = cycle + 256 * cfg.users * ABSORB_GROUPS - 8;
+    prediction_beats[index] = 0;
+    if (verbose) begin
+      $display("%0.1f ns cycle %0d: snapshot %0d kept, %0d users, fresh %0d, mask %09b, first predicted beat %032h",
+               $realtime / 1ns, cycle, index, cfg.users, model.last_fresh, model.last_mask, model.prediction[0]);
+    end
+    foreach (model.prediction[b]) begin
+      expect_data.push_back(model.prediction[b]);
+      expect_last.push_back(b == model.prediction.size() - 1);
+      expect_snapshot.push_back(index);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (!in_core_reset) begin
+        in_core_reset = 1'b1;
+        snapshot_open = 1'b0;
+        open_beats.delete();
+        ingress_data.delete();
+        ingress_last.delete();
+        ingress_gap.delete();
+        ingress_flush = 1'b1;
+        expect_data.delete();
+        expect_last.delete();
+        expect_snapshot.delete();
+        model.core_reset();
+        core_takes_registers();
+        core_unconfigured = 1'b1;
+        absorb_until = 0;
+      end
+      reset_seen = 1'b1;
+      if (s_axis_tready !== 1'b0) begin
+        fail("s_axis_tready is not 0 while rst_n is low");
+      end
+      if (m_axis_tvalid !== 1'b0) begin
+        fail("m_axis_tvalid is not 0 while rst_n is low");
+      end
+    end else if (reset_seen) begin
+      if (in_core_reset) begin
+        in_core_reset = 1'b0;
+        reset_release_cycle = cycle;
+      end
+      if ($isunknown(s_axis_tready)) begin
+        fail("s_axis_tready is unknown");
+      end
+
+      // ready rules
+      if (snapshot_open) begin
+        if (s_axis_tready !== 1'b1) begin
+          fail("s_axis_tready fell inside a snapshot");
+        end
+      end else if (s_axis_tready === 1'b1) begin
+        if (core_enable_known && !core_enable) begin
+          fail("s_axis_tready is 1 while ENABLE is 0");
+        end
+        if (cycle < absorb_until) begin
+          fail($sformatf("s_axis_tready is 1 during ABSORB, %0d cycles after the last beat",
+                         cycle - kept_cycle[newest_kept]));
+        end
+        if (expect_data.size() > 64 * newest_users + EGRESS_SLACK) begin
+          fail($sformatf("s_axis_tready is 1 while PREDICT %0d has not ended", expect_snapshot[0]));
+        end
+        if (core_unconfigured && (hclk_hold || cycle < reset_release_cycle + 3)) begin
+          fail("s_axis_tready is 1 before the configuration can have reached the core");
+        end
+        core_unconfigured = 1'b0;
+      end
+
+      // beat taken
+      if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+        beats_taken++;
+        if (!snapshot_open) begin
+          if (!core_cfg_known) begin
+            fail("bench error: a snapshot opened while the configuration was in flight");
+          end
+          snapshot_open = 1'b1;
+          open_cfg = core_cfg;
+          open_cfg.restart = model.restart_pending;
+          open_beats.delete();
+          first_beat_cycle[snapshots_opened] = cycle;
+          snapshots_opened++;
+        end
+        open_beats.push_back(s_axis_tdata);
+        if (s_axis_tlast) begin
+          close_snapshot();
+        end
+      end
+    end
+  end
+
+  // egress monitor
+  logic previous_valid;
+  logic previous_ready;
+  logic [127:0] previous_data;
+  logic previous_last;
+  int egress_mismatches;
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      if ($isunknown(m_axis_tvalid)) begin
+        fail("m_axis_tvalid is unknown");
+      end
+      if (m_axis_tvalid === 1'b1) begin
+        if ($isunknown(m_axis_tlast)) begin
+          fail("m_axis_tlast is unknown on a valid beat");
+        end
+        if (previous_valid && !previous_ready) begin
+          if (m_axis_tdata !== previous_data || m_axis_tlast !== previous_last) begin
+            fail("m_axis_tdata or m_axis_tlast changed while m_axis_tready was 0");
+          end
+        end
+        if (expect_data.size() == 0) begin
+          fail("a beat was offered that no prediction holds");
+        end else if (m_axis_tready) begin
+          if (m_axis_tdata !== expect_data[0] || m_axis_tlast !== expect_last[0]) begin
+            egress_mismatches++;
+            if (egress_mismatches <= 4) begin
+              fail($sformatf("prediction %0d beat %0d: got %032h last %b, expected %032h last %b",
+                             expect_snapshot[0], prediction_beats[expect_snapshot[0]], m_axis_tdata,
+                             m_axis_tlast, expect_data[0], expect_last[0]));
+            end
+          end
+          if (prediction_beats[expect_snapshot[0]] == 0) begin
+            prediction_first_time[expect_snapshot[0]] = $realtime / 1ns;
+          end
+          prediction_beats[expect_snapshot[0]]++;
+          if (expect_last[0]) begin
+            prediction_last_time[expect_snapshot[0]] = $realtime / 1ns;
+          end
+          egress_taken++;
+          void'(expect_data.pop_front());
+          void'(expect_last.pop_front());
+          void'(expect_snapshot.pop_front());
+        end
+      end else if (previous_valid && !previous_ready && previous_valid !== 1'bx) begin
+        fail("m_axis_tvalid fell before its beat was taken");
+      end
+      previous_valid = m_axis_tvalid;
+      previous_ready = m_axis_tready;
+      previous_data = m_axis_tdata;
+      previous_last = m_axis_tlast;
+    end else begin
+      previous_valid = 1'b0;
+      previous_ready = 1'b1;
+    end
+
+    case (egress_mode)
+      EGRESS_BLOCKED: m_axis_tready <= 1'b0;
+      EGRESS_RANDOM: m_axis_tready <= traffic.below(100) < egress_ready_percent;
+      default: m_axis_tready <= 1'b1;
+    endcase
+  end
+
+  // AHB-Lite manager, with a second subordinate that inserts wait states
+  typedef struct {
+    bit sel;
+    logic [11:0] addr;
+    logic [1:0] trans;
+    bit write;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    int waits;
+    int id;
+  } ahb_xfer_t;
+
+  ahb_xfer_t ahb_queue[$];
+  ahb_xfer_t address_xfer;
+  ahb_xfer_t data_xfer;
+  bit address_busy;
+  bit data_busy;
+  bit data_ours;
+  int other_waits;
+  bit other_ready;
+  int other_stalls;
+  int ahb_next_id;
+  int ahb_done_id;
+  logic [31:0] ahb_rdata[int];
+  bit ahb_lock;
+  bit ahb_withdraw;
+
+  assign hready = data_ours ? hreadyout : other_ready;
+
+  function automatic void put_address(ahb_xfer_t x);
+    hsel <= x.sel;
+    haddr <= x.addr;
+    htrans <= x.trans;
+    hwrite <= x.write;
+    hsize <= x.size;
+  endfunction
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      if (data_busy) begin
+        ahb_rdata[data_xfer.id] = 'x;
+        ahb_done_id = data_xfer.id;
+        data_busy = 1'b0;
+      end
+      data_ours <= 1'b0;
+      other_waits = 0;
+    end else if (hready === 1'b1) begin
+      if (data_busy) begin
+        ahb_rdata[data_xfer.id] = hrdata;
+        ahb_done_id = data_xfer.id;
+      end
+      data_busy = address_busy;
+      data_xfer = address_xfer;
+      data_ours <= address_busy && address_xfer.sel;
+      other_waits = (address_busy && !address_xfer.sel && address_xfer.trans[1]) ? address_xfer.waits : 0;
+      if (address_busy && address_xfer.write) begin
+        hwdata <= address_xfer.wdata;
+      end
+      address_busy = 1'b0;
+    end else if (other_waits > 0) begin
+      other_waits--;
+      other_stalls++;
+    end
+    other_ready <= other_waits == 0;
+
+    // a manager in reset may take back the transfer that it offers
+    if (ahb_withdraw && address_busy && !hresetn) begin
+      address_busy = 1'b0;
+      ahb_done_id = address_xfer.id;
+      ahb_withdraw = 1'b0;
+    end
+
+    if (!address_busy && ahb_queue.size() > 0) begin
+      address_xfer = ahb_queue.pop_front();
+      address_busy = 1'b1;
+      put_address(address_xfer);
+    end else if (!address_busy) begin
+      hsel <= 1'b0;
+      htrans <= 2'b00;
+      hwrite <= 1'b0;
+    end
+  end
+
+  // register model on the hclk side and the port monitor
+  longint last_cfg_write_edge;
+  bit last_write_restart;
+  int restart_known;
+  bit ahb_reset_seen;
+  bit in_ahb_reset;
+  int mon_phase;
+  logic [11:0] mon_read_addr;
+  longint mon_read_edge;
+  bit mon_write_pending;
+  logic [11:0] mon_write_addr;
+  logic mon_rst_n;
+  int rst_n_stable;
+  int status_settled;
+  int read_snapshots;
+  int read_dropped;
+  int read_corr;
+  int read_stops;
+  int read_solve_cycles;
+  int max_solve_cycles;
+  int status_busy_seen[$];
+
+  function automatic void registers_reset();
+    reg_enable = 1'b1;
+    reg_users = 8;
+    reg_mu = 'hF2DD;
+    reg_delta = 'h100;
+    restart_known = 0;
+  endfunction
+
+  function automatic void apply_write(logic [11:0] addr, logic [31:0] data);
+    if (addr[11:2] < 4) begin
+      last_cfg_write_edge = hclk_edge;
+      last_write_restart = 1'b0;
+    end
+    case (addr[11:2])
+      10'd0: begin
+        reg_enable = data[0];
+        core_enable_known = 1'b0;
+        if (data[1]) begin
+          last_write_restart = 1'b1;
+          restart_known = 1;
+          core_cfg_known = 1'b0;
+        end
+      end
+      10'd1: begin
+        if (stored_users(data) != reg_users) begin
+          core_cfg_known = 1'b0;
+        end
+        reg_users = stored_users(data);
+      end
+      10'd2: begin
+        if (stored_mu(data) != reg_mu) begin
+          core_cfg_known = 1'b0;
+        end
+        reg_mu = stored_mu(data);
+      end
+      10'd3: begin
+        if (longint'(data[23:0]) != reg_delta) begin
+          core_cfg_known = 1'b0;
+        end
+        reg_delta = longint'(data[23:0]);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_counter(string name, int value, int expected, ref int previous);
+    if (status_settled < 40) begin
+      return;
+    end
+    if (value < previous) begin
+      fail($sformatf("%s went down from %0d to %0d", name, previous, value));
+    end
+    if (value > (expected & 'hFFFF)) begin
+      fail($sformatf("%s reads %0d, more than the %0d the reference has counted", name, value, expected));
+    end
+    previous = value;
+  endfunction
+
+  function automatic void check_read(logic [11:0] addr, logic [31:0] data, longint issued);
+    bit pending_known;
+    if (verbose) begin
+      $display("%0.1f ns cycle %0d: read %03h %08h", $realtime / 1ns, cycle, addr, data);
+    end
+    pending_known = issued <= last_cfg_write_edge + 1;
+    case (addr[11:2])
+      10'd0: begin
+        if (data[31:2] !== '0 || data[0] !== reg_enable) begin
+          fail($sformatf("CTRL reads %08h, ENABLE is %0d", data, reg_enable));
+        end
+        if (restart_known == 1 && pending_known && last_write_restart && data[1] !== 1'b1) begin
+          fail("CTRL.RESTART reads 0 right after a restart was written");
+        end
+        if (restart_known == 2 && data[1] !== 1'b0) begin
+          fail("CTRL.RESTART reads 1 after the request has reached the core");
+        end
+      end
+      10'd1: begin
+        if (data !== 32'(reg_users)) begin
+          fail($sformatf("USERS reads %08h, expected %0d", data, reg_users));
+        end
+      end
+      10'd2: begin
+        if (data !== 32'(reg_mu)) begin
+          fail($sformatf("FORGET reads %08h, expected %04h", data, reg_mu));
+        end
+      end
+      10'd3: begin
+        if (data !== 32'(reg_delta)) begin
+          fail($sformatf("REGULARIZE reads %08h, expected %06h", data, reg_delta));
+        end
+      end
+      10'd4: begin
+        if ($isunknown(data) || data[15:6] !== '0) begin
+          fail($sformatf("STATUS reads %08h", data));
+        end
+        if (rst_n_stable >= 8 && data[0] !== !mon_rst_n) begin
+          fail($sformatf("STATUS.CORE_RESET reads %0d while rst_n has been %0d", data[0], mon_rst_n));
+        end
+        if ((pending_known || (rst_n_stable >= 8 && !mon_rst_n)) && data[1] !== 1'b1) begin
+          fail("STATUS.CFG_PENDING reads 0 before the configuration can have reached the core");
+        end
+        check_counter("STATUS.SNAPSHOTS", int'(data[31:16]), model.snapshots, read_snapshots);
+        status_busy_seen.push_back(int'(data[5:2]));
+      end
+      10'd5: begin
+        if ($isunknown(data) || data[31:16] !== '0) begin
+          fail($sformatf("ERRORS reads %08h", data));
+        end
+        check_counter("ERRORS.DROPPED", int'(data[15:0]), model.dropped, read_dropped);
+      end
+      10'd6: begin
+        if ($isunknown(data)) begin
+          fail($sformatf("SATURATION reads %08h", data));
+        end
+        check_counter("SATURATION.CORR", int'(data[15:0]), model.corr_saturations, read_corr);
+        check_counter("SATURATION.SOLVER", int'(data[31:16]), model.solver_stops, read_stops);
+      end
+      10'd7: begin
+        if ($isunknown(data) || data[31:16] !== '0) begin
+          fail($sformatf("SOLVE_CYCLES reads %08h", data));
+        end
+        if (status_settled >= 40) begin
+          if (int'(data[15:0]) < read_solve_cycles) begin
+            fail("SOLVE_CYCLES went down without a core reset");
+          end
+          if (model.longest_solve() >= 0 && int'(data[15:0]) > model.longest_solve()) begin
+            fail($sformatf("SOLVE_CYCLES reads %0d, more than the schedule gives the solves so far",
+                           data[15:0]));
+          end
+          read_solve_cycles = int'(data[15:0]);
+          if (read_solve_cycles > max_solve_cycles) begin
+            max_solve_cycles = read_solve_cycles;
+          end
+        end
+      end
+      default: begin
+        if (data !== '0) begin
+          fail($sformatf("unmapped address %03h reads %08h", addr, data));
+        end
+      end
+    endcase
+  endfunction
+
+  always @(posedge hclk) begin
+    // rst_n as seen from hclk
+    if (rst_n === mon_rst_n) begin
+      rst_n_stable++;
+    end else begin
+      rst_n_stable = 0;
+    end
+    mon_rst_n = rst_n;
+    if (!rst_n || !hresetn) begin
+      status_settled = 0;
+      read_snapshots = 0;
+      read_dropped = 0;
+      read_corr = 0;
+      read_stops = 0;
+      read_solve_cycles = 0;
+    end else if (status_settled < 1000) begin
+      status_settled++;
+    end
+
+    // outputs of the cycle that ends here
+    if (ahb_reset_seen) begin
+      if ($isunknown(hreadyout) || $isunknown(hresp) || $isunknown(hrdata)) begin
+        fail($sformatf("an AHB output is unknown: hreadyout %b hresp %b hrdata %08h", hreadyout, hresp, hrdata));
+      end
+      if (hresp !== 1'b0) begin
+        fail("hresp is not 0");
+      end
+      if (mon_phase == 1) begin
+        if (hreadyout !== 1'b0) begin
+          fail("hreadyout is not 0 in the first data-phase cycle of a read");
+        end
+        if (hrdata !== '0) begin
+          fail($sformatf("hrdata is %08h in the first data-phase cycle of a read", hrdata));
+        end
+      end else begin
+        if (hreadyout !== 1'b1) begin
+          fail("hreadyout is not 1 outside a read");
+        end
+        if (mon_phase == 2) begin
+          check_read(mon_read_addr, hrdata, mon_read_edge);
+        end else if (hrdata !== '0) begin
+          fail($sformatf("hrdata is %08h outside a read", hrdata));
+        end
+      end
+    end
+
+    if (!hresetn) begin
+      if (!in_ahb_reset) begin
+        in_ahb_reset = 1'b1;
+        restart_from_ahb_reset = 1'b1;
+      end
+      ahb_reset_seen = 1'b1;
+      registers_reset();
+      restart_known = 2;
+      last_write_restart = 1'b0;
+      last_cfg_write_edge = hclk_edge;
+      mon_phase = 0;
+      mon_write_pending = 1'b0;
+
+      // with the core in reset too, the core is sent the defaults
+      if (!rst_n || in_core_reset) begin
+        core_takes_registers();
+      end else begin
+        core_cfg_known = 1'b0;
+        core_enable_known = 1'b0;
+      end
+    end else if (ahb_reset_seen) begin
+      in_ahb_reset = 1'b0;
+
+      // a write ends with its data phase
+      if (mon_write_pending && hready === 1'b1) begin
+        apply_write(mon_write_addr, hwdata);
+        mon_write_pending = 1'b0;
+      end
+
+      // the transfer taken at this edge
+      if (mon_phase == 1) begin
+        mon_phase = 2;
+      end else if (hready === 1'b1) begin
+        mon_phase = 0;
+        if (hsel === 1'b1 && htrans[1] === 1'b1) begin
+          if (hwrite) begin
+            mon_write_pending = 1'b1;
+            mon_write_addr = haddr;
+          end else begin
+            mon_phase = 1;
+            mon_read_addr = haddr;
+            mon_read_edge = hclk_edge;
+          end
+        end
+      end
+    end
+  end
+
+  // AHB tasks
+
+  task automatic ahb_claim();
+    while (ahb_lock) begin
+      @(posedge hclk);
+    end
+    ahb_lock = 1'b1;
+  endtask
+
+  task automatic ahb_release();
+    ahb_lock = 1'b0;
+  endtask
+
+  function automatic ahb_xfer_t xfer(bit sel, logic [11:0] addr, bit write, logic [31:0] wdata);
+    ahb_xfer_t x;
+    x.sel = sel;
+    x.addr = addr;
+    x.trans = 2'b10;
+    x.write = write;
+    x.size = 3'b010;
+    x.wdata = wdata;
+    x.waits = 0;
+    x.id = 0;
+    return x;
+  endfunction
+
+  function automatic int ahb_push(ahb_xfer_t x);
+    ahb_next_id++;
+    x.id = ahb_next_id;
+    ahb_queue.push_back(x);
+    return ahb_next_id;
+  endfunction
+
+  task automatic wait_ahb_done(int id);
+    while (ahb_done_id < id) begin
+      @(posedge hclk);
+    end
+  endtask
+
+  // returns just after the edge that starts the data phase of transfer id
+  task automatic wait_data_phase(int id);
+    do begin
+      @(posedge hclk);
+      #(0.1ns);
+    end while (!(data_busy && data_xfer.id == id));
+  endtask
+
+  task automatic ahb_run(ahb_xfer_t list[$], output logic [31:0] rdata[$]);
+    int ids[$];
+    ahb_claim();
+    foreach (list[i]) begin
+      ahb_next_id++;
+      list[i].id = ahb_next_id;
+      ids.push_back(ahb_next_id);
+      ahb_queue.push_back(list[i]);
+    end
+    while (ahb_done_id < ids[$]) begin
+      @(posedge hclk);
+    end
+    rdata.delete();
+    foreach (ids[i]) begin
+      rdata.push_back(ahb_rdata[ids[i]]);
+      ahb_rdata.delete(ids[i]);
+    end
+    ahb_release();
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] data);
+    ahb_xfer_t list[$];
+    logic [31:0] rdata[$];
+    list.push_back(xfer(1, addr, 1, data));
+    ahb_run(list, rdata);
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] data);
+    ahb_xfer_t list[$];
+    logic [31:0] rdata[$];
+    list.push_back(xfer(1, addr, 0, 0));
+    ahb_run(list, rdata);
+    data = rdata[0];
+  endtask
+
+  // waits until the core holds the registers, then takes them as the core's
+  task automatic settle_config();
+    logic [31:0] status;
+    longint issued;
+    for (int poll = 0; poll < 200; poll++) begin
+      issued = hclk_edge;
+      ahb_read(ADDR_STATUS, status);
+      if (status[1] === 1'b0 && rst_n && hresetn) begin
+        if (issued > last_cfg_write_edge + 1) begin
+          core_cfg.users = reg_users;
+          core_cfg.mu = reg_mu;
+          core_cfg.delta = reg_delta;
+          core_enable = reg_enable;
+          core_enable_known = 1'b1;
+          if (restart_known == 1 || restart_from_ahb_reset) begin
+            model.request_restart();
+          end
+          restart_from_ahb_reset = 1'b0;
+          if (restart_known != 0) begin
+            restart_known = 2;
+          end
+          core_cfg_known = 1'b1;
+          return;
+        end
+      end
+    end
+    fail("STATUS.CFG_PENDING did not fall");
+  endtask
+
+  task automatic configure(int users, int mu, longint delta);
+    ahb_write(ADDR_USERS, users);
+    ahb_write(ADDR_FORGET, mu);
+    ahb_write(ADDR_REGULARIZE, delta[31:0]);
+    settle_config();
+  endtask
+
+  task automatic request_restart();
+    ahb_write(ADDR_CTRL, 32'h3);
+    settle_config();
+  endtask
+
+  // resets, driven on the falling edge so that no sampling edge races them
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ahb_reset(int cycles);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (cycles) @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic both_resets();
+    fork
+      core_reset(16);
+      ahb_reset(4);
+    join
+  endtask
+
+  // snapshot traffic
+  function automatic beat_t make_beat(int kind, int snapshot, int word);
+    beat_t full;
+    case (kind)
+      KIND_RANDOM: return source.random_beat();
+      KIND_ZERO: return '0;
+      KIND_STATIC: return channel.beat(0, word % 512);
+      KIND_FULL: begin
+        full = '0;
+        for (int c = 0; c < 4; c++) begin
+          full = pack_sample(full, c, -32768, -32768);
+        end
+        return full;
+      end
+      default: return channel.beat(snapshot, word % 512);
+    endcase
+  endfunction
+
+  int data_index;
+
+  // queues count beats; tlast goes on beat tlast_at (none when negative)
+  task automatic queue_beats(int kind, int count, int tlast_at, int gap_percent, int max_gap);
+    for (int b = 0; b < count; b++) begin
+      ingress_data.push_back(make_beat(kind, data_index, b));
+      ingress_last.push_back(b == tlast_at);
+      if (gap_percent > 0 && traffic.below(100) < gap_percent) begin
+        ingress_gap.push_back(traffic.between(1, max_gap));
+      end else begin
+        ingress_gap.push_back(0);
+      end
+    end
+    data_index++;
+  endtask
+
+  task automatic queue_snapshot(int kind, int users, int gap_percent);
+    queue_beats(kind, 64 * users, 64 * users - 1, gap_percent, 4);
+  endtask
+
+  task automatic wait_ingress_idle(longint limit);
+    longint start;
+    start = cycle;
+    while (ingress_data.size() > 0 || s_axis_tvalid) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail("ingress stalled: beats were not taken");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_predictions(longint limit);
+    longint start;
+    start = cycle;
+    while (expect_data.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d predicted beats did not leave", expect_data.size()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic longint snapshot_bound(int users);
+    return 256 * users * (ABSORB_GROUPS + PREDICT_GROUPS) + 16 * users * 400 + 4000;
+  endfunction
+
+  task automatic wait_kept(int count, longint limit);
+    longint start;
+    start = cycle;
+    while (snapshots_kept_total < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("snapshot %0d was not kept", count - 1));
+        return;
+      end
+    end
+  endtask
+
+  // the status registers once the block is idle
+  task automatic check_quiet();
+    logic [31:0] value;
+    repeat (60) @(posedge hclk);
+    ahb_read(ADDR_STATUS, value);
+    if (value[5:0] !== 6'b000000) begin
+      fail($sformatf("STATUS reads %08h while the block is idle", value));
+    end
+    if (value[31:16] !== 16'(model.snapshots)) begin
+      fail($sformatf("STATUS.SNAPSHOTS reads %0d, expected %0d", value[31:16], model.snapshots));
+    end
+    ahb_read(ADDR_ERRORS, value);
+    if (value !== 32'(model.dropped & 'hFFFF)) begin
+      fail($sformatf("ERRORS reads %08h, expected %0d dropped", value, model.dropped));
+    end
+    ahb_read(ADDR_SATURATION, value);
+    if (value[15:0] !== 16'(model.corr_saturations) || value[31:16] !== 16'(model.solver_stops)) begin
+      fail($sformatf("SATURATION reads %08h, expected CORR %0d SOLVER %0d", value, model.corr_saturations,
+                     model.solver_stops));
+    end
+    ahb_read(ADDR_SOLVE_CYCLES, value);
+    if (model.longest_solve() >= 0 && value !== 32'(model.longest_solve())) begin
+      fail($sformatf("SOLVE_CYCLES reads %0d, the solver schedule gives %0d", value, model.longest_solve()));
+    end
+    if (model.longest_solve() < 0 && (value[15:0] <= DEGENERATE_SOLVE_CYCLES || value[15:0] >= FULL_SOLVE_CYCLES)) begin
+      fail($sformatf("SOLVE_CYCLES reads %0d after solves that all stopped early", value));
+    end
+  endtask
+
+  // background status reads
+  bit poll_status;
+
+  initial begin
+    logic [31:0] value;
+    poll_status = 1'b0;
+    forever begin
+      @(posedge hclk);
+      if (poll_status && hresetn && !hclk_hold) begin
+        ahb_read(ADDR_STATUS, value);
+        repeat (traffic.between(4, 40)) @(posedge hclk);
+      end
+    end
+  end
+
+  // phases seen in order, for a snapshot that runs alone
+  function automatic void check_phase_order(string label);
+    int highest;
+    bit seen[4];
+    highest = -1;
+    for (int p = 0; p < 4; p++) begin
+      seen[p] = 0;
+    end
+    foreach (status_busy_seen[i]) begin
+      for (int p = 0; p < 4; p++) begin
+        if (status_busy_seen[i][p]) begin
+          seen[p] = 1;
+          if (p < highest - 1) begin
+            fail($sformatf("%s: STATUS.BUSY %04b after phase %0d", label, status_busy_seen[i][3:0], highest));
+          end
+          if (p > highest) begin
+            highest = p;
+          end
+        end
+      end
+    end
+    for (int p = 1; p < 4; p++) begin
+      if (!seen[p]) begin
+        fail($sformatf("%s: STATUS.BUSY never showed phase %0d", label, p));
+      end
+    end
+  endfunction
+
+  task automatic report_solve_cycles();
+    logic [31:0] value;
+    repeat (60) @(posedge hclk);
+    ahb_read(ADDR_SOLVE_CYCLES, value);
+    if (max_solve_cycles > 0) begin
+      $display("FIGURE solve_cycles %0d", max_solve_cycles);
+    end
+  endtask
+
+  // tests
+
+  task automatic test_traffic();
+    int users;
+    users = 2;
+    void'($value$plusargs("users=%d", users));
+    configure(users, 'hF000, 'h100);
+    egress_mode = EGRESS_RANDOM;
+    egress_ready_percent = 70;
+    poll_status = 1'b1;
+    for (int n = 0; n < 10; n++) begin
+      queue_snapshot(KIND_FADING, users, 25);
+    end
+
+    // hold the egress long enough that the ingress must stop
+    wait_kept(5, 200000);
+    egress_mode = EGRESS_BLOCKED;
+    repeat (3 * snapshot_bound(users)) @(posedge clk);
+    if (snapshots_kept_total > 6) begin
+      fail($sformatf("%0d snapshots were taken while the egress was held", snapshots_kept_total));
+    end
+    egress_mode = EGRESS_RANDOM;
+    egress_ready_percent = 40;
+    wait_ingress_idle(400000);
+    wait_predictions(200000);
+    poll_status = 1'b0;
+    check_quiet();
+  endtask
+
+  task automatic wait_status_idle();
+    logic [31:0] value;
+    for (int poll = 0; poll < 100; poll++) begin
+      ahb_read(ADDR_STATUS, value);
+      if (value[5:2] === 4'b0000) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS.BUSY did not fall, STATUS reads %08h", value));
+  endtask
+
+  task automatic single_snapshot(int kind, int users, string label);
+    int kept;
+    wait_status_idle();
+    status_busy_seen.delete();
+    poll_status = 1'b1;
+    kept = snapshots_kept_total;
+    queue_snapshot(kind, users, 0);
+    wait_kept(kept + 1, 4000 + 64 * users);
+    wait_predictions(snapshot_bound(users));
+    poll_status = 1'b0;
+    repeat (20) @(posedge hclk);
+    if (ingress_data.size() != 0) begin
+      fail("bench error: beats queued behind a single snapshot");
+    end
+    check_phase_order(label);
+  endtask
+
+  task automatic test_config();
+    logic [31:0] value;
+    ahb_xfer_t list[$];
+    logic [31:0] rdata[$];
+    int kept;
+
+    // idle gaps: each prediction leaves with no later snapshot behind it
+    configure(1, 'hE000, 'h200);
+    for (int n = 0; n < 3; n++) begin
+      single_snapshot(KIND_FADING, 1, $sformatf("idle snapshot %0d", n));
+    end
+    check_quiet();
+
+    // users up, then down
+    configure(2, 'hE000, 'h200);
+    queue_snapshot(KIND_FADING, 2, 10);
+    queue_snapshot(KIND_FADING, 2, 10);
+    wait_ingress_idle(100000);
+    wait_predictions(snapshot_bound(2));
+
+    // a write during INGEST applies to the next snapshot
+    kept = snapshots_kept_total;
+    queue_beats(KIND_FADING, 128, 127, 60, 8);
+    while (!snapshot_open) begin
+      @(posedge clk);
+    end
+    list.delete();
+    list.push_back(xfer(1, ADDR_USERS, 1, 1));
+    list.push_back(xfer(1, ADDR_FORGET, 1, 'hD000));
+    list.push_back(xfer(1, ADDR_STATUS, 0, 0));
+    ahb_run(list, rdata);
+    if (rdata[2][1] !== 1'b1) begin
+      fail("STATUS.CFG_PENDING is not 1 right after a write");
+    end
+    settle_config();
+    if (!snapshot_open) begin
+      fail("bench error: the snapshot closed before the configuration settled");
+    end
+    wait_ingress_idle(10000);
+    if (snapshots_kept_total != kept + 1) begin
+      fail("a snapshot of the latched user count was not kept after a write during INGEST");
+    end
+    queue_snapshot(KIND_FADING, 1, 10);
+    queue_snapshot(KIND_FADING, 1, 10);
+    wait_ingress_idle(100000);
+    wait_predictions(snapshot_bound(1));
+    check_quiet();
+
+    // a write between a free slot and the first beat applies to that snapshot
+    repeat (200) @(posedge clk);
+    if (s_axis_tready !== 1'b1) begin
+      fail("s_axis_tready is 0 with the block idle");
+    end
+    ahb_write(ADDR_REGULARIZE, 'h40);
+    ahb_write(ADDR_FORGET, 'hF800);
+    settle_config();
+    single_snapshot(KIND_FADING, 1, "after a write with the slot free");
+
+    // restart between snapshots
+    list.delete();
+    list.push_back(xfer(1, ADDR_CTRL, 1, 'h3));
+    list.push_back(xfer(1, ADDR_CTRL, 0, 0));
+    list.push_back(xfer(1, ADDR_STATUS, 0, 0));
+    ahb_run(list, rdata);
+    if (rdata[1] !== 32'h3) begin
+      fail($sformatf("CTRL reads %08h right after a restart was written", rdata[1]));
+    end
+    if (rdata[2][1] !== 1'b1) begin
+      fail("STATUS.CFG_PENDING is not 1 right after a restart");
+    end
+    settle_config();
+    ahb_read(ADDR_CTRL, value);
+    single_snapshot(KIND_FADING, 1, "after a restart");
+    if (!model.last_fresh) begin
+      fail("bench error: the snapshot after a restart was not fresh in the reference");
+    end
+    single_snapshot(KIND_FADING, 1, "after the fresh snapshot");
+
+    // restart during INGEST takes effect from the next snapshot
+    queue_beats(KIND_FADING, 64, 63, 70, 8);
+    while (!snapshot_open) begin
+      @(posedge clk);
+    end
+    ahb_write(ADDR_CTRL, 'h3);
+    settle_config();
+    wait_ingress_idle(10000);
+    wait_predictions(snapshot_bound(1));
+    if (model.last_fresh) begin
+      fail("bench error: a restart during INGEST made that snapshot fresh in the reference");
+    end
+    single_snapshot(KIND_FADING, 1, "after a restart during INGEST");
+
+    // ENABLE written 0 during a snapshot
+    queue_beats(KIND_FADING, 64, 63, 70, 8);
+    while (!snapshot_open) begin
+      @(posedge clk);
+    end
+    ahb_write(ADDR_CTRL, 'h0);
+    settle_config();
+    wait_ingress_idle(10000);
+    wait_predictions(snapshot_bound(1));
+    kept = snapshots_kept_total;
+    queue_snapshot(KIND_FADING, 1, 0);
+    repeat (3000) @(posedge clk);
+    if (snapshots_kept_total != kept || snapshot_open) begin
+      fail("a snapshot opened while ENABLE was 0");
+    end
+    ahb_write(ADDR_CTRL, 'h1);
+    settle_config();
+    wait_ingress_idle(4000);
+    wait_predictions(snapshot_bound(1));
+
+    // AHB reset alone while a prediction leaves
+    queue_snapshot(KIND_FADING, 1, 0);
+    wait_kept(snapshots_kept_total + 1, 4000);
+    while (expect_data.size() > 40) begin
+      @(posedge clk);
+    end
+    ahb_reset(4);
+    wait_predictions(snapshot_bound(1));
+    settle_config();
+    if (core_cfg.users != 8 || core_cfg.mu != 'hF2DD || core_cfg.delta != 'h100) begin
+      fail("the registers did not return to their defaults");
+    end
+    single_snapshot(KIND_FADING, 8, "after an AHB reset");
+    if (!model.last_fresh) begin
+      fail("bench error: the snapshot after an AHB reset was not fresh in the reference");
+    end
+
+    // back to one user
+    configure(1, 'hE000, 'h200);
+    single_snapshot(KIND_FADING, 1, "back to one user");
+    single_snapshot(KIND_FADING, 1, "one user again");
+    check_quiet();
+  endtask
+
+  task automatic test_ahb();
+    ahb_xfer_t list[$];
+    ahb_xfer_t x;
+    logic [31:0] rdata[$];
+    logic [31:0] value;
+    logic [31:0] forget_values[8];
+    logic [11:0] ignored[7];
+
+    forget_values = '{32'h0, 32'h1234, 32'hBFFF, 32'hC000, 32'hC001, 32'hFF00, 32'hFF01, 32'hFFFF};
+    ignored = '{ADDR_STATUS, ADDR_ERRORS, ADDR_SATURATION, ADDR_SOLVE_CYCLES, 12'h020, 12'h400, 12'hFFC};
+
+    // every register after reset
+    for (int a = 0; a < 8; a++) begin
+      list.push_back(xfer(1, 12'(4 * a), 0, 0));
+    end
+    ahb_run(list, rdata);
+    if (rdata[0] !== 32'h1 || rdata[1] !== 32'h8 || rdata[2] !== 32'hF2DD || rdata[3] !== 32'h100) begin
+      fail("the registers do not read their reset values");
+    end
+
+    // IDLE and BUSY transfers with hsel high, and a transfer to another subordinate
+    list.delete();
+    x = xfer(1, ADDR_USERS, 1, 3);
+    x.trans = 2'b00;
+    list.push_back(x);
+    x.trans = 2'b01;
+    list.push_back(x);
+    x = xfer(0, ADDR_USERS, 1, 5);
+    x.waits = 3;
+    list.push_back(x);
+    list.push_back(xfer(1, ADDR_USERS, 0, 0));
+    ahb_run(list, rdata);
+
+    // back to back: write then read of one register
+    list.delete();
+    list.push_back(xfer(1, ADDR_USERS, 1, 3));
+    list.push_back(xfer(1, ADDR_USERS, 0, 0));
+    list.push_back(xfer(1, ADDR_FORGET, 1, 'hD123));
+    list.push_back(xfer(1, ADDR_FORGET, 0, 0));
+    list.push_back(xfer(1, ADDR_REGULARIZE, 1, 'hFF12_3456));
+    list.push_back(xfer(1, ADDR_REGULARIZE, 0, 0));
+    list.push_back(xfer(1, ADDR_CTRL, 1, 'hFFFF_FFFD));
+    list.push_back(xfer(1, ADDR_CTRL, 0, 0));
+    list.push_back(xfer(1, ADDR_USERS, 0, 0));
+    list.push_back(xfer(1, ADDR_STATUS, 0, 0));
+    ahb_run(list, rdata);
+    if (rdata[1] !== 32'h3 || rdata[3] !== 32'hD123 || rdata[5] !== 32'h12_3456 || rdata[7] !== 32'h1) begin
+      fail("a read right after a write did not return the written value");
+    end
+
+    // waited transfers: our address phase held while another subordinate stalls
+    list.delete();
+    x = xfer(0, 12'h040, 0, 0);
+    x.waits = 4;
+    list.push_back(x);
+    list.push_back(xfer(1, ADDR_USERS, 1, 6));
+    x = xfer(0, 12'h044, 1, 'h55);
+    x.waits = 2;
+    list.push_back(x);
+    list.push_back(xfer(1, ADDR_USERS, 0, 0));
+    x = xfer(0, 12'h048, 0, 0);
+    x.waits = 1;
+    list.push_back(x);
+    list.push_back(xfer(1, ADDR_FORGET, 0, 0));
+    list.push_back(xfer(1, ADDR_USERS, 0, 0));
+    ahb_run(list, rdata);
+    if (rdata[3] !== 32'h6) begin
+      fail("a write behind a waited transfer was lost");
+    end
+    if (other_stalls != 10) begin
+      fail($sformatf("bench error: the other subordinate stalled %0d cycles, not 10", other_stalls));
+    end
+
+    // clamping
+    for (int value_written = 0; value_written < 16; value_written++) begin
+      ahb_write(ADDR_USERS, value_written);
+      ahb_read(ADDR_USERS, value);
+    end
+    foreach (forget_values[i]) begin
+      ahb_write(ADDR_FORGET, forget_values[i]);
+      ahb_read(ADDR_FORGET, value);
+    end
+
+    // haddr[1:0] and hsize are ignored
+    list.delete();
+    x = xfer(1, ADDR_USERS + 2, 1, 32'h5);
+    x.size = 3'b000;
+    list.push_back(x);
+    x = xfer(1, ADDR_USERS + 3, 0, 0);
+    x.size = 3'b001;
+    list.push_back(x);
+    ahb_run(list, rdata);
+    if (rdata[1] !== 32'h5) begin
+      fail("a byte write with haddr[1:0] set did not write the register whole");
+    end
+
+    // read-only and unmapped addresses ignore writes
+    list.delete();
+    foreach (ignored[i]) begin
+      list.push_back(xfer(1, ignored[i], 1, 32'hFFFF_FFFF));
+      list.push_back(xfer(1, ignored[i], 0, 0));
+    end
+    for (int a = 0; a < 4; a++) begin
+      list.push_back(xfer(1, 12'(4 * a), 0, 0));
+    end
+    ahb_run(list, rdata);
+    settle_config();
+
+    // a write to a read-only register raises no CFG_PENDING
+    list.delete();
+    list.push_back(xfer(1, ADDR_ERRORS, 1, 32'h1));
+    list.push_back(xfer(1, ADDR_STATUS, 0, 0));
+    ahb_run(list, rdata);
+    if (rdata[1][1] !== 1'b0) begin
+      fail("a write to ERRORS raised STATUS.CFG_PENDING");
+    end
+
+    // the configuration reaches the snapshots
+    configure(1, 'hE800, 'h80);
+    queue_snapshot(KIND_FADING, 1, 0);
+    queue_snapshot(KIND_FADING, 1, 0);
+    queue_snapshot(KIND_FADING, 1, 0);
+    wait_ingress_idle(100000);
+    wait_predictions(snapshot_bound(1));
+    check_quiet();
+  endtask
+
+  task automatic test_stream_errors();
+    int users;
+    users = 2;
+    configure(users, 'hF000, 'h100);
+    egress_mode = EGRESS_RANDOM;
+    egress_ready_percent = 80;
+    queue_snapshot(KIND_FADING, users, 10);
+    queue_snapshot(KIND_FADING, users, 10);
+
+    // tlast early
+    queue_beats(KIND_FADING, 30, 29, 10, 3);
+    queue_snapshot(KIND_FADING, users, 10);
+    queue_snapshot(KIND_FADING, users, 10);
+
+    // tlast on the first beat
+    queue_beats(KIND_FADING, 1, 0, 0, 1);
+    queue_snapshot(KIND_FADING, users, 10);
+    queue_snapshot(KIND_FADING, users, 10);
+
+    // tlast late
+    queue_beats(KIND_FADING, 64 * users + 5, 64 * users + 4, 10, 3);
+    queue_snapshot(KIND_FADING, users, 10);
+    queue_snapshot(KIND_FADING, users, 10);
+
+    // tlast missing: the next snapshot is taken into the dropped one
+    queue_beats(KIND_FADING, 64 * users, -1, 10, 3);
+    queue_snapshot(KIND_FADING, users, 10);
+    queue_snapshot(KIND_FADING, users, 10);
+    queue_snapshot(KIND_FADING, users, 10);
+    wait_ingress_idle(400000);
+    wait_predictions(snapshot_bound(users));
+    check_quiet();
+    if (model.dropped != 4) begin
+      fail($sformatf("bench error: the reference dropped %0d snapshots", model.dropped));
+    end
+
+    // BUSY.INGEST while a snapshot is open
+    begin
+      logic [31:0] value;
+      queue_beats(KIND_FADING, 20, -1, 0, 1);
+      wait_ingress_idle(1000);
+      repeat (10) @(posedge hclk);
+      ahb_read(ADDR_STATUS, value);
+      if (value[2] !== 1'b1) begin
+        fail($sformatf("STATUS reads %08h with a snapshot open", value));
+      end
+      queue_beats(KIND_FADING, 64 * users - 20, 64 * users - 21, 0, 1);
+      wait_ingress_idle(1000);
+      wait_predictions(snapshot_bound(users));
+      check_quiet();
+    end
+  endtask
+
+  task automatic test_resets();
+    int users;
+    int beat;
+    int id;
+    int opened;
+    logic [31:0] value;
+    ahb_xfer_t list[$];
+    logic [31:0] rdata[$];
+
+    users = 2;
+    configure(users, 'hF000, 'h100);
+    egress_mode = EGRESS_RANDOM;
+    egress_ready_percent = 80;
+    queue_snapshot(KIND_FADING, users, 10);
+    queue_snapshot(KIND_FADING, users, 10);
+    wait_ingress_idle(100000);
+    wait_predictions(snapshot_bound(users));
+
+    // core reset at a random beat of INGEST, with status reads inside it
+    beat = traffic.between(1, 64 * users - 2);
+    queue_snapshot(KIND_FADING, users, 0);
+    while (open_beats.size() < beat) begin
+      @(posedge clk);
+    end
+    fork
+      core_reset(64);
+      begin
+        repeat (12) @(posedge hclk);
+        ahb_read(ADDR_STATUS, value);
+        if (value[1:0] !== 2'b11) begin
+          fail($sformatf("STATUS reads %08h during a core reset", value));
+        end
+        ahb_read(ADDR_CTRL, value);
+        ahb_read(ADDR_USERS, value);
+      end
+      begin
+        repeat (4) @(posedge clk);
+        queue_snapshot(KIND_FADING, users, 0);
+      end
+    join
+    wait_ingress_idle(2000);
+    if (reset_release_cycle + 3 > first_beat_cycle[snapshots_opened - 1]) begin
+      fail("a beat was taken before the configuration could have been sent again");
+    end
+    settle_config();
+    queue_snapshot(KIND_FADING, users, 10);
+    wait_ingress_idle(100000);
+    wait_predictions(snapshot_bound(users));
+    check_quiet();
+
+    // core reset at a random beat of PREDICT, at its minimum length
+    queue_snapshot(KIND_FADING, users, 10);
+    wait_kept(snapshots_kept_total + 1, 100000);
+    beat = traffic.between(1, 64 * users - 2);
+    while (prediction_beats[newest_kept] < beat) begin
+      @(posedge clk);
+    end
+    fork
+      core_reset(16);
+      begin
+        repeat (2) @(posedge clk);
+        queue_snapshot(KIND_FADING, users, 0);
+      end
+    join
+    wait_ingress_idle(2000);
+    settle_config();
+    queue_snapshot(KIND_FADING, users, 10);
+    wait_ingress_idle(100000);
+    wait_predictions(snapshot_bound(users));
+    check_quiet();
+
+    // hclk stops once it has seen a core reset, so the release cannot reach the register port
+    wait (!ahb_lock);
+    opened = snapshots_opened;
+    fork
+      core_reset(40);
+      begin
+        repeat (30) @(posedge clk);
+        @(negedge hclk);
+        hclk_hold = 1'b1;
+      end
+    join
+    queue_snapshot(KIND_FADING, users, 0);
+    repeat (400) @(posedge clk);
+    if (snapshots_opened != opened) begin
+      fail("a snapshot opened after a core reset while hclk was stopped");
+    end
+    hclk_hold = 1'b0;
+    wait_ingress_idle(2000);
+    settle_config();
+    queue_snapshot(KIND_FADING, users, 10);
+    wait_ingress_idle(100000);
+    wait_predictions(snapshot_bound(users));
+
+    // AHB reset in a write's data phase; the write does not happen
+    ahb_claim();
+    id = ahb_push(xfer(1, ADDR_FORGET, 1, 'hD00D));
+    wait_data_phase(id);
+    hresetn = 1'b0;
+    id = ahb_push(xfer(1, ADDR_REGULARIZE, 1, 'h777));
+    repeat (2) @(posedge hclk);
+    ahb_withdraw = 1'b1;
+    wait_ahb_done(id);
+
+    // a transfer waits on the bus through the reset and is taken in the first cycle after it
+    id = ahb_push(xfer(1, ADDR_USERS, 1, users));
+    @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    wait_ahb_done(id);
+    ahb_release();
+    ahb_read(ADDR_FORGET, value);
+    ahb_read(ADDR_REGULARIZE, value);
+    ahb_read(ADDR_USERS, value);
+    if (reg_users != users) begin
+      fail("a write in the first cycle after an AHB reset was lost");
+    end
+
+    // AHB reset in a read's wait state
+    ahb_claim();
+    id = ahb_push(xfer(1, ADDR_STATUS, 0, 0));
+    wait_data_phase(id);
+    hresetn = 1'b0;
+    repeat (4) @(negedge hclk);
+    hresetn = 1'b1;
+    wait_ahb_done(id);
+    ahb_release();
+    configure(users, 'hF000, 'h100);
+
+    // the restart that the AHB reset requested makes the next snapshot fresh
+    queue_snapshot(KIND_FADING, users, 10);
+    queue_snapshot(KIND_FADING, users, 10);
+    wait_ingress_idle(100000);
+    wait_predictions(snapshot_bound(users));
+
+    // both resets at their minimum lengths, at a random cycle of back-to-back traffic
+    for (int n = 0; n < 4; n++) begin
+      queue_snapshot(KIND_FADING, users, 10);
+    end
+    repeat (traffic.between(100, 3 * snapshot_bound(users))) @(posedge clk);
+    fork
+      both_resets();
+      begin
+        repeat (17) @(posedge clk);
+        queue_snapshot(KIND_FADING, 8, 0);
+      end
+      begin
+        repeat (5) @(posedge hclk);
+        ahb_read(ADDR_USERS, value);
+      end
+    join
+    settle_config();
+    if (core_cfg.users != 8) begin
+      fail("bench error: the defaults did not return");
+    end
+    wait_ingress_idle(4000);
+    repeat (60) @(posedge hclk);
+    ahb_read(ADDR_STATUS, value);
+    if (value[31:16] !== 16'd1) begin
+      fail($sformatf("STATUS reads %08h after the first snapshot on the defaults", value));
+    end
+
+    // the long SOLVE of eight users is cut short by a core reset
+    repeat (2000) @(posedge clk);
+    core_reset(16);
+    configure(users, 'hF000, 'h100);
+    queue_snapshot(KIND_FADING, users, 10);
+    queue_snapshot(KIND_FADING, users, 10);
+    wait_ingress_idle(100000);
+    wait_predictions(snapshot_bound(users));
+    check_quiet();
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] value;
+    int users;
+    int kept;
+
+    // core reset over a configuration write's crossing
+    for (int offset = 0; offset < 24; offset++) begin
+      users = 1 + offset % 2;
+      ahb_write(ADDR_USERS, users);
+      ahb_write(ADDR_FORGET, 'hC000 + 977 * offset);
+      repeat (offset) @(posedge clk);
+      core_reset(16);
+      settle_config();
+      kept = snapshots_kept_total;
+      queue_snapshot(KIND_FADING, users, 0);
+      wait_ingress_idle(2000);
+      if (snapshots_kept_total != kept + 1) begin
+        fail($sformatf("core reset %0d cycles into a write: the written user count was not used", offset));
+      end
+      repeat (40) @(posedge hclk);
+      ahb_read(ADDR_STATUS, value);
+      if (value[31:16] !== 16'd1) begin
+        fail($sformatf("core reset %0d cycles into a write: STATUS reads %08h", offset, value));
+      end
+      ahb_read(ADDR_ERRORS, value);
+      if (value !== 32'd0) begin
+        fail($sformatf("core reset %0d cycles into a write: ERRORS reads %08h", offset, value));
+      end
+    end
+    core_reset(16);
+
+    // AHB reset over a configuration write's crossing
+    for (int offset = 0; offset < 10; offset++) begin
+      ahb_write(ADDR_USERS, 1);
+      ahb_write(ADDR_REGULARIZE, 'h5555);
+      repeat (offset) @(posedge hclk);
+      ahb_reset(4);
+      settle_config();
+      queue_beats(KIND_FADING, 64, 63, 0, 1);
+      wait_ingress_idle(2000);
+      repeat (40) @(posedge hclk);
+      ahb_read(ADDR_ERRORS, value);
+      if (value[15:0] !== 16'(model.dropped)) begin
+        fail($sformatf("AHB reset %0d cycles into a write: the core did not take the default user count",
+                       offset));
+      end
+    end
+
+    // the whole word arrived: predictions on the last configuration
+    configure(1, 'hE321, 'h123);
+    queue_snapshot(KIND_FADING, 1, 0);
+    queue_snapshot(KIND_FADING, 1, 0);
+    queue_snapshot(KIND_FADING, 1, 0);
+    wait_ingress_idle(100000);
+    wait_predictions(snapshot_bound(1));
+    check_quiet();
+  endtask
+
+  task automatic test_degenerate();
+    // all-zero history with no regularization
+    configure(1, 'hF2DD, 0);
+    queue_snapshot(KIND_ZERO, 1, 0);
+    queue_snapshot(KIND_ZERO, 1, 0);
+    wait_ingress_idle(200000);
+    wait_predictions(snapshot_bound(1));
+    check_quiet();
+
+    // static channel with no regularization
+    queue_snapshot(KIND_STATIC, 1, 0);
+    queue_snapshot(KIND_STATIC, 1, 0);
+    queue_snapshot(KIND_STATIC, 1, 0);
+    queue_snapshot(KIND_STATIC, 1, 0);
+    wait_ingress_idle(200000);
+    wait_predictions(snapshot_bound(1));
+    check_quiet();
+
+    // full-scale user until the correlations saturate
+    configure(1, 'hFFFF, 'h100);
+    request_restart();
+    for (int n = 0; n < 40; n++) begin
+      queue_snapshot(KIND_FULL, 1, 0);
+    end
+    wait_ingress_idle(2000000);
+    wait_predictions(snapshot_bound(1));
+    check_quiet();
+    if (model.corr_saturations == 0) begin
+      fail("bench error: the full-scale case did not saturate in the reference");
+    end
+    if (model.solver_stops == 0) begin
+      fail("bench error: no solve stopped in the reference");
+    end
+
+    // fading data with no regularization
+    configure(2, 'hE000, 0);
+    for (int n = 0; n < 4; n++) begin
+      queue_snapshot(KIND_FADING, 2, 0);
+    end
+    wait_ingress_idle(200000);
+    wait_predictions(snapshot_bound(2));
+    check_quiet();
+  endtask
+
+  task automatic test_virus();
+    int count;
+    int last;
+    count = 10;
+    egress_mode = EGRESS_READY;
+    for (int n = 0; n < count; n++) begin
+      queue_snapshot(KIND_RANDOM, 8, 0);
+    end
+    last = count - 2;
+    wait_kept(count, 12 * snapshot_bound(8));
+    while (prediction_beats[last] < 512) begin
+      @(posedge clk);
+      if (cycle > 30 * snapshot_bound(8)) begin
+        fail("the virus predictions did not leave");
+        return;
+      end
+    end
+    $display("FIGURE snapshot_cycles %0d", first_beat_cycle[count - 1] - first_beat_cycle[count - 2]);
+    $display("FIGURE virus_from_ns %0.1f", prediction_first_time[last]);
+    $display("FIGURE virus_to_ns %0.1f", prediction_last_time[last]);
+    if (model.snapshots != count) begin
+      fail("bench error: virus snapshots were not all kept in the reference");
+    end
+    if (model.last_mask != 9'h1FF) begin
+      fail("bench error: the virus window does not have every slot valid");
+    end
+  endtask
+
+  // vectors of the model in tests/cases
+  logic [31:0] vector_index[64];
+  logic [31:0] vector_record[2048];
+  logic [127:0] vector_in[16384];
+  logic [127:0] vector_out[16384];
+
+  task automatic test_vectors();
+    int cases;
+    int snapshots;
+    int beats_in;
+    int beats_out;
+    int in_at;
+    int out_at;
+    int kept;
+    int count;
+    logic [31:0] word[8];
+    logic [31:0] value;
+
+    $readmemh("tests/cases/index.hex", vector_index);
+    cases = int'(vector_index[0]);
+    if (cases < 1) begin
+      fail("no cases in tests/cases/index.hex");
+    end
+    for (int c = 0; c < cases; c++) begin
+      snapshots = int'(vector_index[3 * c + 1]);
+      beats_in = int'(vector_index[3 * c + 2]);
+      beats_out = int'(vector_index[3 * c + 3]);
+      $readmemh($sformatf("tests/cases/case%0d_snap.hex", c), vector_record);
+      $readmemh($sformatf("tests/cases/case%0d_in.hex", c), vector_in);
+      $readmemh($sformatf("tests/cases/case%0d_out.hex", c), vector_out);
+      both_resets();
+      settle_config();
+      in_at = 0;
+      out_at = 0;
+      for (int n = 0; n < snapshots; n++) begin
+        for (int w = 0; w < 8; w++) begin
+          word[w] = vector_record[8 * n + w];
+        end
+        if (word[1][0]) begin
+          core_reset(16);
+        end
+        ahb_write(ADDR_USERS, word[2]);
+        ahb_write(ADDR_FORGET, word[3]);
+        ahb_write(ADDR_REGULARIZE, word[4]);
+        if (word[1][1]) begin
+          ahb_write(ADDR_CTRL, 32'h3);
+        end
+        settle_config();
+        ahb_read(ADDR_CTRL, value);
+
+        kept = snapshots_kept_total;
+        count = int'(word[0]);
+        for (int b = 0; b < count; b++) begin
+          ingress_data.push_back(vector_in[in_at + b]);
+          ingress_last.push_back(b == count - 1);
+          ingress_gap.push_back(traffic.below(100) < 10 ? 1 : 0);
+        end
+        in_at += count;
+        wait_ingress_idle(4 * snapshot_bound(8));
+
+        // the two references against each other
+        if ((snapshots_kept_total > kept) != word[1][2]) begin
+          fail($sformatf("case %0d snapshot %0d: the references disagree on keeping it", c, n));
+        end
+        if (snapshots_kept_total > kept) begin
+          if (model.last_fresh != word[1][3]) begin
+            fail($sformatf("case %0d snapshot %0d: the references disagree on freshness", c, n));
+          end
+          foreach (model.prediction[b]) begin
+            if (model.prediction[b] !== vector_out[out_at + b]) begin
+              fail($sformatf("case %0d snapshot %0d beat %0d: the references predict %032h and %032h", c, n, b,
+                             model.prediction[b], vector_out[out_at + b]));
+              break;
+            end
+          end
+          out_at += model.prediction.size();
+          wait_predictions(snapshot_bound(8));
+        end
+        if (model.snapshots != int'(word[5]) || model.dropped != int'(word[6][15:0]) ||
+            model.corr_saturations != int'(word[7][15:0]) || model.solver_stops != int'(word[7][31:16])) begin
+          fail($sformatf("case %0d snapshot %0d: the references disagree on the counters", c, n));
+        end
+        check_quiet();
+      end
+      if (in_at != beats_in || out_at != beats_out) begin
+        fail($sformatf("case %0d: %0d beats in and %0d out, the index gives %0d and %0d", c, in_at, out_at,
+                       beats_in, beats_out));
+      end
+    end
+  endtask
+
+  // start and dispatch
+  initial begin
+    failures = 0;
+    verbose = $test$plusargs("verbose");
+    cycle = 0;
+    hclk_edge = 0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "traffic";
+    end
+    model = new();
+    source = new(64'(seed) * 7 + 1);
+    traffic = new(64'(seed) * 13 + 5);
+    channel = new(source, 9000.0, 24);
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    hwdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ingress_wait = 0;
+    ingress_flush = 1'b0;
+    egress_mode = EGRESS_READY;
+    egress_ready_percent = 100;
+    egress_taken = 0;
+    egress_mismatches = 0;
+    snapshot_open = 1'b0;
+    snapshots_opened = 0;
+    snapshots_kept_total = 0;
+    beats_taken = 0;
+    newest_kept = 0;
+    newest_users = 1;
+    absorb_until = 0;
+    reset_seen = 1'b0;
+    in_core_reset = 1'b0;
+    reset_release_cycle = 0;
+    core_cfg_known = 1'b0;
+    core_enable = 1'b1;
+    core_unconfigured = 1'b1;
+    address_busy = 1'b0;
+    data_busy = 1'b0;
+    data_ours = 1'b0;
+    other_waits = 0;
+    other_ready = 1'b1;
+    other_stalls = 0;
+    ahb_next_id = 0;
+    ahb_done_id = 0;
+    ahb_lock = 1'b0;
+    ahb_withdraw = 1'b0;
+    core_enable_known = 1'b1;
+    restart_from_ahb_reset = 1'b0;
+    registers_reset();
+    last_cfg_write_edge = 0;
+    last_write_restart = 1'b0;
+    ahb_reset_seen = 1'b0;
+    in_ahb_reset = 1'b0;
+    mon_phase = 0;
+    mon_write_pending = 1'b0;
+    mon_rst_n = 1'b0;
+    rst_n_stable = 0;
+    status_settled = 0;
+    read_snapshots = 0;
+    read_dropped = 0;
+    read_corr = 0;
+    read_stops = 0;
+    read_solve_cycles = 0;
+    max_solve_cycles = 0;
+    previous_valid = 1'b0;
+    previous_ready = 1'b1;
+    data_index = 0;
+
+    // both resets at their minimum lengths from the power-up state
+    fork
+      begin
+        repeat (16) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join
+    settle_config();
+
+    case (test_name)
+      "traffic": test_traffic();
+      "config": test_config();
+      "ahb": test_ahb();
+      "stream_errors": test_stream_errors();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "degenerate": test_degenerate();
+      "virus": test_virus();
+      "vectors": test_vectors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (model.solves > 0) begin
+      report_solve_cycles();
+    end
+    $display("bench %s: %0d snapshots kept, %0d beats in, %0d beats out, %0d cycles", test_name,
+             snapshots_kept_total, beats_taken, egress_taken, cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    longint limit;
+    limit = 300000;
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "config": limit = 400000;
+      "degenerate": limit = 600000;
+      "virus": limit = 700000;
+      "vectors": limit = 1500000;
+      default: limit = 300000;
+    endcase
+    #(1ns);
+    while (cycle < limit) begin
+      @(posedge clk);
+    end
+    fail("watchdog: the test did not finish");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
