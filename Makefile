@@ -1,0 +1,31 @@
+SHELL := /bin/bash
+CONFIG := signoff/chp.toml
+PDK_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: test model-test vectors-check bench early views signoff
+
+# what CI runs
+test: model-test bench place early check-floorplan
+
+model-test:
+	python3 -m pytest -q model
+
+# the bench, its design description and, once the bench passes, its mutants
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j 4
+
+# constraints and taps of the placed design
+early: $(FLOW_DIR)/4_place.odb
+	signoff run $(CONFIG) --early $(FLOW_DIR)/4_place.def --out build/signoff/early -j 4
+
+# macro power views without the kit's placeholder internal power
+views: $(foreach m,$(MACROS),build/views/$(m).lib)
+build/views/%.lib: scripts/macro_power_views.py
+	python3 scripts/macro_power_views.py build/views $(PDK_LIB)/$*.lib
+
+signoff: views route
+	signoff run $(CONFIG) -j 8

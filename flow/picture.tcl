@@ -1,0 +1,10 @@
+# placement and estimated congestion of one stage, drawn from its DEF
+source flow/settings.tcl
+set stage $::env(PICTURE_STAGE)
+read_lefs
+read_def $build_dir/$stage.def
+
+save_image -resolution 0.25 -display_option {"Layers/*" false} -display_option {"Nets/*" false} \
+    $build_dir/$stage.png
+save_image -resolution 0.4 -display_option {"Layers/*" false} -display_option {"Nets/*" false} \
+    -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} $build_dir/${stage}_congestion.png

@@ -1,0 +1,37 @@
+source flow/settings.tcl
+load_corner_stage 5_cts
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_case_analysis [get_ports scan_en]
+run_hook route
+
+# global route and repair
+global_route -congestion_report_file $build_dir/6_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_route -congestion_report_file $build_dir/6_congestion.rpt
+
+# detailed route
+detailed_route -output_drc $build_dir/6_route_drc.rpt
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# timing on extracted wires at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_design_area
+
+save_stage 6_final

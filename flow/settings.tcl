@@ -1,0 +1,172 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set vt_flavours {R L SL}
+set memory_masters {fakeram_256x128 fakeram7_64x256 fakeram7_128x64}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set threads 8
+
+# stage files
+set build_dir build/flow
+set netlist build/synth/chp.v
+set func_sdc constraints/func.sdc
+if {[info exists ::env(FLOW_BUILD)]} { set build_dir $::env(FLOW_BUILD) }
+if {[info exists ::env(FLOW_NETLIST)]} { set netlist $::env(FLOW_NETLIST) }
+
+# floorplan
+# the outline is W x H with W = 1.6 H and the north-east corner (W/4 by H/3) cut out for the
+# precoder's weight memory. The height is sized from the synthesis at LANES = 5, whose cells
+# (flops counted as scan flops), taps and macros fill 63% of the core without the notch, rounded
+# up to 2.16 um. An empty die_height sizes the die from the netlist instead.
+set die_height 228.96
+set aspect 1.6
+set notch_width_share 0.25
+set notch_height_share [expr {1.0 / 3}]
+set start_utilization 0.63
+set core_margin 2.16
+set history_channel 12.0
+set corr_channel 20.0
+set corr_row_gap 2.16
+set tap_channel 10.0
+set macro_halo 1.08
+set tap_distance 25
+
+# pins
+set vertical_edge_layer M4
+set horizontal_edge_layer M5
+set pin_length 0.192
+set wall_pin_gap 0.096
+set stream_pin_pitch 0.192
+set south_pin_pitch 0.288
+
+# power grid
+set rail_width 0.018
+set m5_strap {0.12 5.4}
+set m6_strap {0.288 5.4}
+set m7_strap {0.544 10.8}
+set m8_strap {1.6 12.5}
+set m9_strap {1.6 25.0}
+set bump_pitch 50.0
+set bump_pad 16.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# scan
+set chains 16
+set fabric_chain 15
+set scan_flop SDFHx1_ASAP7_75t_R
+
+# placement
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFL* DFFASR* DHL* DLL* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+set setup_margin 0
+set place_density 0.70
+set signal_layers M2-M7
+set clock_layers M4-M7
+set max_signal_layer M7
+set max_slvt_share 0.25
+set max_utilization 0.72
+set max_region_density 0.90
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_max_skew 20
+set hold_margin 5
+
+# routing
+set fill_cells {}
+foreach vt $vt_flavours {
+    foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${fill}_ASAP7_75t_$vt }
+}
+
+# region budgets
+# placed cell area (um2) that each region may hold, from the planned unit sizes at LANES = 5 and
+# about 0.14 um2 a cell, hold buffers included: the correlation lanes, update and lane multiplexers
+# in the middle band, the predictor, egress and register port in the strip, the solver and the
+# correlation store registers east.
+set region_budgets {middle 7000 strip 7000 east 2500 tap_row 400 channels 1000 channels_north 1000}
+
+proc read_lefs {} {
+    global tech_lef lef_dir vt_flavours memory_masters
+    read_lef $tech_lef
+    foreach vt $vt_flavours {
+        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach memory $memory_masters {
+        read_lef $lef_dir/$memory.lef
+    }
+}
+
+proc read_kit {} {
+    read_lefs
+    read_slow_libs
+}
+
+# slow corner
+# a picosecond library comes first, since the first one read sets the units
+proc read_slow_libs {} {
+    global lib_dir vt_flavours memory_masters
+    foreach vt $vt_flavours {
+        set tag [dict get {R RVT L LVT SL SLVT} $vt]
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${tag}_SS_nldm_*.lib.gz] 0]
+        }
+    }
+    foreach memory $memory_masters {
+        read_liberty $lib_dir/$memory.lib
+    }
+}
+
+# slow and fast corners, for the stages behind the clock tree
+# the memories have a typical view alone, which both corners take with its derate.
+proc read_corner_libs {} {
+    global lib_dir vt_flavours memory_masters
+    define_corners slow fast
+    foreach corner {slow fast} tag {SS FF} {
+        foreach vt $vt_flavours {
+            set flavour [dict get {R RVT L LVT SL SLVT} $vt]
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+            foreach group {AO INVBUF OA SIMPLE} {
+                read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib.gz] 0]
+            }
+        }
+        foreach memory $memory_masters {
+            read_liberty -corner $corner $lib_dir/$memory.lib
+        }
+    }
+}
+
+proc load_corner_stage {name} {
+    global build_dir threads
+    set_thread_count $threads
+    read_corner_libs
+    read_db $build_dir/$name.odb
+}
+
+proc load_stage {name} {
+    global build_dir threads
+    set_thread_count $threads
+    read_slow_libs
+    read_db $build_dir/$name.odb
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    write_def $build_dir/$name.def
+}
+
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        source $::env(FLOW_HOOKS)/$name.tcl
+    }
+}
+
+proc um {value} {
+    return [expr {round($value * 1000)}]
+}
