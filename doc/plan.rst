@@ -14,6 +14,9 @@ and the register port runs at 400 MHz. The chip carries four blocks, one for eac
 
 L, the number of complex MAC lanes in the correlation engine and again in the predictor, is ``LANES`` in
 ``chp_pkg``. It is accepted from 2 to 5 and set to bring the cell count nearest the planned 80,000.
+The first synthesis of the whole design gave 68,867 cells at L = 4 and 75,661 at L = 5, so L is 5. The
+synthesis used by the layout gives 78,868 cells with 14,640 registers at L = 5, and the planned size stays about
+80,000.
 
 Data flow
 =========

@@ -1,7 +1,7 @@
 package chp_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 5;
 
   // snapshot geometry
   localparam int USERS = 8;
