@@ -1,0 +1,54 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Slacks are at SS (0.63 V, 100 C) on the func mode, with ideal clocks
+before the clock tree. Area is cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-l4
+     - 1d7fff5 and the units of 30335b4 before integration
+     - synthesis
+     - 68,867
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 42,966
+     - sizing.rst
+   * - synth-l5
+     - the same RTL with LANES = 5
+     - synthesis
+     - 75,661
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 43,995
+     - sizing.rst
+   * - place-l5
+     - c142758
+     - global and detailed placement
+     - 78,868 synthesized, 85,204 placed
+     - +4.5
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 46,879
+     - place_l5.rst
