@@ -19,7 +19,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j 4
 
 # constraints and taps of the placed design
-early: $(FLOW_DIR)/4_place.odb
+early: views $(FLOW_DIR)/4_place.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/4_place.def --out build/signoff/early -j 4
 
 # macro power views without the kit's placeholder internal power
