@@ -201,10 +201,11 @@ Registers
      - STATUS
      - RO
      - [0] CORE_RESET, [1] CFG_PENDING, [5:2] BUSY (INGEST, ABSORB, SOLVE, PREDICT), [31:16] SNAPSHOTS
-     - 0x1
+     - 0x3
      - CORE_RESET is 1 while the core is in reset as seen on hclk. CFG_PENDING is 1 from a write to CTRL, USERS,
-       FORGET or REGULARIZE, or from either reset, until the core holds the register values. SNAPSHOTS counts kept
-       snapshots.
+       FORGET or REGULARIZE, or from either reset, until the core holds the register values. BUSY bit 2 is 1 while a
+       snapshot is open, and bits 3 to 5 from a phase's start to its end; a phase that waits counts as idle.
+       SNAPSHOTS counts kept snapshots.
    * - 0x014
      - ERRORS
      - RO

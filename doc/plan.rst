@@ -486,7 +486,101 @@ Minimum reset lengths (derived in Reset timing):
    * - rst_n
      - 16 clk cycles
    * - hresetn
-     - 4 hclk cycles
+     - 5 hclk cycles
+
+Reset timing
+============
+
+Both resets are synchronous, and each is also passed to the other clock domain through a two-stage synchronizer.
+In the derivation below Tc is the core period (813.8 ps) and Th the register port period (2.5 ns). A signal that
+changes at time t reaches the output of a synchronizer at the second or third edge of the receiving clock after t,
+that is more than one and at most three receiving periods later. The third edge covers a first stage that samples
+the change while it is still settling and resolves to the old value.
+
+Core reset
+----------
+
+The core registers rst_n once. If rst_n is low at the clk edges E1 to EN, the registered reset is high from E1 to
+E(N+1), and every core register is reset at the edges E2 to E(N+1). The registered reset is ORed into every clock
+gate enable. The gate's latch is open while clk is low, so the gated registers receive E2 as well, and the gate
+adds no cycle. A single cycle of rst_n therefore clears every pipeline of the core. s_axis_tready and m_axis_tvalid
+pass one AND with rst_n and are low from the first cycle.
+
+The length is set by the configuration handshake. The register port sees the core reset at most 3 Th after E1 and
+withdraws its request at the next hclk edge, at most 4 Th after E1. The core sees the request fall at most 3 Tc
+after that. The request must have fallen in the core before the core leaves reset. Otherwise the core could load
+the old word again and acknowledge it, and the register port would take that acknowledge for the word it sends
+next, which the core would then never load. This requires
+
+   N Tc >= 4 Th + 3 Tc = 12.44 ns, that is N >= 15.3.
+
+rst_n must therefore be low for at least 16 clk cycles.
+
+The status handshake needs less. The core withdraws its status request at E2, and the register port sees it low
+at most 3 Th later, which must come before the register port leaves its own side of the reset at least Th after
+E(N+1). This gives N >= 8. An acknowledge that the register port gave just before it saw the reset reaches the
+core at most 3 Th + 3 Tc after E1, and the core must see it before it sends a new word at E(N+2). This gives
+N >= 12.
+
+AHB reset
+---------
+
+If hresetn is low at the hclk edges H1 to HM, every hclk register is reset at each of these edges, hreadyout is
+high from H1, and no transfer is taken. The first edge that can take a transfer or start a handshake is H(M+1).
+The core sees hresetn fall at most 3 Tc after it falls, which is before H1 + 3 Tc.
+
+The length is set by the status handshake. The core withdraws its status request at most 4 Tc after hresetn falls,
+that is at most 1.3 Th after H1. The first synchronizer stage of the register port samples the fall at H3 at the
+latest, may resolve to the old value there, and the request reads low after H5 at the latest. Until then the
+register port could copy the status word from a request that the core has already withdrawn, while the core
+loads a new word. The first edge with hresetn high must come after H5, so M >= 5.
+
+The configuration handshake needs one cycle less. The core loads the configuration word only while it sees the
+request, which falls at most 3 Tc after H1, before H2. The acknowledge of such a load reads high at the register
+port by H4 at the latest, so a first new request at H(M+1) >= H5 sees it and waits for it to fall. This gives
+M >= 4, with a margin of only 59 ps on the bound 3 Tc < Th.
+
+hresetn must therefore be low for at least 5 hclk cycles.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - bound
+     - minimum
+   * - rst_n
+     - configuration request withdrawn and seen in the core, 4 Th + 3 Tc
+     - 16 clk cycles
+   * - hresetn
+     - status request withdrawn and seen at the register port, H1 + 1.3 Th + 3 Th
+     - 5 hclk cycles
+
+When both resets are applied together, each side meets its own bound, so the same minimum lengths hold.
+
+What each reset clears
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - rst_n
+     - the sequencer (phases, head, restart and drop state), the ingress and every engine, the counters and
+       SOLVE_CYCLES, the egress stream, the core side of both handshakes, and the configuration held by the core.
+       At the register port it raises STATUS.CORE_RESET and CFG_PENDING, withdraws the configuration request,
+       and reads 0 from the status registers until the core reports again.
+     - the registers of the register port, the handshake data registers, the phase contexts, the memories
+   * - hresetn
+     - the registers of the register port to their reset values, a transfer in its data phase, the register port
+       side of both handshakes, and the status copies. It requests a restart with the next configuration word.
+       In the core it clears the configuration acknowledge and the status request.
+     - the configuration held by the core, which stays in use until the register defaults arrive, and all core
+       state
 
 Scan and clock gating
 =====================

@@ -2,10 +2,14 @@ include = "signoff/chp.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/chp.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$synth/chp.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -68,7 +72,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 lib = { slow = "build/views/fakeram7_128x64.lib", typical = "build/views/fakeram7_128x64.lib", fast = "build/views/fakeram7_128x64.lib" }
 
 [power]
-workload = "test=virus"
+workload = "test=virus,seed=9"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
 macro_mw.fakeram_256x128 = 4.0
@@ -85,3 +89,36 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 what = "constant_output"
 names = ["hresp"]
 reason = "the register port never signals an error, so hresp is tied to OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every transfer is a 32-bit access to a word, so hsize and the byte address are ignored; NONSEQ and SEQ are treated alike; no register has bits above 23"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_config_xfer.acknowledge", "u_control.u_config_xfer.request", "u_control.u_status_xfer.acknowledge", "u_control.u_status_xfer.request"]
+reason = "the request and acknowledge of the two four-phase handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_control.u_sync_ahb_reset.stage"]
+reason = "the AHB reset clears the core side of both handshakes through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.rst"]
+reason = "the core reset clears the register port's side of both handshakes through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_status_xfer.word"]
+to = ["u_control.u_status_xfer.status_ahb"]
+reason = "the status word is held from before the request rises until the acknowledge has fallen, and is loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_config_xfer.word"]
+to = ["u_control.u_config_xfer.cfg"]
+reason = "the configuration word is held from before the request rises until the acknowledge has fallen, and is loaded on the synchronized request"

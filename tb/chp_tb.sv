@@ -875,7 +875,7 @@ module chp_tb;
   task automatic both_resets();
     fork
       core_reset(16);
-      ahb_reset(4);
+      ahb_reset(5);
     join
   endtask
 
@@ -1213,7 +1213,7 @@ module chp_tb;
     while (expect_data.size() > 40) begin
       @(posedge clk);
     end
-    ahb_reset(4);
+    ahb_reset(5);
     wait_predictions(snapshot_bound(1));
     settle_config();
     if (core_cfg.users != 8 || core_cfg.mu != 'hF2DD || core_cfg.delta != 'h100) begin
@@ -1620,7 +1620,7 @@ module chp_tb;
       ahb_write(ADDR_USERS, 1);
       ahb_write(ADDR_REGULARIZE, 'h5555);
       repeat (offset) @(posedge hclk);
-      ahb_reset(4);
+      ahb_reset(5);
       settle_config();
       queue_beats(KIND_FADING, 64, 63, 0, 1);
       wait_ingress_idle(2000);
