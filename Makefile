@@ -6,10 +6,10 @@ MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: test model-test vectors-check bench early views signoff
+.PHONY: test model-test bench early views signoff route-check
 
 # what CI runs
-test: model-test bench place early check-floorplan
+test: model-test bench place early check-floorplan route-check
 
 model-test:
 	python3 -m pytest -q model
@@ -29,3 +29,13 @@ build/views/%.lib: scripts/macro_power_views.py
 
 signoff: views route
 	signoff run $(CONFIG) -j 8
+
+# the router's own violation count and the slacks that the routing stage reports
+route-check: $(FLOW_DIR)/6_final.odb
+	@violations=$$(grep 'Number of violations' $(FLOW_DIR)/6_final.log | tail -1 | awk '{sub(/\.$$/, "", $$NF); print $$NF}'); \
+	setup=$$(grep '^worst slack max' $(FLOW_DIR)/6_final.log | tail -1 | awk '{print $$NF}'); \
+	hold=$$(grep '^worst slack min' $(FLOW_DIR)/6_final.log | tail -1 | awk '{print $$NF}'); \
+	echo "routed: $$violations router violations, setup WNS $$setup ps, hold WNS $$hold ps"; \
+	test -n "$$violations" -a -n "$$setup" -a -n "$$hold" || { echo "route-check: a figure is missing from the log"; exit 1; }; \
+	test "$$violations" -eq 0 || exit 1; \
+	awk -v s="$$setup" -v h="$$hold" 'BEGIN { exit !(s >= 0 && h >= 0) }'
