@@ -52,3 +52,14 @@ before the clock tree. Area is cells, taps and macros.
      - not run
      - 46,879
      - place_l5.rst
+   * - route-l5
+     - c142758
+     - detailed routing, and a whole sign-off run
+     - 78,868 synthesized
+     - +8.2 at routing; +26.0 at sign-off (func, SS, extracted)
+     - 0.0
+     - +7.7 at routing; +8.2 at sign-off (FF)
+     - none reported
+     - 0
+     - 47,838
+     - route_l5.rst

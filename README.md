@@ -9,8 +9,9 @@ ports; a 32-bit AHB-Lite port carries the configuration and status. The block is
 
 ![placed layout](doc/chp_placed.png)
 
-The block is **not signed off**. It has been placed, not yet given a clock tree, routed or run through the whole
-sign-off.
+The block is **not signed off**. It is placed, given a clock tree and routed with no router violation; a first
+whole sign-off run passed timing in both modes at SS and FF, but there is no GDS yet, so DRC, LVS and the
+hand-off views are open, and power and IR drop have not been run to a result.
 
 ## Targets
 
@@ -24,7 +25,8 @@ sign-off.
 | starting utilization of the notched outline | 63% | 63.0% | c142758 | scripts/check_floorplan.tcl |
 | early sign-off on the placed DEF | pass | PARTIAL, no failure (lock, placement, sdc, constrained, exceptions) | c142758 | `make early` |
 | SLVT share | at most 25% of cells | 5.3% of 93,808 placed cells | c142758 | `make check-floorplan` |
-| setup and hold, both modes, SS and FF, extracted | met | not run | | open |
+| setup and hold, both modes, SS and FF, extracted | met | setup +26.0 ps (func SS), hold +8.2 ps (FF); slack check passed | c142758 | runs/route_l5.rst |
+| router violations after detailed routing | 0 | 0 | c142758 | runs/route_l5.rst, `make route-check` |
 | static IR drop at virus power | at most 2.4% per rail | not run | | open |
 | DRC and LVS on the GDS | stock-block level | not run | | open |
 | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | built by make | not built | | open |
@@ -33,8 +35,8 @@ sign-off.
 
 The test command, which CI runs, is `make test`: the model's tests, the sign-off command's lock, design, bench and
 mutant checks, synthesis and the layout through placement, the early sign-off on the placed DEF and the floorplan
-check. `make signoff` is meant to take the block to GDS and run the whole sign-off; its clock tree and routing
-stages exist but have not been run to completion from this commit.
+check, then the clock tree, detailed routing and the route check. `make signoff` runs the whole sign-off on the
+routed block; it has no GDS step yet, so its DRC and LVS checks fail.
 
 Needed on the machine: the ASAP7 kit and OpenROAD flow scripts ($FLOW_HOME), OpenROAD, Verilator, Python 3 with
 pytest and numpy, and the sign-off command `signoff`, which is the project's sign-off. The tool-specific parts
