@@ -51,7 +51,7 @@ runs by their record in runs/.
      - A registered s_axis_tready or m_axis_tvalid could be 1 at the first edge of reset, so a beat crossed while
        the logic behind it was reset.
      - blocking
-     - Both pass one AND with rst_n, which has a 250 ps input budget; hreadyout is high from the first edge of an
+     - Both pass one AND with rst_n, which has a 180 ps input budget; hreadyout is high from the first edge of an
        AHB reset.
      - the bench assertion in every run that no beat is taken or offered with rst_n low, ``+test=resets``,
        ``+test=reset_sweep``

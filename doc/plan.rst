@@ -651,4 +651,4 @@ The port budgets count from the mean clock arrival at the registers. The ingress
 and s_axis_tready comes from one, within the 325 ps budget. m_axis_tready enables the egress output register and the
 FIFO read through one mux level, which leaves about 425 ps of the period for that fan-out after the 365 ps budget.
 The AHB address phase is decoded into the hreadyout register within the 1.25 ns budget. rst_n has an input budget of
-250 ps, which leaves room for the AND on the two stream handshakes.
+180 ps, which leaves room for the AND on the two stream handshakes.

@@ -20,8 +20,8 @@ module chp_corr_engine
 );
 
   // cycles from a history read to the first product in the accumulator, and from the last read to the sum
-  localparam int FIRST_DELAY = 6;
-  localparam int HOLD_DELAY = 10;
+  localparam int FIRST_DELAY = 7;
+  localparam int HOLD_DELAY = 11;
   localparam int LAST_GROUP = ABSORB_GROUPS - 1;
 
   logic [3:0] base;

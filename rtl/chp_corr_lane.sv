@@ -14,6 +14,8 @@ module chp_corr_lane
 
   logic [127:0] picked;
   logic [127:0] word;
+  (* keep *) logic [31:0] x_operand;
+  logic [31:0] y_operand;
 
   logic signed [15:0] x_i;
   logic signed [15:0] x_q;
@@ -54,15 +56,23 @@ module chp_corr_lane
     end
   end
 
+  // operands
+  // Every lane holds its own copy of the shared x, so the broadcast to all lanes stays out of the multiply
+  // stage. The copies are equal, and keep stops synthesis from joining them into one.
+  always_ff @(posedge clk) begin
+    x_operand <= x;
+    y_operand <= word[31:0];
+  end
+
   // x conj(y), each product in two halves of y
   // A whole 16 by 16 product with its carry-propagate adder does not fit one stage at SS, so y is split at
   // bit 8 and the halves are summed in the next stage.
-  assign x_i = x[15:0];
-  assign x_q = x[31:16];
-  assign y_i_low = {1'b0, word[7:0]};
-  assign y_i_high = word[15:8];
-  assign y_q_low = {1'b0, word[23:16]};
-  assign y_q_high = word[31:24];
+  assign x_i = x_operand[15:0];
+  assign x_q = x_operand[31:16];
+  assign y_i_low = {1'b0, y_operand[7:0]};
+  assign y_i_high = y_operand[15:8];
+  assign y_q_low = {1'b0, y_operand[23:16]};
+  assign y_q_high = y_operand[31:24];
 
   always_ff @(posedge clk) begin
     low_ii <= x_i * y_i_low;

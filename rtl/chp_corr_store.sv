@@ -28,7 +28,6 @@ module chp_corr_store
   logic [MACROS-1:0] we;
   logic [MACROS-1:0][5:0] addr;
   logic [MACROS-1:0] read_late;
-  logic [MACROS-1:0] read_valid;
   logic [MACROS-1:0][255:0] wdata;
   logic [MACROS-1:0][255:0] rdata;
   logic [1:0][LOW_BITS-1:0] capture_low;
@@ -56,14 +55,12 @@ module chp_corr_store
       ce <= '0;
       we <= '0;
       read_late <= '0;
-      read_valid <= '0;
     end else begin
       for (int m = 0; m < MACROS; m++) begin
         ce[m] <= write_hit[m / 2] | read_hit[m / 2];
         we[m] <= write_hit[m / 2];
       end
       read_late <= ce & ~we;
-      read_valid <= read_late;
     end
   end
 
@@ -73,21 +70,15 @@ module chp_corr_store
     end
   end
 
-  // capture beside each macro, masked on the bus as in the history store
+  // capture beside each macro, zero unless the macro was read
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      capture_low[p] <= rdata[2 * p];
-      capture_high[p] <= rdata[2 * p + 1][HIGH_BITS-1:0];
+      capture_low[p] <= read_late[2 * p] ? rdata[2 * p] : '0;
+      capture_high[p] <= read_late[2 * p + 1] ? rdata[2 * p + 1][HIGH_BITS-1:0] : '0;
     end
   end
 
-  always_comb begin
-    rd_data = '0;
-    for (int p = 0; p < 2; p++) begin
-      rd_data[LOW_BITS-1:0] = rd_data[LOW_BITS-1:0] | (capture_low[p] & {LOW_BITS{read_valid[2 * p]}});
-      rd_data[ENTRY_BITS-1:LOW_BITS] = rd_data[ENTRY_BITS-1:LOW_BITS] | (capture_high[p] & {HIGH_BITS{read_valid[2 * p + 1]}});
-    end
-  end
+  assign rd_data = {capture_high[0] | capture_high[1], capture_low[0] | capture_low[1]};
 
   // macros, the unused top 80 bits are written 0
   always_comb begin

@@ -26,7 +26,6 @@ module chp_history
   logic [SLOTS-1:0][1:0] we;
   logic [SLOTS-1:0][1:0][7:0] addr;
   logic [SLOTS-1:0][1:0] read_late;
-  logic [SLOTS-1:0][1:0] read_valid;
   logic [SLOTS-1:0][1:0][127:0] rdata;
   logic [SLOTS-1:0][1:0][127:0] capture;
 
@@ -53,12 +52,10 @@ module chp_history
       ce <= '0;
       we <= '0;
       read_late <= '0;
-      read_valid <= '0;
     end else begin
       ce <= write_hit | read_hit;
       we <= write_hit;
       read_late <= ce & ~we;
-      read_valid <= read_late;
     end
   end
 
@@ -70,16 +67,18 @@ module chp_history
     end
   end
 
-  // capture beside each macro
-  // The capture loads every cycle and its read flag masks it on the bus, which costs one AND-OR gate a bit
-  // instead of a clear at the register and an OR behind it. An idle macro's unknown output never passes.
+  // capture beside each macro, zero unless the macro was read, so an idle macro's unknown output never passes
   always_ff @(posedge clk) begin
-    capture <= rdata;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int b = 0; b < 2; b++) begin
+        capture[s][b] <= read_late[s][b] ? rdata[s][b] : '0;
+      end
+    end
   end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_word[s] = (capture[s][0] & {128{read_valid[s][0]}}) | (capture[s][1] & {128{read_valid[s][1]}});
+      slot_word[s] = capture[s][0] | capture[s][1];
     end
   end
 

@@ -17,7 +17,6 @@ module chp_status_xfer
   logic acknowledge;
   logic acknowledge_c;
   logic load;
-  logic copy;
   status_t word;
 
   // clk side
@@ -52,15 +51,12 @@ module chp_status_xfer
     .q   (request_h)
   );
 
-  assign copy = request_h & ~acknowledge;
-
+  // the word holds while request is high, so it is copied in every such cycle
   always_ff @(posedge hclk) begin
     if (!hresetn || core_reset_h) begin
       acknowledge <= 1'b0;
-    end else if (copy) begin
-      acknowledge <= 1'b1;
-    end else if (!request_h) begin
-      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_h;
     end
   end
 
@@ -68,7 +64,7 @@ module chp_status_xfer
   always_ff @(posedge hclk) begin
     if (!hresetn || core_reset_h) begin
       status_ahb <= '0;
-    end else if (copy) begin
+    end else if (request_h) begin
       status_ahb <= word;
     end
   end
