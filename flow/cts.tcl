@@ -14,28 +14,45 @@ set block [ord::get_db_block]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
 # memory clocks one level early
-# each memory moves from its leaf buffer to that buffer's input net, one buffer delay (about 30 ps)
-# ahead of the flops, since every memory input misses hold at the fast corner by up to 28 ps
-# otherwise. A leaf left with no load goes.
+# each memory gets a buffer of its own, fed from the net two levels above its leaf, so that its
+# clock comes one buffer delay (about 30 ps) ahead of the flops around it. Every memory input
+# misses hold at the fast corner by up to 28 ps otherwise. A leaf left with no load goes.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set memory_buffer [[ord::get_db] findMaster $memory_clock_buffer]
 set memories [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set moved 0
 foreach inst $memories {
     set pin [$inst findITerm clk]
-    set leaf ""
-    foreach iterm [[$pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
-    }
-    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} continue
     set leaf_net [$pin getNet]
+    set leaf [driver_of $leaf_net]
+    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} continue
+    set parent [driver_of [[$leaf findITerm A] getNet]]
+    if {$parent eq "" || [$parent findITerm A] eq "NULL"} continue
+    set buffer [odb::dbInst_create $block $memory_buffer "clkbuf_memory_$moved"]
+    set net [odb::dbNet_create $block "clknet_memory_$moved"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
     $pin disconnect
-    $pin connect [[$leaf findITerm A] getNet]
+    $pin connect $net
+    set box [$pin getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
     incr moved
     if {[llength [$leaf_net getITerms]] == 1} {
         odb::dbInst_destroy $leaf
         odb::dbNet_destroy $leaf_net
     }
 }
-puts "cts: $moved memory clocks moved one level above their leaves"
+global_connect
+detailed_placement
+puts "cts: $moved memory clocks fed two levels above their leaves"
 
 # constraints behind the tree
 # the port budgets now count from the registers' mean clock arrival.

@@ -73,6 +73,7 @@ set max_region_density 0.90
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
+set memory_clock_buffer BUFx4_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_max_skew 20
 set hold_margin 5
