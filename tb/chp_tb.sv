@@ -1078,6 +1078,18 @@ module chp_tb;
     fail($sformatf("STATUS.BUSY did not fall, STATUS reads %08h", value));
   endtask
 
+  // a one-user snapshot with CTRL written while it is open, waited to its prediction
+  task automatic write_ctrl_during_snapshot(logic [31:0] value);
+    queue_beats(KIND_FADING, 64, 63, 70, 8);
+    while (!snapshot_open) begin
+      @(posedge clk);
+    end
+    ahb_write(ADDR_CTRL, value);
+    settle_config();
+    wait_ingress_idle(10000);
+    wait_predictions(snapshot_bound(1));
+  endtask
+
   task automatic single_snapshot(int kind, int users, string label);
     int kept;
     wait_status_idle();
@@ -1174,28 +1186,14 @@ module chp_tb;
     single_snapshot(KIND_FADING, 1, "after the fresh snapshot");
 
     // restart during INGEST takes effect from the next snapshot
-    queue_beats(KIND_FADING, 64, 63, 70, 8);
-    while (!snapshot_open) begin
-      @(posedge clk);
-    end
-    ahb_write(ADDR_CTRL, 'h3);
-    settle_config();
-    wait_ingress_idle(10000);
-    wait_predictions(snapshot_bound(1));
+    write_ctrl_during_snapshot('h3);
     if (model.last_fresh) begin
       fail("bench error: a restart during INGEST made that snapshot fresh in the reference");
     end
     single_snapshot(KIND_FADING, 1, "after a restart during INGEST");
 
     // ENABLE written 0 during a snapshot
-    queue_beats(KIND_FADING, 64, 63, 70, 8);
-    while (!snapshot_open) begin
-      @(posedge clk);
-    end
-    ahb_write(ADDR_CTRL, 'h0);
-    settle_config();
-    wait_ingress_idle(10000);
-    wait_predictions(snapshot_bound(1));
+    write_ctrl_during_snapshot('h0);
     kept = snapshots_kept_total;
     queue_snapshot(KIND_FADING, 1, 0);
     repeat (3000) @(posedge clk);
