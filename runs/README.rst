@@ -63,3 +63,14 @@ before the clock tree. Area is cells, taps and macros.
      - 0
      - 47,838
      - route_l5.rst
+   * - route-ci
+     - 784755d
+     - detailed routing in CI on a clean clone
+     - not recorded
+     - +14.2 at routing
+     - not recorded
+     - +6.2 at routing
+     - not recorded
+     - 0
+     - not recorded
+     - route_l5.rst (same flow; the record describes c142758)

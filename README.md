@@ -27,6 +27,7 @@ hand-off views are open, and power and IR drop have not been run to a result.
 | SLVT share | at most 25% of cells | 5.3% of 93,808 placed cells | c142758 | `make check-floorplan` |
 | setup and hold, both modes, SS and FF, extracted | met | setup +26.0 ps (func SS), hold +8.2 ps (FF); slack check passed | c142758 | runs/route_l5.rst |
 | router violations after detailed routing | 0 | 0 | c142758 | runs/route_l5.rst, `make route-check` |
+| routed slack at the routing stage's corner, after the per-lane operand registers and memory clock buffers | setup and hold not negative | setup +14.2 ps, hold +6.2 ps, 0 router violations | 784755d | CI's `make route-check` on a clean clone; not yet through sign-off |
 | static IR drop at virus power | at most 2.4% per rail | not run | | open |
 | DRC and LVS on the GDS | stock-block level | not run | | open |
 | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | built by make | not built | | open |
