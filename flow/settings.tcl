@@ -47,8 +47,8 @@ set rail_width 0.018
 set m5_strap {0.12 5.4}
 set m6_strap {0.288 5.4}
 set m7_strap {0.544 10.8}
-set m8_strap {1.6 12.5}
-set m9_strap {1.6 25.0}
+set m8_strap {1.6 6.25}
+set m9_strap {1.6 6.25}
 set bump_pitch 50.0
 set bump_pad 16.0
 set m6_m7_cut_pitch 0.078

@@ -1,4 +1,4 @@
-include = "signoff/chp.limits.toml"
+include = ["signoff/chp.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -122,3 +122,7 @@ scheme = "qualified"
 from = ["u_control.u_config_xfer.word"]
 to = ["u_control.u_config_xfer.cfg"]
 reason = "the configuration word is held from before the request rises until the acknowledge has fallen, and is loaded on the synchronized request"
+
+[[rebuilt]]
+committed = "signoff/bumps.toml"
+built = "$flow/bumps.toml"
