@@ -2,40 +2,47 @@ SHELL := /bin/bash
 CONFIG := signoff/chp.toml
 PDK_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+SIGNOFF_VARS = -D flow=$(FLOW_DIR) -D synth=$(SYNTH_DIR)
 
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: test model-test bench early views signoff route-check
+.PHONY: test model-test bench early views signoff route-check layout-check
 
 # what CI runs
-test: model-test bench place early check-floorplan route-check
+test: model-test bench place early check-floorplan route-check layout-check
 
 model-test:
 	python3 -m pytest -q model
 
-# the bench, its design description and, once the bench passes, its mutants
+# the bench, its design description and, once the bench passes, its mutants and coverage
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j 4
+	signoff run $(CONFIG) $(SIGNOFF_VARS) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j 4
 
 # constraints and taps of the placed design
 early: views $(FLOW_DIR)/4_place.odb
-	signoff run $(CONFIG) --early $(FLOW_DIR)/4_place.def --out build/signoff/early -j 4
+	signoff run $(CONFIG) $(SIGNOFF_VARS) --early $(FLOW_DIR)/4_place.def --out build/signoff/early -j 4
 
 # macro power views without the kit's placeholder internal power
 views: $(foreach m,$(MACROS),build/views/$(m).lib)
 build/views/%.lib: scripts/macro_power_views.py
 	python3 scripts/macro_power_views.py build/views $(PDK_LIB)/$*.lib
 
-signoff: views route
-	signoff run $(CONFIG) -j 8
+# the whole sign-off on the routed GDS
+signoff: views gds
+	signoff run $(CONFIG) $(SIGNOFF_VARS) -j 8 --out build/signoff/chp
 
-# the router's own violation count and the slacks that the routing stage reports
+# the routed database afresh: placement, macros, supplies, the router's own checker, opens and shorts
+layout-check: views $(FLOW_DIR)/6_final.odb
+	signoff run $(CONFIG) $(SIGNOFF_VARS) --only placement,macros,grid,routing --out build/signoff/layout -j 4
+
+# the router's own violation count, and the slacks and electrical limits that the routing stage reports on extracted wires
 route-check: $(FLOW_DIR)/6_final.odb
 	@violations=$$(grep 'Number of violations' $(FLOW_DIR)/6_final.log | tail -1 | awk '{sub(/\.$$/, "", $$NF); print $$NF}'); \
 	setup=$$(grep '^worst slack max' $(FLOW_DIR)/6_final.log | tail -1 | awk '{print $$NF}'); \
 	hold=$$(grep '^worst slack min' $(FLOW_DIR)/6_final.log | tail -1 | awk '{print $$NF}'); \
-	echo "routed: $$violations router violations, setup WNS $$setup ps, hold WNS $$hold ps"; \
+	limits=$$(grep -c 'VIOLATED' $(FLOW_DIR)/6_final.log); \
+	echo "routed: $$violations router violations, setup WNS $$setup ps, hold WNS $$hold ps, $$limits checks violated"; \
 	test -n "$$violations" -a -n "$$setup" -a -n "$$hold" || { echo "route-check: a figure is missing from the log"; exit 1; }; \
-	test "$$violations" -eq 0 || exit 1; \
+	test "$$violations" -eq 0 -a "$$limits" -eq 0 || exit 1; \
 	awk -v s="$$setup" -v h="$$hold" 'BEGIN { exit !(s >= 0 && h >= 0) }'

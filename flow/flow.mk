@@ -3,7 +3,7 @@ FLOW_DIR := build/flow
 RTL := rtl/chp_pkg.sv $(filter-out rtl/chp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LAYOUT_COMMON = flow/settings.tcl constraints/func.sdc $(ROUTER_HOOKS)
 
-.PHONY: synth floorplan pdn scan place cts route check-floorplan picture FORCE
+.PHONY: synth floorplan pdn scan place cts route gds check-floorplan picture picture-routed FORCE
 
 # a stamp holds the checksums of a step's inputs and is rewritten only when they change,
 # so a step runs again only when the content of an input has changed.
@@ -59,7 +59,21 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sum
 	$(RUN_ROUTER) flow/cts.tcl > $(FLOW_DIR)/5_cts.log 2>&1
 
 route: $(FLOW_DIR)/6_final.odb
-$(FLOW_DIR)/6_final.sum: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW_DIR)/6_route.sum: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.sum
+	$(RUN_ROUTER) flow/route.tcl > $(FLOW_DIR)/6_route.log 2>&1
+
+# the last hold and slew misses, mended on the routed block
+$(FLOW_DIR)/6_final.sum: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sum
-	$(RUN_ROUTER) flow/route.tcl > $(FLOW_DIR)/6_final.log 2>&1
+	$(RUN_ROUTER) flow/eco.tcl > $(FLOW_DIR)/6_final.log 2>&1
+
+# the routed block streamed with the kit's cell layouts
+gds: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	python3 flow/gds.py $(FLOW_DIR)/6_final.def $@ > $(FLOW_DIR)/6_gds.log 2>&1
+
+picture-routed: $(FLOW_DIR)/6_final.odb
+	PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1

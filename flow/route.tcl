@@ -12,6 +12,7 @@ run_hook route
 # global route and repair
 global_route -congestion_report_file $build_dir/6_congestion.rpt
 estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -24,14 +25,11 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# timing on extracted wires at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set_case_analysis 0 [get_ports scan_en]
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 10 -format end
-report_checks -path_delay min -group_path_count 10 -format end
-report_design_area
+save_stage 6_route
 
-save_stage 6_final
+# timing on extracted wires at both corners, ahead of the repair on them
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set_case_analysis 0 [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

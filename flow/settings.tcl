@@ -78,7 +78,15 @@ set clock_wire_layer M5
 set clock_max_skew 20
 set hold_margin 5
 
+# repair on the routed block
+# the extraction there reads within about 1 ps of the sign-off's, so the repair after routing aims
+# only just above zero.
+set eco_hold_margin 1
+
 # routing
+# a broadcast write-data net to nine history memories came out 3% over the slew limit once
+# extracted, so the repair after global routing keeps 10% of each limit in hand.
+set route_slew_margin 10
 set fill_cells {}
 foreach vt $vt_flavours {
     foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${fill}_ASAP7_75t_$vt }
