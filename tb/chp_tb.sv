@@ -27,6 +27,19 @@ module chp_tb;
   // PREDICT ends when its last beat leaves the FIFO, so one beat may wait in the output register
   localparam int EGRESS_SLACK = 2;
 
+  // phase lengths and egress beat spacing
+  localparam int ABSORB_CYCLES_PER_USER = 256 * ABSORB_GROUPS;
+  localparam int BEAT_SPACING = 4 * PREDICT_GROUPS;
+  localparam int SNAPSHOT_PERIOD_LIMIT = 48000;
+
+  // The status copies lag the core by a few hclk cycles. The bench allows 24, more than two full status
+  // handshakes with every synchronizer at its three-cycle bound, and judges a value only where the core held
+  // it for the whole window.
+  localparam int STATUS_LAG = 24;
+
+  // edges that a synchronizer, the core's reset register and the read's data phase take together
+  localparam int RESET_SEEN_EDGES = 6;
+
   // clocks
   real clk_period_ns;
   real hclk_period_ns;
@@ -197,6 +210,60 @@ module chp_tb;
   real prediction_first_time[int];
   real prediction_last_time[int];
   int prediction_beats[int];
+  longint beat_cycle;
+  longint ready_low_cycle;
+
+  // what the core must have counted, and from which hclk edge on
+  typedef struct {
+    longint from_edge;
+    int snapshots;
+    int dropped;
+    int corr;
+    int stops;
+    int longest;
+  } status_floor_t;
+
+  status_floor_t floor_now;
+  status_floor_t floor_marks[$];
+  int kept_corr[int];
+  int kept_stops[int];
+  int kept_longest[int];
+
+  function automatic void raise_floor();
+    floor_now.from_edge = hclk_edge;
+    floor_marks.push_back(floor_now);
+    while (floor_marks.size() > 1 && floor_marks[1].from_edge + STATUS_LAG + 4 < hclk_edge) begin
+      void'(floor_marks.pop_front());
+    end
+  endfunction
+
+  function automatic void clear_floor();
+    floor_now = '{from_edge: 0, snapshots: 0, dropped: 0, corr: 0, stops: 0, longest: 0};
+    floor_marks.delete();
+  endfunction
+
+  // the newest floor that a copy read at edge issued includes
+  function automatic status_floor_t floor_at(longint issued);
+    status_floor_t result;
+    result = '{from_edge: 0, snapshots: 0, dropped: 0, corr: 0, stops: 0, longest: 0};
+    foreach (floor_marks[i]) begin
+      if (floor_marks[i].from_edge + STATUS_LAG <= issued) begin
+        result = floor_marks[i];
+      end
+    end
+    return result;
+  endfunction
+
+  // least SOLVE_CYCLES after the solves so far
+  function automatic int solve_floor();
+    if (model.outcomes[SOLVE_FULL] > 0) begin
+      return FULL_SOLVE_CYCLES;
+    end
+    if (model.solves > 0) begin
+      return DEGENERATE_SOLVE_CYCLES;
+    end
+    return 0;
+  endfunction
 
   // ingress monitor and the snapshot parser of the bench
   bit snapshot_open;
@@ -211,6 +278,10 @@ module chp_tb;
   bit reset_seen;
   bit in_core_reset;
   longint reset_release_cycle;
+  real reset_release_time;
+  longint open_edge;
+  longint last_open_edge;
+  longint last_busy_edge;
 
   // after a core reset the core is sent exactly the registers again
   function automatic void core_takes_registers();
@@ -231,6 +302,8 @@ module chp_tb;
     kept = model.ingest(open_beats, cfg);
     snapshot_open = 1'b0;
     if (!kept) begin
+      floor_now.dropped = model.dropped;
+      raise_floor();
       return;
     end
     index = snapshots_kept_total;
@@ -238,8 +311,13 @@ module chp_tb;
     kept_cycle[index] = cycle;
     newest_kept = index;
     newest_users = cfg.users;
-    absorb_until = cycle + 256 * cfg.users * ABSORB_GROUPS - 8;
+    absorb_until = cycle + ABSORB_CYCLES_PER_USER * cfg.users;
     prediction_beats[index] = 0;
+    kept_corr[index] = model.corr_saturations;
+    kept_stops[index] = model.solver_stops;
+    kept_longest[index] = solve_floor();
+    floor_now.snapshots = model.snapshots;
+    raise_floor();
     if (verbose) begin
       $display("%0.1f ns cycle %0d: snapshot %0d kept, %0d users, fresh %0d, mask %09b, first predicted beat %032h",
                $realtime / 1ns, cycle, index, cfg.users, model.last_fresh, model.last_mask, model.prediction[0]);
@@ -268,6 +346,7 @@ module chp_tb;
         core_takes_registers();
         core_unconfigured = 1'b1;
         absorb_until = 0;
+        clear_floor();
       end
       reset_seen = 1'b1;
       if (s_axis_tready !== 1'b0) begin
@@ -280,6 +359,7 @@ module chp_tb;
       if (in_core_reset) begin
         in_core_reset = 1'b0;
         reset_release_cycle = cycle;
+        reset_release_time = $realtime / 1ns;
       end
       if ($isunknown(s_axis_tready)) begin
         fail("s_axis_tready is unknown");
@@ -301,8 +381,12 @@ module chp_tb;
         if (expect_data.size() > 64 * newest_users + EGRESS_SLACK) begin
           fail($sformatf("s_axis_tready is 1 while PREDICT %0d has not ended", expect_snapshot[0]));
         end
-        if (core_unconfigured && (hclk_hold || cycle < reset_release_cycle + 3)) begin
-          fail("s_axis_tready is 1 before the configuration can have reached the core");
+        // the register port sees the release one hclk period later at the earliest, and the core sees its
+        // request one clk period after that
+        if (core_unconfigured && (hclk_hold ||
+                                  $realtime / 1ns < reset_release_time + hclk_period_ns + clk_period_ns)) begin
+          fail($sformatf("s_axis_tready is 1 %0.2f ns after a core reset, before the configuration can be back",
+                         $realtime / 1ns - reset_release_time));
         end
         core_unconfigured = 1'b0;
       end
@@ -320,12 +404,23 @@ module chp_tb;
           open_beats.delete();
           first_beat_cycle[snapshots_opened] = cycle;
           snapshots_opened++;
+          open_edge = hclk_edge;
         end
         open_beats.push_back(s_axis_tdata);
+        last_open_edge = hclk_edge;
+        last_busy_edge = hclk_edge;
         if (s_axis_tlast) begin
           close_snapshot();
         end
       end
+    end
+
+    // activity as the bench sees it, for the status reads
+    if (snapshot_open) begin
+      last_open_edge = hclk_edge;
+    end
+    if (snapshot_open || expect_data.size() > 0) begin
+      last_busy_edge = hclk_edge;
     end
   end
 
@@ -337,6 +432,10 @@ module chp_tb;
   int egress_mismatches;
 
   always @(posedge clk) begin
+    int snapshot;
+    if (m_axis_tready !== 1'b1) begin
+      ready_low_cycle = cycle;
+    end
     if (rst_n && reset_seen) begin
       if ($isunknown(m_axis_tvalid)) begin
         fail("m_axis_tvalid is unknown");
@@ -361,9 +460,21 @@ module chp_tb;
                              m_axis_tlast, expect_data[0], expect_last[0]));
             end
           end
-          if (prediction_beats[expect_snapshot[0]] == 0) begin
-            prediction_first_time[expect_snapshot[0]] = $realtime / 1ns;
+          snapshot = expect_snapshot[0];
+          if (prediction_beats[snapshot] == 0) begin
+            prediction_first_time[snapshot] = $realtime / 1ns;
+
+            // SOLVE has ended, so its counts and those of ABSORB are in the core
+            floor_now.corr = kept_corr[snapshot];
+            floor_now.stops = kept_stops[snapshot];
+            floor_now.longest = kept_longest[snapshot];
+            raise_floor();
+          end else if (ready_low_cycle < kept_cycle[snapshot] && cycle - beat_cycle != BEAT_SPACING) begin
+            fail($sformatf("prediction %0d beat %0d came %0d cycles after the one before, not %0d",
+                           snapshot, prediction_beats[snapshot], cycle - beat_cycle, BEAT_SPACING));
           end
+          beat_cycle = cycle;
+          last_busy_edge = hclk_edge;
           prediction_beats[expect_snapshot[0]]++;
           if (expect_last[0]) begin
             prediction_last_time[expect_snapshot[0]] = $realtime / 1ns;
@@ -487,8 +598,12 @@ module chp_tb;
   bit mon_write_pending;
   logic [11:0] mon_write_addr;
   logic mon_rst_n;
+  logic rst_n_before;
   int rst_n_stable;
-  int status_settled;
+  longint status_reset_edge;
+  bit counts_known;
+  bit floors_known;
+  bit status_in_reset;
   int read_snapshots;
   int read_dropped;
   int read_corr;
@@ -542,8 +657,12 @@ module chp_tb;
     endcase
   endfunction
 
-  function automatic void check_counter(string name, int value, int expected, ref int previous);
-    if (status_settled < 40) begin
+  // a counter lies between what the core must have counted and what the reference has counted
+  function automatic void check_counter(string name, int value, int expected, int least, ref int previous);
+    if (status_in_reset && value != 0) begin
+      fail($sformatf("%s reads %0d during a core reset", name, value));
+    end
+    if (!counts_known) begin
       return;
     end
     if (value < previous) begin
@@ -552,15 +671,53 @@ module chp_tb;
     if (value > (expected & 'hFFFF)) begin
       fail($sformatf("%s reads %0d, more than the %0d the reference has counted", name, value, expected));
     end
+    if (floors_known && value < (least & 'hFFFF)) begin
+      fail($sformatf("%s reads %0d, %0d hclk cycles after the core counted %0d", name, value, STATUS_LAG, least));
+    end
     previous = value;
+  endfunction
+
+  // phases that the start rules keep apart, and phases that the bench knows to be open or idle
+  function automatic void check_busy(logic [3:0] busy, longint issued);
+    if (busy[0] && busy[1]) begin
+      fail($sformatf("STATUS.BUSY %04b shows INGEST with ABSORB", busy));
+    end
+    if (busy[1] && busy[2]) begin
+      fail($sformatf("STATUS.BUSY %04b shows ABSORB with SOLVE", busy));
+    end
+    if (busy[2] && busy[3]) begin
+      fail($sformatf("STATUS.BUSY %04b shows SOLVE with PREDICT", busy));
+    end
+    if (status_in_reset && busy != 4'b0000) begin
+      fail($sformatf("STATUS.BUSY %04b during a core reset", busy));
+    end
+    if (!snapshot_open && last_open_edge + STATUS_LAG < issued && busy[0]) begin
+      fail($sformatf("STATUS.BUSY.INGEST is 1, %0d hclk cycles after the last snapshot closed",
+                     issued - last_open_edge));
+    end
+    if (!snapshot_open && expect_data.size() == 0 && last_busy_edge + STATUS_LAG < issued && busy != 4'b0000) begin
+      fail($sformatf("STATUS.BUSY %04b, %0d hclk cycles after the last predicted beat left",
+                     busy, issued - last_busy_edge));
+    end
+    if (floors_known && snapshot_open && open_edge + STATUS_LAG < issued && !busy[0]) begin
+      fail($sformatf("STATUS.BUSY.INGEST is 0, %0d hclk cycles after a snapshot opened", issued - open_edge));
+    end
   endfunction
 
   function automatic void check_read(logic [11:0] addr, logic [31:0] data, longint issued);
     bit pending_known;
+    status_floor_t least;
     if (verbose) begin
       $display("%0.1f ns cycle %0d: read %03h %08h", $realtime / 1ns, cycle, addr, data);
     end
     pending_known = issued <= last_cfg_write_edge + 1;
+
+    // The copies may still show old counts in the first edges of a core reset and read 0 once the register
+    // port sees it. Lower bounds apply only once every reset is a full lag behind.
+    status_in_reset = !mon_rst_n && rst_n_stable >= RESET_SEEN_EDGES;
+    counts_known = mon_rst_n || rst_n_stable >= RESET_SEEN_EDGES;
+    floors_known = mon_rst_n && issued >= status_reset_edge + STATUS_LAG;
+    least = floor_at(issued);
     case (addr[11:2])
       10'd0: begin
         if (data[31:2] !== '0 || data[0] !== reg_enable) begin
@@ -592,39 +749,58 @@ module chp_tb;
         if ($isunknown(data) || data[15:6] !== '0) begin
           fail($sformatf("STATUS reads %08h", data));
         end
-        if (rst_n_stable >= 8 && data[0] !== !mon_rst_n) begin
+        if (rst_n_stable >= RESET_SEEN_EDGES && data[0] !== !mon_rst_n) begin
           fail($sformatf("STATUS.CORE_RESET reads %0d while rst_n has been %0d", data[0], mon_rst_n));
         end
-        if ((pending_known || (rst_n_stable >= 8 && !mon_rst_n)) && data[1] !== 1'b1) begin
+
+        // a change after the address phase cannot pass the core's reset register and the synchronizer in time
+        if (rst_n_stable <= 1 && data[0] !== !rst_n_before) begin
+          fail($sformatf("STATUS.CORE_RESET reads %0d, one hclk cycle after rst_n changed to %0d", data[0],
+                         mon_rst_n));
+        end
+        if ((pending_known || (rst_n_stable >= RESET_SEEN_EDGES && !mon_rst_n)) && data[1] !== 1'b1) begin
           fail("STATUS.CFG_PENDING reads 0 before the configuration can have reached the core");
         end
-        check_counter("STATUS.SNAPSHOTS", int'(data[31:16]), model.snapshots, read_snapshots);
+        check_busy(data[5:2], issued);
+        check_counter("STATUS.SNAPSHOTS", int'(data[31:16]), model.snapshots, least.snapshots, read_snapshots);
         status_busy_seen.push_back(int'(data[5:2]));
       end
       10'd5: begin
         if ($isunknown(data) || data[31:16] !== '0) begin
           fail($sformatf("ERRORS reads %08h", data));
         end
-        check_counter("ERRORS.DROPPED", int'(data[15:0]), model.dropped, read_dropped);
+        check_counter("ERRORS.DROPPED", int'(data[15:0]), model.dropped, least.dropped, read_dropped);
       end
       10'd6: begin
         if ($isunknown(data)) begin
           fail($sformatf("SATURATION reads %08h", data));
         end
-        check_counter("SATURATION.CORR", int'(data[15:0]), model.corr_saturations, read_corr);
-        check_counter("SATURATION.SOLVER", int'(data[31:16]), model.solver_stops, read_stops);
+        check_counter("SATURATION.CORR", int'(data[15:0]), model.corr_saturations, least.corr, read_corr);
+        check_counter("SATURATION.SOLVER", int'(data[31:16]), model.solver_stops, least.stops, read_stops);
       end
       10'd7: begin
         if ($isunknown(data) || data[31:16] !== '0) begin
           fail($sformatf("SOLVE_CYCLES reads %08h", data));
         end
-        if (status_settled >= 40) begin
+        if (status_in_reset && data !== '0) begin
+          fail($sformatf("SOLVE_CYCLES reads %0d during a core reset", data[15:0]));
+        end
+
+        // a solve that stops skips orders, so none is longer than the order-8 schedule
+        if (int'(data[15:0]) > FULL_SOLVE_CYCLES) begin
+          fail($sformatf("SOLVE_CYCLES reads %0d, longer than an order-8 solve", data[15:0]));
+        end
+        if (counts_known) begin
           if (int'(data[15:0]) < read_solve_cycles) begin
             fail("SOLVE_CYCLES went down without a core reset");
           end
           if (model.longest_solve() >= 0 && int'(data[15:0]) > model.longest_solve()) begin
             fail($sformatf("SOLVE_CYCLES reads %0d, more than the schedule gives the solves so far",
                            data[15:0]));
+          end
+          if (floors_known && int'(data[15:0]) < least.longest) begin
+            fail($sformatf("SOLVE_CYCLES reads %0d, %0d hclk cycles after a solve of %0d cycles ended",
+                           data[15:0], STATUS_LAG, least.longest));
           end
           read_solve_cycles = int'(data[15:0]);
           if (read_solve_cycles > max_solve_cycles) begin
@@ -646,17 +822,18 @@ module chp_tb;
       rst_n_stable++;
     end else begin
       rst_n_stable = 0;
+      rst_n_before = mon_rst_n;
     end
     mon_rst_n = rst_n;
+    if (!rst_n || !hresetn || rst_n_stable == 0) begin
+      status_reset_edge = hclk_edge;
+    end
     if (!rst_n || !hresetn) begin
-      status_settled = 0;
       read_snapshots = 0;
       read_dropped = 0;
       read_corr = 0;
       read_stops = 0;
       read_solve_cycles = 0;
-    end else if (status_settled < 1000) begin
-      status_settled++;
     end
 
     // outputs of the cycle that ends here
@@ -869,6 +1046,14 @@ module chp_tb;
     @(negedge hclk);
     hresetn = 1'b0;
     repeat (cycles) @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  // releases hresetn once it has been low at five hclk edges, its minimum
+  task automatic release_ahb_reset(longint fall_edge);
+    do begin
+      @(negedge hclk);
+    end while (hclk_edge < fall_edge + 5);
     hresetn = 1'b1;
   endtask
 
@@ -1413,6 +1598,7 @@ module chp_tb;
     int users;
     int beat;
     int id;
+    longint fall_edge;
     int opened;
     logic [31:0] value;
     ahb_xfer_t list[$];
@@ -1508,6 +1694,7 @@ module chp_tb;
     id = ahb_push(xfer(1, ADDR_FORGET, 1, 'hD00D));
     wait_data_phase(id);
     hresetn = 1'b0;
+    fall_edge = hclk_edge;
     id = ahb_push(xfer(1, ADDR_REGULARIZE, 1, 'h777));
     repeat (2) @(posedge hclk);
     ahb_withdraw = 1'b1;
@@ -1516,8 +1703,7 @@ module chp_tb;
     // a transfer waits on the bus through the reset and is taken in the first cycle after it
     id = ahb_push(xfer(1, ADDR_USERS, 1, users));
     @(posedge hclk);
-    @(negedge hclk);
-    hresetn = 1'b1;
+    release_ahb_reset(fall_edge);
     wait_ahb_done(id);
     ahb_release();
     ahb_read(ADDR_FORGET, value);
@@ -1532,8 +1718,7 @@ module chp_tb;
     id = ahb_push(xfer(1, ADDR_STATUS, 0, 0));
     wait_data_phase(id);
     hresetn = 1'b0;
-    repeat (4) @(negedge hclk);
-    hresetn = 1'b1;
+    release_ahb_reset(hclk_edge);
     wait_ahb_done(id);
     ahb_release();
     configure(users, 'hF000, 'h100);
@@ -1687,6 +1872,7 @@ module chp_tb;
   task automatic test_virus();
     int count;
     int last;
+    longint period;
     count = 10;
     egress_mode = EGRESS_READY;
     for (int n = 0; n < count; n++) begin
@@ -1701,7 +1887,11 @@ module chp_tb;
         return;
       end
     end
-    $display("FIGURE snapshot_cycles %0d", first_beat_cycle[count - 1] - first_beat_cycle[count - 2]);
+    period = first_beat_cycle[count - 1] - first_beat_cycle[count - 2];
+    $display("FIGURE snapshot_cycles %0d", period);
+    if (period > SNAPSHOT_PERIOD_LIMIT) begin
+      fail($sformatf("the snapshot period is %0d cycles, over the limit of %0d", period, SNAPSHOT_PERIOD_LIMIT));
+    end
     $display("FIGURE virus_from_ns %0.1f", prediction_first_time[last]);
     $display("FIGURE virus_to_ns %0.1f", prediction_last_time[last]);
     if (model.snapshots != count) begin
@@ -1872,8 +2062,16 @@ module chp_tb;
     mon_phase = 0;
     mon_write_pending = 1'b0;
     mon_rst_n = 1'b0;
+    rst_n_before = 1'b0;
     rst_n_stable = 0;
-    status_settled = 0;
+    status_reset_edge = 0;
+    reset_release_time = 0.0;
+    open_edge = 0;
+    last_open_edge = 0;
+    last_busy_edge = 0;
+    beat_cycle = 0;
+    ready_low_cycle = 0;
+    clear_floor();
     read_snapshots = 0;
     read_dropped = 0;
     read_corr = 0;
@@ -1891,7 +2089,7 @@ module chp_tb;
         rst_n = 1'b1;
       end
       begin
-        repeat (4) @(negedge hclk);
+        repeat (5) @(negedge hclk);
         hresetn = 1'b1;
       end
     join
