@@ -34,7 +34,8 @@ set_design_rules -same_polarity -keep_macros
 read_rtl -top chp {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize -effort high
+# the inner stages only guide the equivalence check and leave the netlist as it is
+synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
