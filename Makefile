@@ -6,11 +6,12 @@ SIGNOFF_VARS = -D flow=$(FLOW_DIR) -D synth=$(SYNTH_DIR)
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 
-.PHONY: test model-test bench early views signoff route-check layout-check
+.PHONY: test model-test bench early views signoff own-checks check-routed route-check layout-check
 
 # what CI runs
-test: model-test bench place early check-floorplan route-check layout-check
+test: model-test bench place early check-floorplan route-check layout-check scan-shift eqcheck
 
 model-test:
 	python3 -m pytest -q model
@@ -28,9 +29,17 @@ views: $(foreach m,$(MACROS),build/views/$(m).lib)
 build/views/%.lib: scripts/macro_power_views.py
 	python3 scripts/macro_power_views.py build/views $(PDK_LIB)/$*.lib
 
-# the whole sign-off on the routed GDS
-signoff: views gds
+# the whole sign-off on the routed GDS, after the project's own checks and the hand-off views
+signoff: views gds own-checks handoff
 	signoff run $(CONFIG) $(SIGNOFF_VARS) -j 8 --out build/signoff/chp
+
+# what the sign-off does not measure: scan shift, the four-state reset, the floorplan, Vt and scan targets
+# placed and routed, and the clock tree's insertion delay and skew
+own-checks: scan-shift reset-check check-floorplan check-routed clock-report
+
+check-routed: $(FLOW_DIR)/6_final.odb
+	FLOORPLAN_DEF=$(FLOW_DIR)/6_final.def $(RUN_ROUTER) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_routed.log | grep -v '^read '
+	@tail -1 $(FLOW_DIR)/check_routed.log | grep -q ' 0 failed$$'
 
 # the routed database afresh: placement, macros, supplies, the router's own checker, opens and shorts
 layout-check: views $(FLOW_DIR)/6_final.odb

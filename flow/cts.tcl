@@ -14,9 +14,10 @@ set block [ord::get_db_block]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
 # memory clocks one level early
-# each memory gets a buffer of its own, fed from the net two levels above its leaf, so that its
-# clock comes one buffer delay (about 30 ps) ahead of the flops around it. Every memory input
-# misses hold at the fast corner by up to 28 ps otherwise. A leaf left with no load goes.
+# each memory gets a buffer of its own, fed from the net two levels above its leaf, to bring its
+# clock ahead of the flops around it, since every memory input misses hold at the fast corner by
+# up to 28 ps otherwise. The routed tree gives it only -10 to 23 ps of lead at SS (mean 3), and
+# hold repair covers the rest. A leaf left with no load goes.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }

@@ -1,0 +1,228 @@
+set usage "usage: tclsh scripts/check_views.tcl HANDOFF_DIR ROUTED_DEF"
+if {[llength $argv] != 2} {
+    puts $usage
+    exit 2
+}
+lassign $argv handoff routed_def
+set faults {}
+set corners {ss tt ff}
+
+proc fault {text} {
+    global faults
+    lappend faults $text
+    puts "FAIL $text"
+}
+
+proc pass {text} {
+    puts "PASS $text"
+}
+
+proc read_text {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    return $text
+}
+
+# die of the routed design
+set die_points {}
+set file [open $routed_def]
+while {[gets $file line] >= 0} {
+    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> dbu
+    if {[regexp {^DIEAREA (.*);} $line -> points]} {
+        set die_points [lmap {x y} [regexp -all -inline {[-0-9]+} $points] { list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] }]
+        break
+    }
+}
+close $file
+if {![llength $die_points]} {
+    puts "FAIL $routed_def has no DIEAREA"
+    exit 1
+}
+set die_width [tcl::mathfunc::max {*}[lmap point $die_points { lindex $point 0 }]]
+set die_height [tcl::mathfunc::max {*}[lmap point $die_points { lindex $point 1 }]]
+
+# outline bands of the die, as the abstract must keep to them
+set heights [lsort -real -unique [lmap point $die_points { lindex $point 1 }]]
+set outline {}
+foreach bottom [lrange $heights 0 end-1] top [lrange $heights 1 end] {
+    set middle [expr {($bottom + $top) / 2.0}]
+    set crossings {}
+    foreach start $die_points end [concat [lrange $die_points 1 end] [lrange $die_points 0 0]] {
+        lassign $start x1 y1
+        lassign $end x2 y2
+        if {$x1 == $x2 && $middle > min($y1, $y2) && $middle < max($y1, $y2)} { lappend crossings $x1 }
+    }
+    foreach {left right} [lsort -real $crossings] { lappend outline [list $left $bottom $right $top] }
+}
+
+# abstract
+set lef [read_text $handoff/chp.lef]
+if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $lef -> lef_width lef_height]} {
+    fault "chp.lef has no SIZE"
+} elseif {abs($lef_width - $die_width) > 0.0005 || abs($lef_height - $die_height) > 0.0005} {
+    fault "chp.lef is $lef_width by $lef_height um, the die $die_width by $die_height"
+} else {
+    pass "chp.lef is $lef_width by $lef_height um, as the die"
+}
+set lef_pins {}
+set supplies {}
+set obstruction_boxes {}
+set pin ""
+set in_obstruction 0
+foreach line [split $lef "\n"] {
+    if {[regexp {^  PIN (\S+)} $line -> pin]} {
+        set use SIGNAL
+        set layers {}
+        continue
+    }
+    if {$pin ne ""} {
+        regexp {^\s*USE (\S+) ;} $line -> use
+        if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} { lappend layers $layer }
+        if {$line eq "  END $pin"} {
+            if {$use in {POWER GROUND}} {
+                dict set supplies $pin [list $use [lsort -unique $layers]]
+            } else {
+                lappend lef_pins $pin
+            }
+            set pin ""
+        }
+        continue
+    }
+    if {$line eq "  OBS"} { set in_obstruction 1 }
+    if {$line eq "  END"} { set in_obstruction 0 }
+    if {$in_obstruction && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+        lappend obstruction_boxes [list $x1 $y1 $x2 $y2]
+    }
+}
+foreach {name use} {VDD POWER VSS GROUND} {
+    if {![dict exists $supplies $name] || [lindex [dict get $supplies $name] 0] ne $use} {
+        fault "chp.lef has no $use pin $name"
+    } elseif {[lindex [dict get $supplies $name] 1] ne "M9"} {
+        fault "chp.lef has $name on [lindex [dict get $supplies $name] 1], not on M9 alone"
+    } else {
+        pass "chp.lef has $name on M9"
+    }
+}
+set outside 0
+set obstructions [llength $obstruction_boxes]
+foreach box $obstruction_boxes {
+    lassign $box x1 y1 x2 y2
+    set inside 0.0
+    foreach band $outline {
+        lassign $band left bottom right top
+        set width [expr {min($x2, $right) - max($x1, $left)}]
+        set height [expr {min($y2, $top) - max($y1, $bottom)}]
+        if {$width > 0 && $height > 0} { set inside [expr {$inside + $width * $height}] }
+    }
+    if {$inside < ($x2 - $x1) * ($y2 - $y1) - 1e-6} { incr outside }
+}
+if {!$obstructions} {
+    fault "chp.lef has no obstruction"
+} elseif {$outside} {
+    fault "$outside of the $obstructions obstructions of chp.lef reach outside the die outline"
+} else {
+    pass "all $obstructions obstructions of chp.lef lie inside the [llength $outline]-band die outline"
+}
+
+# netlist ports
+set netlist_pins {}
+set file [open $handoff/chp.v]
+set header ""
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;} $line -> - high low name]} {
+        if {$high eq ""} {
+            lappend netlist_pins $name
+        } else {
+            for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} { lappend netlist_pins "$name\[$bit\]" }
+        }
+    }
+    if {[regexp {^\s*(wire|[A-Za-z_][A-Za-z0-9_]*\s+[^\s(]+\s*\()} $line] && [llength $netlist_pins]} break
+}
+close $file
+proc compare {label_a pins_a label_b pins_b} {
+    set only_a [lmap pin $pins_a { expr {$pin in $pins_b ? [continue] : $pin} }]
+    set only_b [lmap pin $pins_b { expr {$pin in $pins_a ? [continue] : $pin} }]
+    if {![llength $pins_a]} {
+        fault "$label_a has no pins"
+    } elseif {[llength $only_a] || [llength $only_b]} {
+        fault "$label_a and $label_b differ: only in $label_a [lrange $only_a 0 4], only in $label_b [lrange $only_b 0 4]"
+    } else {
+        pass "$label_a and $label_b have the same [llength $pins_a] signal pins"
+    }
+}
+compare chp.v [lsort $netlist_pins] chp.lef [lsort $lef_pins]
+
+# timing models
+# each output's arcs from a clock, the late groups and the early ones (those with an sdf_cond) apart,
+# by the first entry of each table: the fastest clock edge and the smallest load.
+foreach corner $corners {
+    set path $handoff/chp_$corner.lib
+    if {![file exists $path]} {
+        if {$corner ne "tt"} { fault "chp_$corner.lib is missing" }
+        continue
+    }
+    set pins {}
+    set pin ""
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+            lappend pins $pin
+            continue
+        }
+        if {[regexp {^\s*timing\s*\(} $line]} {
+            set related ""
+            set type ""
+            set side late
+            continue
+        }
+        regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> related
+        regexp {^\s*timing_type\s*:\s*"?([^";]+)"?} $line -> type
+        if {[regexp {^\s*sdf_cond\s*:} $line]} { set side early }
+        if {[regexp {^\s*(cell_rise|cell_fall)\s*\(} $line]} {
+            gets $file values
+            if {$type eq "rising_edge" && [regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} $values -> first]} {
+                set key [list $pin $related $side]
+                if {![info exists to_output($corner,$key)] || $first > $to_output($corner,$key)} {
+                    set to_output($corner,$key) $first
+                }
+            }
+        }
+    }
+    close $file
+    compare chp_$corner.lib [lsort $pins] chp.lef [lsort $lef_pins]
+}
+
+set arcs [lsort -unique [lmap name [array names to_output ss,*] { string range $name 3 end }]]
+if {![llength $arcs]} { fault "chp_ss.lib has no clock-to-output arc" }
+foreach {slow fast} {ss ff ss tt tt ff} {
+    if {![file exists $handoff/chp_$fast.lib] || ![file exists $handoff/chp_$slow.lib]} continue
+    set faster 0
+    set slower 0
+    set worst ""
+    foreach arc $arcs {
+        set missing 0
+        foreach side [list $slow $fast] {
+            if {[info exists to_output($side,$arc)]} continue
+            set missing 1
+            if {![info exists reported($side,$arc)]} { fault "chp_$side.lib has no arc [join $arc { }]" }
+            set reported($side,$arc) 1
+        }
+        if {$missing} continue
+        if {$to_output($fast,$arc) < $to_output($slow,$arc)} {
+            incr faster
+        } elseif {[incr slower] == 1} {
+            set worst "[join $arc { }]: $to_output($fast,$arc) ps at [string toupper $fast], $to_output($slow,$arc) ps at [string toupper $slow]"
+        }
+    }
+    if {$faster == [llength $arcs]} {
+        set late [lmap arc $arcs { expr {[lindex $arc 2] eq "late" ? $to_output($fast,$arc) : [continue]} }]
+        set slow_late [lmap arc $arcs { expr {[lindex $arc 2] eq "late" ? $to_output($slow,$arc) : [continue]} }]
+        pass "clock to output at [string toupper $fast] is below [string toupper $slow] on all [llength $arcs] arcs (late, longest: [tcl::mathfunc::max {*}$late] against [tcl::mathfunc::max {*}$slow_late] ps)"
+    } elseif {$slower} {
+        fault "clock to output at [string toupper $fast] is not below [string toupper $slow] on $slower of [llength $arcs] arcs, first $worst"
+    }
+}
+
+puts "[expr {[llength $faults] == 0 ? "views pass" : "views fail: [llength $faults] faults"}]"
+exit [expr {[llength $faults] > 0}]
