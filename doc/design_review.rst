@@ -93,13 +93,16 @@ runs by their record in runs/.
        macros twice.
      - serious
      - A power view of each macro is derived at build time without that internal power.
-     - the sign-off power report's macro figure against 27 macros at the specified figures
+     - the sign-off power report's macro figure against 27 macros at the specified figures: 100.3 mW in the run
+       chp against 96 mW specified (the remainder is what the derived views keep and was not broken down)
    * - R12
      - Every macro input misses hold at FF by 9 to 28 ps, about 3,900 pins, and the repair buffers were not in
        the size.
      - serious
-     - Macro clock pins are taken from the tree about 30 ps early, and the remaining hold buffers are counted.
-     - FF hold in the sign-off timing run, and the hold-buffer count in runs/
+     - Macro clock pins are taken from the tree two levels above their leaves, and the remaining hold buffers
+       are counted. The routed tree gives them -10 to 23 ps of lead at SS, not 30, so the buffers do most of it.
+     - FF hold in the sign-off timing run (+5.9 ps in the run chp), and the hold-buffer count in
+       runs/signoff_pass1.rst (about 1,220 on macro inputs)
    * - R13
      - The stage budget of 660 ps left out the flop's derated clock to output and clock OCV.
      - minor

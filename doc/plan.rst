@@ -15,8 +15,11 @@ and the register port runs at 400 MHz. The chip carries four blocks, one for eac
 L, the number of complex MAC lanes in the correlation engine and again in the predictor, is ``LANES`` in
 ``chp_pkg``. It is accepted from 2 to 5 and set to bring the cell count nearest the planned 80,000.
 The first synthesis of the whole design gave 68,867 cells at L = 4 and 75,661 at L = 5, so L is 5. The
-synthesis used by the layout gives 78,868 cells with 14,640 registers at L = 5, and the planned size stays about
+synthesis of the frozen RTL gives 80,728 cells with 14,940 registers at L = 5, and the planned size stays about
 80,000.
+
+The RTL is frozen at commit d5459c0. A later change to rtl/ needs a reason from a sign-off report, a finding of the
+design review or a failing test, named in its commit.
 
 Data flow
 =========
@@ -585,11 +588,14 @@ What each reset clears
 Scan and clock gating
 =====================
 
-Every flop is scanned (SDFHx1 after synthesis) in 16 chains stitched by location, chains 0 to 14 on clk and chain
-15 on hclk, so no chain changes clock and none needs a lockup latch. scan_en, scan_in[15:0] and scan_out[15:0] are
-ports of the RTL, with the outputs tied low until stitching. The clock-gate wrapper holds an ICGx1 cell whose test
-enable is scan_en. Each engine (correlation engine, solver, predictor) and the history write path has its own gate,
-enabled by the sequencer. Macro clocks run free, and ce_in gates each access.
+Every flop is scanned (SDFHx1 after synthesis) in 16 chains stitched by location, chains 0 to 14 on clk and chain 15
+on hclk, so no chain changes clock and none needs a lockup latch. Once the clock tree is built, the inner flops of
+each chain are put in order leaf by leaf, so that most shift hops share their clock path up to the last buffer and
+need no hold buffers. A synchronizer's stages stay together in their chain, and no chain ends on a first stage.
+scan_en, scan_in[15:0] and scan_out[15:0] are ports of the RTL, with the outputs tied low until stitching. The
+clock-gate wrapper holds an ICGx1 cell whose test enable is scan_en. Each engine (correlation engine, solver,
+predictor) and the history write path has its own gate, enabled by the sequencer. Macro clocks run free, and ce_in
+gates each access.
 
 Floorplan
 =========
@@ -618,8 +624,11 @@ Power grid and IR drop
 
 Supply enters from a bump array at 50 um pitch over the block, with VDD and VSS bumps alternating in a checkerboard.
 Bump centres are at (25 + 50 i, 25 + 50 j) um from the die origin, and the bumps over the notch belong to the
-precoder. Each bump feeds the M9 straps under its 16 um pad. The grid runs from the M1 and M2 rails through M5 and
-M6 to M7, with M8 and M9 carrying power only, and each macro gets its own M5 grid down to its M4 supply pins.
+precoder. The grid runs from the M1 and M2 rails through M5 and M6 to M7, with M8 and M9 carrying power only, and
+each macro gets its own M5 grid down to its M4 supply pins. M8 and M9 straps are 1.6 um wide and alternate VDD and VSS
+every 3.125 um. That pitch divides the bump pitch, so every pad covers two whole M9 straps of its own net, and the
+drop analysis feeds each of them at five points under the pad. With a single feed strap a pad and M8 and M9 at 12.5
+and 25 um, the drop was 4.1%, spread over the whole block by the mesh's spreading resistance.
 
 The virus window is a steady-state PREDICT beside ABSORB, after nine snapshots have filled every slot with random
 data. The SRAMs are charged at the requirement's full-rate figures of 4 mW (256x128), 3.5 mW (64x256) and 2 mW
@@ -644,8 +653,9 @@ write needs about 55 ps of setup. Macro outputs are therefore registered beside 
 driven from registers beside it.
 
 That leaves hold short by 9 to 28 ps at FF on every macro input, since the view asks 50 ps (the design review, R12).
-The macro clock pins are therefore taken from the tree about 30 ps early, which the read and write paths can
-afford, and the hold buffers that remain are counted in the size.
+The macro clock pins are therefore taken from the tree about 30 ps early, which the read and write paths can afford,
+and the hold buffers that remain are counted in the size. In the routed block about 1,200 hold buffers serve macro
+inputs, within the planned 3,900, and 5,700 serve all paths together (about 1,200 of them shift paths).
 
 The port budgets count from the mean clock arrival at the registers. The ingress data goes straight into a register
 and s_axis_tready comes from one, within the 325 ps budget. m_axis_tready enables the egress output register and the

@@ -74,3 +74,36 @@ before the clock tree. Area is cells, taps and macros.
      - 0
      - not recorded
      - route_l5.rst (same flow; the record describes c142758)
+   * - full2
+     - 19ef3fc
+     - detailed routing, GDS and a whole sign-off run
+     - 80,701 synthesized
+     - +29.3 at sign-off (func, SS)
+     - 0.0
+     - +5.8 at sign-off (FF)
+     - none (global routing stops on overflow)
+     - 0 router, 0 DRC beyond stock rules
+     - 47,950
+     - signoff_pass1.rst (failed electrical, one slew, and ir, 4.1%)
+   * - ir3
+     - 7c4c4ab
+     - power and drop on the new grid
+     - 80,701 synthesized
+     - not judged
+     - not judged
+     - -6.1 at routing on extracted wires
+     - none
+     - 0 router
+     - 47,912
+     - signoff_pass1.rst (drop 1.83% and 1.67%)
+   * - chp
+     - 0ea1c2f
+     - routing, ECO, GDS and the whole sign-off: SIGNOFF PASS
+     - 80,701 synthesized, 92,825 placed
+     - +30.4 at sign-off (func, SS); +28.4 at the ECO stage
+     - 0.0
+     - +5.9 at sign-off (FF); +6.1 at the ECO stage
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,919
+     - signoff_pass1.rst, signoff.csv
