@@ -5,7 +5,7 @@ The block was taken from the frozen RTL (d5459c0) through every layout stage to 
 (``signoff run signoff/chp.toml -j 8 --record``, build/signoff/chp) passed on it: SIGNOFF PASS, 29 checks passed,
 frozen, antenna, levels, faults and record not applicable. The run was made on the flow of commit 0ea1c2f with the
 synthesis script's stage output of 69d5262, which leaves the netlist byte for byte the same. It took 31 minutes on
-eight cores. runs/signoff.csv holds its main figures.
+eight cores. runs/signoff.csv holds its main figures, written by the run's ``--record``.
 
 Two trial runs went before it. Each found one thing that the flow did not see, and the fixes went into the next.
 
@@ -122,6 +122,13 @@ Own checks on the same build
   at scan_out), ``make scan-shift``.
 - Equivalence of the routed netlist with the RTL (scan_en at 0): equivalent, ``make eqcheck``, 35 s.
 - Floorplan and scan check on the placed and on the routed DEF: 17 of 17 passed each.
+- Clock report (``make clock-report``, extracted, one corner a session): clk over 14,715 registers 360.1 to
+  384.7 ps at SS (mean 371.8, skew 24.5) and 196.3 to 218.9 ps at FF (mean 208.9, skew 22.6); hclk over 225
+  registers mean 109.5 ps, skew 3.7 at SS. Port groups lie within 10.8 ps (ingress), 3.0 (egress), 5.8 (rst_n)
+  and 2.4 (register port) of their clock's mean at SS, against 40.7 and 125 ps. The memory clock pins lead the
+  registers that feed them by -9.9 to 22.6 ps at SS, where the plan asked for about 30.
+- Hand-off views (``make handoff``): the view check passed (LEF size and outline, 385 pins alike in the LEF, the
+  netlist and the three timing models, clock to output falling from SS to TT to FF on all 360 arcs).
 
 Not covered: the shift simulation has zero delays, so it shows connectivity and not shift timing (the shift mode's
 timing is signed off instead). The rtl check rests 2,502 of its 48,917 compare points on random simulation; the
