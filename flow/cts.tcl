@@ -13,11 +13,24 @@ set block [ord::get_db_block]
 # tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
-# memory clocks one level early
-# each memory gets a buffer of its own, fed from the net two levels above its leaf, to bring its
-# clock ahead of the flops around it, since every memory input misses hold at the fast corner by
-# up to 28 ps otherwise. The routed tree gives it only -10 to 23 ps of lead at SS (mean 3), and
-# hold repair covers the rest. A leaf left with no load goes.
+# constraints behind the tree, for the memory clocks below
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# memory clocks ahead of their feeders
+# every memory input misses hold at the fast corner by up to 28 ps when the memory is clocked with
+# the flops around it, and the read and write paths had over 170 ps to spare at the slow corner.
+# Each memory gets a buffer of its own, fed from a net higher up its branch: two, three or four
+# levels above its leaf, with each of the memory clock buffers. The choice that brings the pin
+# closest to $memory_clock_lead ps ahead of the mean clock of the registers that feed the memory,
+# at the fast corner, stands. On the net two levels up the buffer sits at the pin, as that net runs
+# beside the memory. Higher up it sits beside the tap's driver and drives the long wire itself:
+# hung at the pin, those long wires loaded the upper nets of the tree and made the registers below
+# them up to 30 ps late. The leads are read on global-route parasitics, since on placement
+# parasitics a long wire driven from the tap's end read 9 to 54 ps slower than once routed and
+# extracted. Leaves and branch buffers left with no load go.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -25,35 +38,133 @@ proc driver_of {net} {
     return ""
 }
 
-set memory_buffer [[ord::get_db] findMaster $memory_clock_buffer]
+proc clock_middle {pin} {
+    with_output_to_variable text [list report_arrival -scene fast -digits 4 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "memory clocks: no rising clk arrival at $pin: $text"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc drop_unloaded {inst} {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} return
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} return
+    set input [$inst findITerm A]
+    set above [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    if {$above ne "NULL"} {
+        set driver [driver_of $above]
+        if {$driver ne "" && [string match clkbuf_* [$driver getName]]} { drop_unloaded $driver }
+    }
+}
+
 set memories [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-set moved 0
+set memory_names {}
 foreach inst $memories {
+    set name [$inst getName]
     set pin [$inst findITerm clk]
     set leaf_net [$pin getNet]
-    set leaf [driver_of $leaf_net]
-    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} continue
-    set parent [driver_of [[$leaf findITerm A] getNet]]
-    if {$parent eq "" || [$parent findITerm A] eq "NULL"} continue
-    set buffer [odb::dbInst_create $block $memory_buffer "clkbuf_memory_$moved"]
-    set net [odb::dbNet_create $block "clknet_memory_$moved"]
+
+    # the branch above the leaf: taps(k) is the net that the k-th buffer above the pin drives
+    set taps [list $leaf_net]
+    set net $leaf_net
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        set net [[$driver findITerm A] getNet]
+        lappend taps $net
+    }
+    if {[llength $taps] < 3} { error "memory clocks: $name hangs less than two levels below the root" }
+
+    # the registers that feed the memory's inputs
+    set inputs {}
+    foreach macro_pin [get_pins -of_objects [get_cells $name]] {
+        if {[get_property $macro_pin direction] eq "input" && ![get_property $macro_pin is_register_clock]} {
+            lappend inputs $macro_pin
+        }
+    }
+    set feeders {}
+    foreach end [find_timing_paths -to $inputs -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+        set start [get_property $end startpoint]
+        if {[get_property $start is_port]} continue
+        foreach clock_pin [get_pins -of_objects [get_property $start instance]] {
+            if {[get_property $clock_pin is_register_clock]} { dict set feeders [get_full_name $clock_pin] 1 }
+        }
+    }
+    if {![dict size $feeders]} { error "memory clocks: no register feeds $name" }
+
+    set index [llength $memory_names]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $memory_clock_buffers 0]] "clkbuf_memory_$index"]
+    set net [odb::dbNet_create $block "clknet_memory_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$parent findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $pin disconnect
     $pin connect $net
     set box [$pin getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    set memory_pin_place($name) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    $buffer setLocation {*}$memory_pin_place($name)
     $buffer setPlacementStatus PLACED
-    incr moved
-    if {[llength [$leaf_net getITerms]] == 1} {
-        odb::dbInst_destroy $leaf
-        odb::dbNet_destroy $leaf_net
+    lappend memory_names $name
+    set memory_buffer($name) $buffer
+    set memory_leaf($name) [driver_of $leaf_net]
+    set memory_taps($name) $taps
+    set memory_feeders($name) [dict keys $feeders]
+}
+
+# a memory's buffer on the tap of a level, at the clock pin or beside the tap's driver
+proc set_memory_clock {name level master place} {
+    global memory_buffer memory_taps memory_pin_place
+    set buffer $memory_buffer($name)
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set tap [lindex $memory_taps($name) [expr {min($level, [llength $memory_taps($name)] - 1)}]]
+    [$buffer findITerm A] connect $tap
+    lassign $memory_pin_place($name) x y
+    if {$place eq "driver"} { lassign [[driver_of $tap] getLocation] x y }
+    $buffer setLocation $x $y
+}
+
+# every choice for all memories at once, since each takes one estimate of the whole block
+set choices {}
+foreach level $memory_clock_levels {
+    foreach master $memory_clock_buffers {
+        lappend choices [list $level $master [expr {$level > 2 ? "driver" : "pin"}]]
     }
+}
+foreach name $memory_names { set memory_best($name) "" }
+foreach choice $choices {
+    lassign $choice level master place
+    foreach name $memory_names { set_memory_clock $name $level $master $place }
+    global_route
+    estimate_parasitics -global_routing
+    foreach name $memory_names {
+        set feeder_mean [expr {[tcl::mathop::+ {*}[lmap feeder $memory_feeders($name) { clock_middle $feeder }]] / [llength $memory_feeders($name)]}]
+        set lead [expr {$feeder_mean - [clock_middle "$name/clk"]}]
+        puts [format "memory clocks: %s level %d %s at the %s, lead %.1f ps" $name $level $master $place $lead]
+        if {$memory_best($name) eq "" || abs($lead - $memory_clock_lead) < abs([lindex $memory_best($name) end] - $memory_clock_lead)} {
+            set memory_best($name) [list $level $master $place $lead]
+        }
+    }
+}
+set leads {}
+foreach name $memory_names {
+    lassign $memory_best($name) level master place lead
+    set_memory_clock $name $level $master $place
+    lappend leads $lead
+    puts [format "memory clocks: %s takes level %d %s at the %s, lead %.1f ps" $name $level $master $place $lead]
+}
+foreach name $memory_names {
+    if {$memory_leaf($name) ne ""} { drop_unloaded $memory_leaf($name) }
 }
 global_connect
 detailed_placement
-puts "cts: $moved memory clocks fed two levels above their leaves"
+set leads [lsort -real $leads]
+puts [format "cts: %d memory clocks fed from higher up their branches, lead %.1f to %.1f ps at the fast corner (mean %.1f, target %d)" \
+    [llength $memory_names] [lindex $leads 0] [lindex $leads end] [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] $memory_clock_lead]
 
 # scan order by clock leaf
 # the chains were stitched by location before the tree existed, so neighbours in a chain often
@@ -190,7 +301,10 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # repair
-estimate_parasitics -placement
+# on global-route parasitics, as the memory clocks were chosen on them: on placement parasitics the
+# long memory clock wires read late and hold repair put about 2,700 more buffers on memory inputs.
+global_route
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -198,7 +312,8 @@ detailed_placement
 check_placement -verbose
 
 # timing at both corners
-estimate_parasitics -placement
+global_route
+estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 report_clock_skew
 report_worst_slack -max -digits 1

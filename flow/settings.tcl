@@ -73,7 +73,11 @@ set max_region_density 0.90
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
-set memory_clock_buffer BUFx4_ASAP7_75t_R
+# the memory clock pins lead the registers that feed them by about 30 ps at the fast corner, where
+# the memory inputs miss hold (the plan, Timing budgets)
+set memory_clock_lead 30
+set memory_clock_levels {2 3 4}
+set memory_clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_wire_layer M5
 set clock_max_skew 20
 set hold_margin 5

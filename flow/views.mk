@@ -34,4 +34,4 @@ clock-report: $(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/clock_$(corner).t
 $(HANDOFF_DIR)/clock_%.txt: $(FLOW_DIR)/6_final.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	CLOCK_CORNER=$* $(VIEW_RUN) scripts/clock_report.tcl > $(HANDOFF_DIR)/clock_$*.log 2>&1
-	grep -E '^(clock|memory|macro|port) ' $(HANDOFF_DIR)/clock_$*.log > $@
+	grep -E '^(clock|memory|lead|macro|port) ' $(HANDOFF_DIR)/clock_$*.log > $@

@@ -112,6 +112,7 @@ foreach name $block_clocks {
 
     # each macro against the registers that feed it and those that it feeds
     # a positive figure is a macro clocked ahead of those registers.
+    set leads {}
     foreach memory $memories {
         lassign $memory pin time
         set inst [get_property $pin instance]
@@ -148,6 +149,12 @@ foreach name $block_clocks {
         print_line macro [dict create corner $corner group memories clock $name pin [get_full_name $pin] arrival_ps $time \
             feeders [dict size $feeders] feeder_mean_ps $feeder_mean ahead_of_feeders_ps [expr {$feeder_mean - $time}] \
             captures [dict size $captures] capture_mean_ps $capture_mean ahead_of_captures_ps [expr {$capture_mean - $time}]]
+        lappend leads [expr {$feeder_mean - $time}]
+    }
+    if {[llength $leads]} {
+        lassign [spread $leads] low lead_mean high
+        print_line lead [dict create corner $corner group memories clock $name macros [llength $leads] \
+            min_ps $low mean_ps $lead_mean max_ps $high]
     }
 }
 
