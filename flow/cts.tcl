@@ -28,7 +28,7 @@ unset_case_analysis [get_ports scan_en]
 # at the fast corner, stands. On the net two levels up the buffer sits at the pin, as that net runs
 # beside the memory. Higher up it sits beside the tap's driver and drives the long wire itself:
 # hung at the pin, those long wires loaded the upper nets of the tree and made the registers below
-# them up to 30 ps late. The leads are read on global-route parasitics, since on placement
+# them up to 23 ps late at FF. The leads are read on global-route parasitics, since on placement
 # parasitics a long wire driven from the tap's end read 9 to 54 ps slower than once routed and
 # extracted. Leaves and branch buffers left with no load go.
 proc driver_of {net} {

@@ -69,6 +69,8 @@ set max_signal_layer M7
 set max_slvt_share 0.25
 set max_utilization 0.72
 set max_region_density 0.90
+# hold buffers on memory inputs that the size allows (the plan, Timing budgets)
+set max_memory_hold_buffers 3900
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}

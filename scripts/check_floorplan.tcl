@@ -176,6 +176,49 @@ set slvt [expr {double([dict get $counts SL]) / $total}]
 check [expr {$slvt <= $max_slvt_share}] [format "SLVT %.1f%% of %d cells, LVT %d, RVT %d, at most %.0f%%" \
     [expr {100 * $slvt}] $total [dict get $counts L] [dict get $counts R] [expr {100 * $max_slvt_share}]]
 
+# hold buffers
+# the repairs name their hold buffers hold*. One counts for the memories when the chain of hold
+# buffers that it starts reaches a memory input, for the shift paths when it reaches scan inputs
+# only, and for other paths otherwise. The plan counts up to $max_memory_hold_buffers on memory inputs.
+set hold_counts {memory 0 shift 0 other 0}
+foreach inst $cells {
+    if {![string match hold* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} { error "floorplan check: hold buffer [$inst getName] has no output Y" }
+    set reached {}
+    set todo [list [$output getNet]]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { dict set reached other 1 }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            if {[string match hold* [$sink getName]]} {
+                lappend todo [[$sink findITerm Y] getNet]
+            } elseif {[[$sink getMaster] isBlock]} {
+                dict set reached memory 1
+            } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+                dict set reached shift 1
+            } else {
+                dict set reached other 1
+            }
+        }
+    }
+    if {[dict exists $reached memory]} {
+        dict incr hold_counts memory
+    } elseif {[dict exists $reached shift] && ![dict exists $reached other]} {
+        dict incr hold_counts shift
+    } else {
+        dict incr hold_counts other
+    }
+}
+check [expr {[dict get $hold_counts memory] <= $max_memory_hold_buffers}] [format \
+    "hold buffers %d, %d on memory inputs (at most %d), %d on shift paths, %d on other paths" \
+    [tcl::mathop::+ {*}[dict values $hold_counts]] [dict get $hold_counts memory] $max_memory_hold_buffers \
+    [dict get $hold_counts shift] [dict get $hold_counts other]]
+
 # scan chains
 proc clock_root {net} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
