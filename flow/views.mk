@@ -5,6 +5,7 @@ VIEW_RUN = FLOW_BUILD=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(RUN_ROUTER)
 
 HANDOFF := $(addprefix $(HANDOFF_DIR)/,chp.lef chp.v chp_lvs.v chp_func.sdc chp_shift.sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/chp_$(corner).lib $(HANDOFF_DIR)/chp_$(corner).spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/chp_shift_$(corner).lib) \
 	$(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
 
 .PHONY: handoff clock-report
@@ -22,6 +23,11 @@ $(HANDOFF_DIR)/chp.lef $(HANDOFF_DIR)/chp.v $(HANDOFF_DIR)/chp_lvs.v &: $(FLOW_D
 $(HANDOFF_DIR)/chp_%.lib $(HANDOFF_DIR)/chp_%.spef: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/settings.tcl constraints/func.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	VIEW_CORNER=$* $(VIEW_RUN) flow/views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1
+
+# the shift mode's timing model, one session for each corner
+$(HANDOFF_DIR)/chp_shift_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/settings.tcl constraints/shift.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	VIEW_MODE=shift VIEW_CORNER=$* $(VIEW_RUN) flow/views.tcl > $(HANDOFF_DIR)/views_shift_$*.log 2>&1
 
 $(HANDOFF_DIR)/chp_%.sdc: constraints/%.sdc
 	@mkdir -p $(HANDOFF_DIR)

@@ -6,6 +6,9 @@ set work $handoff/work
 file mkdir $work
 set corner ""
 if {[info exists ::env(VIEW_CORNER)]} { set corner [string toupper $::env(VIEW_CORNER)] }
+set mode func
+if {[info exists ::env(VIEW_MODE)]} { set mode $::env(VIEW_MODE) }
+if {$mode ni {func shift}} { error "views: mode $mode is neither func nor shift" }
 set_thread_count 4
 read_lefs
 
@@ -92,20 +95,25 @@ foreach memory $memory_masters {
 read_db $build_dir/6_final.odb
 
 # parasitics
-# the kit's extraction rules hold one process model, which serves every corner.
+# the kit's extraction rules hold one process model, which serves every corner. The functional
+# session writes the corner's SPEF; the shift session extracts the same wires again.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff/chp_$tag.spef
-read_spef $handoff/chp_$tag.spef
+if {$mode eq "func"} {
+    write_spef $handoff/chp_$tag.spef
+    read_spef $handoff/chp_$tag.spef
+}
 
 # constraints without port drivers
 # the model is written from a copy of the constraints without set_driving_cell, so that no driver
 # delay on a clock port enters its arcs. The integration adds its own drivers.
-set source [open $func_sdc]
+set mode_sdc [dict get [list func $func_sdc shift constraints/shift.sdc] $mode]
+set source [open $mode_sdc]
 set lines [split [read $source] "\n"]
 close $source
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-if {[llength $kept] == [llength $lines]} { error "views: $func_sdc sets no driving cell, so the copy for the model would not differ" }
-set model_sdc $work/chp_model_$tag.sdc
+if {[llength $kept] == [llength $lines]} { error "views: $mode_sdc sets no driving cell, so the copy for the model would not differ" }
+set model_name [expr {$mode eq "func" ? "chp_$tag" : "chp_shift_$tag"}]
+set model_sdc $work/${model_name}_model.sdc
 set copy [open $model_sdc w]
 puts -nonewline $copy [join $kept "\n"]
 close $copy
@@ -123,4 +131,4 @@ foreach clock [all_clocks] {
     }
 }
 
-write_timing_model -library_name chp_$tag -cell_name chp $handoff/chp_$tag.lib
+write_timing_model -library_name $model_name -cell_name chp $handoff/$model_name.lib

@@ -153,74 +153,77 @@ proc compare {label_a pins_a label_b pins_b} {
 }
 compare chp.v [lsort $netlist_pins] chp.lef [lsort $lef_pins]
 
-# timing models
+# timing models, functional (chp_CORNER.lib) and shift (chp_shift_CORNER.lib)
 # each output's arcs from a clock, the late groups and the early ones (those with an sdf_cond) apart,
 # by the first entry of each table: the fastest clock edge and the smallest load.
-foreach corner $corners {
-    set path $handoff/chp_$corner.lib
-    if {![file exists $path]} {
-        if {$corner ne "tt"} { fault "chp_$corner.lib is missing" }
-        continue
-    }
-    set pins {}
-    set pin ""
-    set file [open $path]
-    while {[gets $file line] >= 0} {
-        if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
-            lappend pins $pin
+foreach model {chp chp_shift} {
+    foreach corner $corners {
+        set path $handoff/${model}_$corner.lib
+        if {![file exists $path]} {
+            if {$corner ne "tt"} { fault "${model}_$corner.lib is missing" }
             continue
         }
-        if {[regexp {^\s*timing\s*\(} $line]} {
-            set related ""
-            set type ""
-            set side late
-            continue
-        }
-        regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> related
-        regexp {^\s*timing_type\s*:\s*"?([^";]+)"?} $line -> type
-        if {[regexp {^\s*sdf_cond\s*:} $line]} { set side early }
-        if {[regexp {^\s*(cell_rise|cell_fall)\s*\(} $line]} {
-            gets $file values
-            if {$type eq "rising_edge" && [regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} $values -> first]} {
-                set key [list $pin $related $side]
-                if {![info exists to_output($corner,$key)] || $first > $to_output($corner,$key)} {
-                    set to_output($corner,$key) $first
+        set pins {}
+        set pin ""
+        set file [open $path]
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+                lappend pins $pin
+                continue
+            }
+            if {[regexp {^\s*timing\s*\(} $line]} {
+                set related ""
+                set type ""
+                set side late
+                continue
+            }
+            regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> related
+            regexp {^\s*timing_type\s*:\s*"?([^";]+)"?} $line -> type
+            if {[regexp {^\s*sdf_cond\s*:} $line]} { set side early }
+            if {[regexp {^\s*(cell_rise|cell_fall)\s*\(} $line]} {
+                gets $file values
+                if {$type eq "rising_edge" && [regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} $values -> first]} {
+                    set key [list $pin $related $side]
+                    if {![info exists to_output($model,$corner,$key)] || $first > $to_output($model,$corner,$key)} {
+                        set to_output($model,$corner,$key) $first
+                    }
                 }
             }
         }
+        close $file
+        compare ${model}_$corner.lib [lsort $pins] chp.lef [lsort $lef_pins]
     }
-    close $file
-    compare chp_$corner.lib [lsort $pins] chp.lef [lsort $lef_pins]
-}
 
-set arcs [lsort -unique [lmap name [array names to_output ss,*] { string range $name 3 end }]]
-if {![llength $arcs]} { fault "chp_ss.lib has no clock-to-output arc" }
-foreach {slow fast} {ss ff ss tt tt ff} {
-    if {![file exists $handoff/chp_$fast.lib] || ![file exists $handoff/chp_$slow.lib]} continue
-    set faster 0
-    set slower 0
-    set worst ""
-    foreach arc $arcs {
-        set missing 0
-        foreach side [list $slow $fast] {
-            if {[info exists to_output($side,$arc)]} continue
-            set missing 1
-            if {![info exists reported($side,$arc)]} { fault "chp_$side.lib has no arc [join $arc { }]" }
-            set reported($side,$arc) 1
+    set prefix "$model,ss,"
+    set arcs [lsort -unique [lmap name [array names to_output $prefix*] { string range $name [string length $prefix] end }]]
+    if {![llength $arcs]} { fault "${model}_ss.lib has no clock-to-output arc" }
+    foreach {slow fast} {ss ff ss tt tt ff} {
+        if {![file exists $handoff/${model}_$fast.lib] || ![file exists $handoff/${model}_$slow.lib]} continue
+        set faster 0
+        set slower 0
+        set worst ""
+        foreach arc $arcs {
+            set missing 0
+            foreach side [list $slow $fast] {
+                if {[info exists to_output($model,$side,$arc)]} continue
+                set missing 1
+                if {![info exists reported($model,$side,$arc)]} { fault "${model}_$side.lib has no arc [join $arc { }]" }
+                set reported($model,$side,$arc) 1
+            }
+            if {$missing} continue
+            if {$to_output($model,$fast,$arc) < $to_output($model,$slow,$arc)} {
+                incr faster
+            } elseif {[incr slower] == 1} {
+                set worst "[join $arc { }]: $to_output($model,$fast,$arc) ps at [string toupper $fast], $to_output($model,$slow,$arc) ps at [string toupper $slow]"
+            }
         }
-        if {$missing} continue
-        if {$to_output($fast,$arc) < $to_output($slow,$arc)} {
-            incr faster
-        } elseif {[incr slower] == 1} {
-            set worst "[join $arc { }]: $to_output($fast,$arc) ps at [string toupper $fast], $to_output($slow,$arc) ps at [string toupper $slow]"
+        if {$faster == [llength $arcs]} {
+            set late [lmap arc $arcs { expr {[lindex $arc 2] eq "late" ? $to_output($model,$fast,$arc) : [continue]} }]
+            set slow_late [lmap arc $arcs { expr {[lindex $arc 2] eq "late" ? $to_output($model,$slow,$arc) : [continue]} }]
+            pass "$model: clock to output at [string toupper $fast] is below [string toupper $slow] on all [llength $arcs] arcs (late, longest: [tcl::mathfunc::max {*}$late] against [tcl::mathfunc::max {*}$slow_late] ps)"
+        } elseif {$slower} {
+            fault "$model: clock to output at [string toupper $fast] is not below [string toupper $slow] on $slower of [llength $arcs] arcs, first $worst"
         }
-    }
-    if {$faster == [llength $arcs]} {
-        set late [lmap arc $arcs { expr {[lindex $arc 2] eq "late" ? $to_output($fast,$arc) : [continue]} }]
-        set slow_late [lmap arc $arcs { expr {[lindex $arc 2] eq "late" ? $to_output($slow,$arc) : [continue]} }]
-        pass "clock to output at [string toupper $fast] is below [string toupper $slow] on all [llength $arcs] arcs (late, longest: [tcl::mathfunc::max {*}$late] against [tcl::mathfunc::max {*}$slow_late] ps)"
-    } elseif {$slower} {
-        fault "clock to output at [string toupper $fast] is not below [string toupper $slow] on $slower of [llength $arcs] arcs, first $worst"
     }
 }
 
