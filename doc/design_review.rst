@@ -99,10 +99,11 @@ runs by their record in runs/.
      - Every macro input misses hold at FF by 9 to 28 ps, about 3,900 pins, and the repair buffers were not in
        the size.
      - serious
-     - Macro clock pins are taken from the tree two levels above their leaves, and the remaining hold buffers
-       are counted. The routed tree gives them -10 to 23 ps of lead at SS, not 30, so the buffers do most of it.
-     - FF hold in the sign-off timing run (+5.9 ps in the run chp), and the hold-buffer count in
-       runs/signoff_pass1.rst (about 1,220 on macro inputs)
+     - Each macro clock pin gets its own buffer, fed two to four levels up its branch, whichever brings it
+       closest to 30 ps ahead of its feeding registers at FF; the remaining hold buffers are counted. The routed
+       tree gives them 14.6 to 35.8 ps of lead at FF (mean 27.4).
+     - FF hold in the sign-off timing run, the clock report's lead lines, and the floorplan check's hold-buffer
+       count on the routed block (79 on macro inputs, where the first pass, fed two levels up, had about 1,220)
    * - R13
      - The stage budget of 660 ps left out the flop's derated clock to output and clock OCV.
      - minor

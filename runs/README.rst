@@ -107,3 +107,49 @@ before the clock tree. Area is cells, taps and macros.
      - 0 router, 0 DRC beyond stock rules
      - 47,919
      - signoff_pass1.rst, signoff.csv
+   * - release-a8a63fb
+     - a8a63fb
+     - ``make signoff`` on a clean clone on a new machine: flow, GDS, own checks, views and the whole sign-off:
+       SIGNOFF PASS in 33 minutes
+     - 80,701 synthesized, 92,825 placed
+     - +30.4 at sign-off (func, SS); the routed DEF byte for byte that of chp
+     - 0.0
+     - +5.9 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,919
+     - signoff_pass1.rst (same figures)
+   * - memclk-t1 to t5
+     - the placement of a8a63fb; t5 is d7207b2
+     - tree, routing and ECO stage, five memory clock choices
+     - 80,701 synthesized
+     - +16.2, +14.7, +14.6, +3.1, +13.5 at the ECO stage
+     - not judged
+     - +5.4 to +7.1 at the ECO stage
+     - none
+     - 0 router
+     - not recorded (t5: 47,627 with macros and taps)
+     - memory_clock.rst
+   * - chp (second pass)
+     - 2eafaa6 (flow of d7207b2)
+     - routing, ECO, GDS and the whole sign-off: SIGNOFF PASS
+     - 80,701 synthesized, 91,198 placed
+     - +23.3 at sign-off (func, SS); +13.5 at the ECO stage
+     - 0.0
+     - +6.5 at sign-off (FF); +7.1 at the ECO stage
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,627
+     - signoff_pass2.rst, signoff.csv
+   * - release
+     - 2eafaa6
+     - the whole sign-off again with --release on the build of chp (second pass): SIGNOFF PASS, figures equal to
+       the record
+     - as chp
+     - +23.3 at sign-off (func, SS)
+     - 0.0
+     - +6.5 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,627
+     - signoff_pass2.rst
