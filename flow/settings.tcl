@@ -121,20 +121,26 @@ proc read_kit {} {
     read_slow_libs
 }
 
-# slow corner
-# a picosecond library comes first, since the first one read sets the units
-proc read_slow_libs {} {
+# one corner alone (SS, TT or FF), for a session that times one corner
+# a picosecond library comes first, since the first one read sets the units. Where the kit holds two
+# dates of a library, the older one is read.
+proc read_one_corner_libs {corner} {
     global lib_dir vt_flavours memory_masters
     foreach vt $vt_flavours {
         set tag [dict get {R RVT L LVT SL SLVT} $vt]
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${tag}_SS_nldm_*.lib.gz] 0]
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_*.lib.gz]] 0]
         }
     }
     foreach memory $memory_masters {
         read_liberty $lib_dir/$memory.lib
     }
+}
+
+# slow corner
+proc read_slow_libs {} {
+    read_one_corner_libs SS
 }
 
 # slow and fast corners, for the stages behind the clock tree

@@ -82,16 +82,7 @@ if {$corner eq ""} {
 # one corner alone
 # each corner's model comes from a session of its own, so that no arc can take another corner's delays.
 set tag [string tolower $corner]
-foreach vt $vt_flavours {
-    set flavour [dict get {R RVT L LVT SL SLVT} $vt]
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz]] 0]
-    }
-}
-foreach memory $memory_masters {
-    read_liberty $lib_dir/$memory.lib
-}
+read_one_corner_libs $corner
 read_db $build_dir/6_final.odb
 
 # parasitics

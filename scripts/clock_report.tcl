@@ -5,16 +5,7 @@ set corner SS
 if {[info exists ::env(CLOCK_CORNER)]} { set corner [string toupper $::env(CLOCK_CORNER)] }
 set_thread_count 4
 read_lefs
-foreach vt $vt_flavours {
-    set flavour [dict get {R RVT L LVT SL SLVT} $vt]
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz]] 0]
-    }
-}
-foreach memory $memory_masters {
-    read_liberty $lib_dir/$memory.lib
-}
+read_one_corner_libs $corner
 read_db $build_dir/6_final.odb
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
