@@ -153,7 +153,7 @@ proc read_corner_libs {} {
             set flavour [dict get {R RVT L LVT SL SLVT} $vt]
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
             foreach group {AO INVBUF OA SIMPLE} {
-                read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib.gz] 0]
+                read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib.gz]] 0]
             }
         }
         foreach memory $memory_masters {
