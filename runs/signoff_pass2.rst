@@ -10,7 +10,9 @@ again at 2eafaa6 and gave a routed DEF byte for byte equal to that of d7207b2. T
 eight cores; runs/signoff.csv holds its main figures. A second run on the same build with the release bars
 (``--release``, build/signoff/release, 26 minutes) compared its figures with that record and also passed:
 SIGNOFF PASS, 30 passed (record 19 of 19). The hand-off views of 3973879 (the shift-mode models added)
-were written from the same routed database.
+were written from the same routed database. Commits 008fe5c and 7320b3c then read the libraries
+through one procedure and by sorted name; the flow rebuilt at 7320b3c gave the same routed DEF, timing
+models and clock reports.
 
 Report excerpt::
 
