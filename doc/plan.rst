@@ -266,6 +266,11 @@ ABSORB reads each correlation entry once, updates it and writes it back. Consecu
 so the write of one entry and the read of the next never meet on one macro. SOLVE reads each entry once. The phases
 that share a store never overlap (ABSORB with SOLVE, SOLVE with PREDICT), by the start rules.
 
+No macro is enabled during a core reset. Every ce_in comes from a register that the core reset clears, so if rst_n
+is low at the clk edges E1 to EN (see Core reset), every ce_in is low from E2 until E(N+2), and the first access
+after the reset is enabled at E(N+2) at the earliest. A memory therefore draws no access power while the core is
+held in reset, and no address that the reset leaves behind reaches a macro.
+
 Engines
 =======
 
@@ -596,6 +601,12 @@ scan_en, scan_in[15:0] and scan_out[15:0] are ports of the RTL, with the outputs
 clock-gate wrapper holds an ICGx1 cell whose test enable is scan_en. Each engine (correlation engine, solver,
 predictor) and the history write path has its own gate, enabled by the sequencer. Macro clocks run free, and ce_in
 gates each access.
+
+An engine's clock runs only for its phase. Outside scan shift and a core reset, the sequencer enables an engine's
+gate from the cycle of the phase's start pulse to the cycle of the engine's done pulse, and in the cycle after
+that, and in no other cycle. Between two phases of one engine its registers therefore receive no clock edge: the
+solver's clock is stopped from the second cycle after a SOLVE ends until the next SOLVE starts, and likewise
+for the correlation engine (ABSORB) and the predictor (PREDICT). scan_en opens every gate.
 
 Floorplan
 =========
