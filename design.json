@@ -55,6 +55,7 @@
   "bench": {
     "top": "chp_tb",
     "files": [
+      "tb/chp_probe_pkg.sv",
       "tb/chp_ref_pkg.sv",
       "tb/chp_tb.sv"
     ],

@@ -71,6 +71,10 @@ name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 lib = { slow = "build/views/fakeram7_128x64.lib", typical = "build/views/fakeram7_128x64.lib", fast = "build/views/fakeram7_128x64.lib" }
 
+# the bench's clock-gate model, which counts the gated clock's edges for the bench; its logic is the cell's
+[sim]
+models = ["tb/cells/ICGx1_ASAP7_75t_R.sv"]
+
 [power]
 workload = "test=virus,seed=9"
 from_ns = "virus_from_ns"

@@ -319,6 +319,7 @@ module chp_tb;
   int tl_users[int];
   int tl_solve_least[int];
   int tl_solve_most[int];
+  longint tl_absorb_start[int];
   longint tl_absorb_end[int];
   longint tl_solve_start[int];
   longint tl_first_offer[int];
@@ -329,6 +330,9 @@ module chp_tb;
   longint last_close_cycle;
   bit cfg_quiet;
   int timing_checks;
+
+  // engine gate windows of the kept snapshots since the core reset, rebuilt when the timeline changes
+  bit gw_dirty;
 
   function automatic int frame_of(longint at);
     return int'(((at - reset_release_cycle - 1) % 4 + 4) % 4);
@@ -357,7 +361,9 @@ module chp_tb;
               tl_solve_start[p] + tl_solve_least[p] - 1 + START_DELAY > start) begin
             start = tl_solve_start[p] + tl_solve_least[p] - 1 + START_DELAY;
           end
+          tl_absorb_start[n] = start;
           tl_absorb_end[n] = start + absorb_cycles(tl_users[n], frame_of(start)) - 1;
+          gw_dirty = 1'b1;
         end
       end
       if (tl_absorb_end[n] >= 0 && tl_solve_start[n] < 0 && (p < 0 || tl_last_offer[p] >= 0)) begin
@@ -366,6 +372,7 @@ module chp_tb;
           start = tl_last_offer[p] + 2 + START_DELAY;
         end
         tl_solve_start[n] = start;
+        gw_dirty = 1'b1;
       end
     end
   endfunction
@@ -374,6 +381,7 @@ module chp_tb;
     epoch_first = snapshots_kept_total;
     epoch_newest = -1;
     last_close_cycle = -1;
+    gw_dirty = 1'b1;
   endfunction
 
   // first beat of a prediction, exact unless a recursion stopped
@@ -489,6 +497,7 @@ module chp_tb;
     tl_users[index] = cfg.users;
     tl_solve_least[index] = SOLVE_PREAMBLE + FULL_SOLVE_CYCLES * full + DEGENERATE_SOLVE_CYCLES * (degenerate + stopped) + 1;
     tl_solve_most[index] = SOLVE_PREAMBLE + FULL_SOLVE_CYCLES * (full + stopped) + DEGENERATE_SOLVE_CYCLES * degenerate + 1;
+    tl_absorb_start[index] = -1;
     tl_absorb_end[index] = -1;
     tl_solve_start[index] = -1;
     tl_first_offer[index] = -1;
@@ -496,6 +505,7 @@ module chp_tb;
     tl_last_taken[index] = -1;
     epoch_newest = index;
     snapshots_kept_total++;
+    gw_dirty = 1'b1;
     timeline_update();
     kept_cycle[index] = cycle;
     newest_kept = index;
@@ -651,6 +661,7 @@ module chp_tb;
           end
           if (expect_last[0]) begin
             tl_last_offer[snapshot] = cycle;
+            gw_dirty = 1'b1;
           end
           timeline_update();
         end
@@ -708,6 +719,219 @@ module chp_tb;
       default: m_axis_tready <= 1'b1;
     endcase
   end
+
+  // Macro enables and engine clocks, seen through the bench's macro and clock-gate models
+  // (plan, sections Memories and Scan and clock gating)
+  localparam int GATE_ABSORB = 0;
+  localparam int GATE_SOLVE = 1;
+  localparam int GATE_PREDICT = 2;
+  localparam int GATE_OTHER = 3;
+  localparam longint LATEST = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int MACROS = 27;
+
+  string gate_phase[3] = '{"ABSORB", "SOLVE", "PREDICT"};
+  string gate_label[3] = '{"u_gate_absorb", "u_gate_solve", "u_gate_predict"};
+
+  // rst_n and scan_en at the last three clk edges, [0] the newest
+  bit [2:0] edge_rst_low = '0;
+  bit [2:0] edge_scan = '0;
+  longint edge_cycle = 0;
+  longint reset_edge = 0;
+  longint ce_edges_checked = 0;
+  int gate_kind[$];
+  longint gate_seen[$];
+  bit gates_found;
+  longint gate_edges_judged[3];
+
+  // per engine: earliest first busy cycle and latest cycle after the last busy cycle of each phase
+  longint gw_lo[3][$];
+  longint gw_hi[3][$];
+  int gw_at[3];
+
+  function automatic longint later(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic longint plus(longint a, longint b);
+    return a >= LATEST ? LATEST : a + b;
+  endfunction
+
+  // From the latencies: ABSORB n starts 2 cycles after INGEST n and SOLVE n-1, SOLVE n 2 cycles after ABSORB n
+  // and PREDICT n-1, PREDICT n 2 cycles after SOLVE n. Lengths: ABSORB 512 U + 51 to 54, SOLVE from the
+  // reference's least and most, PREDICT at least 512 U + 16 and ending 2 cycles after its last beat is offered.
+  function automatic void gate_windows_update();
+    longint a_lo, a_hi, a_end_lo, a_end_hi;
+    longint s_lo, s_hi, s_end_lo, s_end_hi;
+    longint p_lo, p_hi;
+    longint prev_s_end_lo, prev_s_end_hi, prev_p_end_lo, prev_p_end_hi;
+    int users;
+    for (int k = 0; k < 3; k++) begin
+      gw_lo[k].delete();
+      gw_hi[k].delete();
+      gw_at[k] = 0;
+    end
+    prev_s_end_lo = -LATEST;
+    prev_s_end_hi = -LATEST;
+    prev_p_end_lo = -LATEST;
+    prev_p_end_hi = -LATEST;
+    for (int n = epoch_first; n < snapshots_kept_total; n++) begin
+      users = tl_users[n];
+      if (tl_absorb_end[n] >= 0) begin
+        a_lo = tl_absorb_start[n];
+        a_hi = tl_absorb_start[n];
+        a_end_lo = tl_absorb_end[n];
+        a_end_hi = tl_absorb_end[n];
+      end else begin
+        a_lo = later(tl_tlast[n] + 1 + START_DELAY, plus(prev_s_end_lo, START_DELAY));
+        a_hi = later(tl_tlast[n] + 1 + START_DELAY, plus(prev_s_end_hi, START_DELAY));
+        a_end_lo = plus(a_lo, ABSORB_CYCLES_PER_USER * users + ABSORB_EXTRA - 1);
+        a_end_hi = plus(a_hi, ABSORB_CYCLES_PER_USER * users + ABSORB_EXTRA + 3 - 1);
+      end
+      if (tl_solve_start[n] >= 0) begin
+        s_lo = tl_solve_start[n];
+        s_hi = tl_solve_start[n];
+      end else begin
+        s_lo = later(plus(a_end_lo, START_DELAY), plus(prev_p_end_lo, START_DELAY));
+        s_hi = later(plus(a_end_hi, START_DELAY), plus(prev_p_end_hi, START_DELAY));
+      end
+      s_end_lo = plus(s_lo, tl_solve_least[n] - 1);
+      s_end_hi = plus(s_hi, tl_solve_most[n] - 1);
+      p_lo = plus(s_end_lo, START_DELAY);
+      p_hi = plus(s_end_hi, START_DELAY);
+      gw_lo[GATE_ABSORB].push_back(a_lo);
+      gw_hi[GATE_ABSORB].push_back(plus(a_end_hi, 1));
+      gw_lo[GATE_SOLVE].push_back(s_lo);
+      gw_hi[GATE_SOLVE].push_back(plus(s_end_hi, 1));
+      gw_lo[GATE_PREDICT].push_back(p_lo);
+      prev_s_end_lo = s_end_lo;
+      prev_s_end_hi = s_end_hi;
+      if (tl_last_offer[n] >= 0) begin
+        prev_p_end_lo = tl_last_offer[n] + 2;
+        prev_p_end_hi = tl_last_offer[n] + 2;
+      end else begin
+        prev_p_end_lo = plus(p_lo, 64 * BEAT_SPACING * users + 16 - 1);
+        prev_p_end_hi = LATEST;
+      end
+      gw_hi[GATE_PREDICT].push_back(plus(prev_p_end_hi, 1));
+    end
+    gw_dirty = 1'b0;
+  endfunction
+
+  function automatic void judge_gate_edge(int g, longint at);
+    int k;
+    int i;
+    string near;
+    k = gate_kind[g];
+    if (k == GATE_OTHER) begin
+      return;
+    end
+    if (gw_dirty) begin
+      gate_windows_update();
+    end
+    while (gw_at[k] < gw_hi[k].size() && gw_hi[k][gw_at[k]] < at) begin
+      gw_at[k]++;
+    end
+    gate_edges_judged[k]++;
+    i = gw_at[k];
+    if (i >= gw_lo[k].size() || gw_lo[k][i] > at) begin
+      near = i > 0 ? $sformatf("; the last %s window ended in cycle %0d", gate_phase[k], gw_hi[k][i - 1] - 1) :
+                     $sformatf("; no %s since the core reset", gate_phase[k]);
+      if (i < gw_lo[k].size()) begin
+        near = {near, $sformatf(", the next starts in cycle %0d at the earliest", gw_lo[k][i])};
+      end
+      failures++;
+      $error("clock gate %s: gated clock rises in cycle %0d with %s idle%s", chp_probe_pkg::gate_names[g], at,
+             gate_phase[k], near);
+    end
+  endfunction
+
+  function automatic bit holds(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void find_gates();
+    bit found[3];
+    found = '{0, 0, 0};
+    for (int g = gate_kind.size(); g < chp_probe_pkg::gate_names.size(); g++) begin
+      gate_kind.push_back(GATE_OTHER);
+      for (int k = 0; k < 3; k++) begin
+        if (holds(chp_probe_pkg::gate_names[g], gate_label[k])) begin
+          gate_kind[g] = k;
+        end
+      end
+      gate_seen.push_back(chp_probe_pkg::gate_edges[g]);
+    end
+    foreach (gate_kind[g]) begin
+      if (gate_kind[g] != GATE_OTHER) begin
+        found[gate_kind[g]] = 1'b1;
+      end
+    end
+    gates_found = found[0] && found[1] && found[2];
+  endfunction
+
+  always @(posedge clk) begin
+    edge_rst_low = {edge_rst_low[1:0], rst_n !== 1'b1};
+    edge_scan = {edge_scan[1:0], scan_en !== 1'b0};
+    edge_cycle = cycle;
+    if (edge_rst_low[1:0] == 2'b01) begin
+      reset_edge = 1;
+    end else if (reset_edge > 0) begin
+      reset_edge++;
+    end
+  end
+
+  always @(negedge clk) begin
+    // the coming edge E(k + 2) of a core reset whose edge Ek had rst_n low
+    chp_probe_pkg::ce_must_be_low = edge_rst_low[1];
+    chp_probe_pkg::ce_cycle = cycle;
+    chp_probe_pkg::ce_reset_edge = reset_edge + 1;
+    if (edge_rst_low[1]) begin
+      ce_edges_checked++;
+    end
+
+    // gated edges at the last clk edge, outside scan shift and the edges E1 to E(N+2) of a core reset
+    if (gate_kind.size() != chp_probe_pkg::gate_names.size()) begin
+      find_gates();
+    end
+    foreach (gate_kind[g]) begin
+      if (chp_probe_pkg::gate_edges[g] != gate_seen[g]) begin
+        gate_seen[g] = chp_probe_pkg::gate_edges[g];
+        if (edge_rst_low == 3'b000 && !edge_scan[0]) begin
+          judge_gate_edge(g, edge_cycle);
+        end
+      end
+    end
+  end
+
+  function automatic void report_probes();
+    $display("probes: %0d macros, %0d clk edges of core resets with every macro checked; %0d clock gates, %s",
+             chp_probe_pkg::macros, ce_edges_checked, gate_kind.size(),
+             $sformatf("gated edges judged: ABSORB %0d, SOLVE %0d, PREDICT %0d", gate_edges_judged[GATE_ABSORB],
+                       gate_edges_judged[GATE_SOLVE], gate_edges_judged[GATE_PREDICT]));
+    if (chp_probe_pkg::macros != MACROS) begin
+      fail($sformatf("%0d macro models report their ce_in, not %0d: the reset check of the macro enables cannot run",
+                     chp_probe_pkg::macros, MACROS));
+    end
+    if (!gates_found) begin
+      fail("no clock-gate model reports for each of ABSORB, SOLVE and PREDICT: the engine clock check cannot run");
+    end
+    if (ce_edges_checked == 0) begin
+      fail("bench error: no core reset edge was checked for macro enables");
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (gate_edges_judged[k] == 0) begin
+        fail($sformatf("bench error: no edge of the %s gate was judged", gate_phase[k]));
+      end
+    end
+    if (chp_probe_pkg::ce_faults > 0) begin
+      fail($sformatf("a macro was enabled during a core reset at %0d edges", chp_probe_pkg::ce_faults));
+    end
+  endfunction
 
   // AHB-Lite manager, with a second subordinate that inserts wait states
   typedef struct {
@@ -2245,6 +2469,11 @@ module chp_tb;
     timeline_reset();
     cfg_quiet = 1'b0;
     timing_checks = 0;
+    gates_found = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      gate_edges_judged[k] = 0;
+      gw_at[k] = 0;
+    end
     source = new(64'(seed) * 7 + 1);
     traffic = new(64'(seed) * 13 + 5);
     channel = new(source, 9000.0, 24);
@@ -2354,6 +2583,7 @@ module chp_tb;
     if (model.solves > 0) begin
       report_solve_cycles();
     end
+    report_probes();
     $display("bench %s: %0d snapshots kept, %0d beats in, %0d beats out, %0d cycles, %0d latency checks", test_name,
              snapshots_kept_total, beats_taken, egress_taken, cycle, timing_checks);
     if (failures == 0) begin

@@ -15,4 +15,13 @@ module ICGx1_ASAP7_75t_R (
 
   assign GCLK = CLK & enable_latch;
 
+  // rising edges of the gated clock, counted for the bench
+  int probe;
+
+  initial probe = chp_probe_pkg::add_gate($sformatf("%m"));
+
+  always @(posedge GCLK) begin
+    chp_probe_pkg::gate_edges[probe]++;
+  end
+
 endmodule

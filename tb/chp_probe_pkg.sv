@@ -1,0 +1,21 @@
+// what the bench's cell and macro models report to the bench
+package chp_probe_pkg;
+
+  // macro enables: the bench marks each clk edge at which no macro may be enabled (plan, section Memories)
+  bit ce_must_be_low = 1'b0;
+  longint ce_cycle = 0;
+  longint ce_reset_edge = 0;
+  int ce_faults = 0;
+  int macros = 0;
+
+  // clock gates: instance name and rising edges of each gated clock
+  string gate_names[$];
+  longint gate_edges[$];
+
+  function automatic int add_gate(string name);
+    gate_names.push_back(name);
+    gate_edges.push_back(0);
+    return gate_names.size() - 1;
+  endfunction
+
+endpackage
