@@ -7,12 +7,14 @@ cd "$(dirname "$0")/.."
 out=build/reset_check
 mkdir -p "$out"
 
+# the probe package comes first, since the cell and macro models report to it
+models="tb/chp_probe_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv"
 sources=$(python3 -c '
 import json
+import sys
 design = json.load(open("design.json"))
-print(" ".join(design["files"] + design["bench"]["files"]))
-')
-models="tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv"
+print(" ".join(f for f in design["files"] + design["bench"]["files"] if f not in sys.argv[1].split()))
+' "$models")
 
 status=0
 poppy sim $models $sources --top chp_tb --seed 1 --threads 2 --build-threads 2 --timescale 1ns/1ps \

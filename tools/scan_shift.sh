@@ -7,7 +7,7 @@ netlist=${1:-build/flow/6_final.v}
 chains=${2:-build/flow/5_scan_chains.txt}
 out=${3:-build/scan_shift}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-models="tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_128x64.sv"
+models="tb/chp_probe_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_128x64.sv"
 
 for file in "$netlist" "$chains"; do
   if [ ! -s "$file" ]; then
