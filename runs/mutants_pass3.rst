@@ -194,3 +194,93 @@ Open and unchecked
   macros cut at their pins, was tried as a stand-in. On the RTL against itself it found no difference in 15
   frames but merged few registers and did not finish within ten minutes, so it was not used on the mutants.
 - The gate runs of the routed netlist were not made, since this build folder holds no layout.
+
+Checks of the plan's reset and clock-gating properties
+------------------------------------------------------
+
+Two properties of the plan (section Memories, no macro enabled during a core reset; section Scan and clock
+gating, an engine's clock runs only for its phase) are now checked by the testbench. The macro models report
+ce_in and the clock-gate model counts the rising edges of its gated clock through a probe package of the bench,
+so both checks see the same instances on the RTL and on the flat netlist of the mutants check. The sign-off now
+simulates the bench's clock-gate model in place of the cell's (same logic), which it otherwise builds from the
+library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - asserts
+   * - macro enables in reset
+     - In every core reset that the bench applies, including the one at power-up, no macro has ce_in high at the
+       clk edges E3 to E(N+2), that is in the cycles from E2 until E(N+2). The 27 macros are checked at 16 edges
+       of each 16-cycle reset.
+   * - engine clocks
+     - Outside scan shift and the edges E1 to E(N+2) of a core reset, each rising edge of the ABSORB, SOLVE and
+       PREDICT gates falls between the first busy cycle of one of that engine's phases and the cycle after its
+       last busy cycle, as the latencies (interface, section Latencies) give them for the kept snapshots since
+       the core reset. Where a bound is not known yet, or a recursion stopped, the window runs from the
+       earliest start to the latest end: ABSORB 512 U + 51 to 54 cycles, SOLVE between the reference's least and
+       most cycles, PREDICT at least 512 U + 16 cycles and open until its last beat is offered.
+
+Each check stops its run with an $error. On the mutated copies of the RTL (built and run in the simulator the
+way the sign-off runs the bench) every one of the ten runs failed, at power-up::
+
+   m12_ce_reset:   %Error: fakeram7_64x256.sv:30: Assertion failed in chp_tb.dut.u_corr_store.g_macro[1].u_ram.u_macro:
+                   chp_tb.dut.u_corr_store.g_macro[1].u_ram.u_macro: ce_in is high in cycle 2, edge E3 of a core reset
+   m24_gate_solve: %Error: chp_tb.sv:843: Assertion failed in chp_tb.judge_gate_edge: clock gate
+                   chp_tb.dut.u_gate_solve.u_icg: gated clock rises in cycle 18 with SOLVE idle; no SOLVE since the
+                   core reset
+
+The sign-off's flat netlists of mutants 12 and 24 failed the ahb run with the same two lines. A scratch copy whose
+solver gate is also open during PREDICT failed all ten runs between phases, for example ``clock gate
+chp_tb.dut.u_gate_solve.u_icg: gated clock rises in cycle 7496 with SOLVE idle; the last SOLVE window ended in
+cycle 7494, the next starts in cycle 8574 at the earliest`` (traffic run), that is in the first cycle of
+PREDICT. On the frozen RTL all ten runs pass; the vectors run judges 56,733 ABSORB, 307,720 SOLVE and 53,904
+PREDICT gate edges and checks 112 reset edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - mutants caught (all, control)
+     - lines, branches covered
+     - ten bench runs
+   * - mut2 (``--only lock,design,bench,mutants``)
+     - 43f9c49
+     - 29 of 30, 18 of 20 (96.7%, 90%)
+     - 
+     - 6.8 s (5.0 s in the run before the checks)
+   * - cov2 (``--only lock,design,bench,coverage``)
+     - 43f9c49
+     - 
+     - 99.468% (1,121 of 1,127), 98.92% (458 of 463), unchanged
+     - 
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - before
+     - after
+   * - 2 (all), predict_after stuck at 0
+     - survived
+     - survived
+   * - 12 (all), reset value of u_corr_store.ce bit 1 inverted
+     - survived
+     - caught, test=ahb,seed=4
+   * - 24 (all), gate_solve always open
+     - survived
+     - caught, test=ahb,seed=4
+   * - 98 (control), issue_valid stuck at 1
+     - survived
+     - survived
+   * - 107 (control), valid loaded except at predict_start
+     - survived
+     - survived
+
+Mutant 2 closes the predictor's gate one edge early, and the check asserts only that no edge falls outside a phase,
+so it does not see a missing edge. The four-state reset run (tools/reset_check.sh) passed with both checks active
+(168 reset edges, 80,527 SOLVE gate edges judged). The gate runs of the synthesized and routed netlists, and the
+scan shift script, were not run with the new checks; the gate check needs the instance names to keep u_gate_absorb,
+u_gate_solve and u_gate_predict, and fails when it finds none.
