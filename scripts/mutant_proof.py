@@ -1,0 +1,264 @@
+#!/usr/bin/env python3
+"""Sequential equivalence of one mutated RTL copy against the RTL, with the open synthesis suite and its prover.
+
+scripts/mutant_proof.py NAME OUT_DIR [--cut MODULE ...] [--invariant EXPR --signal WIRE ...] [--budget SECONDS]
+
+NAME is a mutant of scripts/mutants.py. Both designs are read from the RTL as the mutants check reads it (no
+assertions), flattened, and start from all registers at zero, as the mutants check's proofs do; every input,
+both clocks and both resets included, is free in every step, and each clock's edges are found by sampling
+(clk2fflogic), so the gated clocks are compared as they run. The macros and every instance of a --cut module are
+cut at their pins: their outputs become inputs shared by both designs, and their inputs become compared outputs.
+This is sound for any module whose copies are the same in both designs: equal pins in every step give equal
+outputs, whatever the module holds. It proves more than port equivalence (the cut pins must agree too), so it can
+fail where the designs are equal at the ports, never pass where they differ.
+
+--invariant gives a property of the golden design alone, a Verilog expression over the wires named by --signal
+(written as s0, s1, ... in that order). It is first proved to hold in every reachable state of the golden design;
+only then is it taken as a constraint on the golden copy in the equivalence proof.
+
+Exit 0: proved. Exit 1: a difference, a failed invariant, or no answer within the budget.
+"""
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+MACROS = ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64"]
+
+STUBS = """\
+module fakeram_256x128 (output logic [127:0] rd_out, input logic [7:0] addr_in, input logic we_in,
+  input logic [127:0] wd_in, input logic clk, input logic ce_in);
+endmodule
+module fakeram7_64x256 (output logic [255:0] rd_out, input logic [5:0] addr_in, input logic we_in,
+  input logic [255:0] wd_in, input logic clk, input logic ce_in);
+endmodule
+module fakeram7_128x64 (output logic [63:0] rd_out, input logic [6:0] addr_in, input logic we_in,
+  input logic [63:0] wd_in, input logic clk, input logic ce_in);
+endmodule
+// the clock gate as its cell works: a latch open while CLK is low, then an AND
+module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  logic open_l;
+  always_latch begin
+    if (!CLK) open_l = ENA | SE;
+  end
+  assign GCLK = CLK & open_l;
+endmodule
+"""
+
+
+def run(command, log, timeout=None):
+    with open(log, "w") as out:
+        return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout).returncode
+
+
+def prepare(files, name, out, cut, signals):
+    blackboxed = " ".join(f"--blackboxed-module {module}" for module in cut)
+    everted = " ".join(f"t:{module}" for module in MACROS + cut)
+    exposed = " ".join(f"w:{signal}" for signal in signals)
+    script = f"""\
+read_slang --top chp --empty-blackboxes {blackboxed} {" ".join(files)} {out}/stubs.sv
+hierarchy -top chp
+proc
+chformal -remove
+flatten
+expose -evert {everted}
+{"expose " + exposed if signals else ""}
+memory
+opt_clean
+check -assert
+clk2fflogic
+setundef -zero
+setundef -zero -init
+opt -fast
+rename chp {name}
+write_rtlil {out}/{name}.il
+"""
+    path = f"{out}/{name}.ys"
+    open(path, "w").write(script)
+    if run(["yosys", "-q", "-l", f"{out}/{name}.log", path], f"{out}/{name}.out") != 0:
+        sys.exit(f"mutant_proof: FAIL, yosys could not read the {name} design, see {out}/{name}.log")
+
+
+def ports(rtlil, module):
+    found = []
+    inside = False
+    for line in open(rtlil):
+        if line.startswith(f"module \\{module}"):
+            inside = True
+        elif inside and line.startswith("end"):
+            break
+        elif inside:
+            match = re.match(r"\s*wire (?:width (\d+) )?(input|output) \d+ \\(\S+)", line)
+            if match:
+                found.append((match.group(3), match.group(2), int(match.group(1) or 1)))
+    if not found:
+        sys.exit(f"mutant_proof: FAIL, no ports of {module} in {rtlil}")
+    return found
+
+
+def escape(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
+
+
+def harness(gold, mut, signals, invariant, with_mutant):
+    """harness.v: both designs on shared inputs, the difference as trigger, the invariant's failure as last output"""
+    gold_names = {name for name, _, _ in gold}
+    mut_ports = {name: (direction, width) for name, direction, width in mut}
+    lines = ["module harness ("]
+    declarations = []
+    connections_gold = []
+    connections_mut = []
+    differences = []
+    wires = []
+    for index, (name, direction, width) in enumerate(gold):
+        net = f"p{index}"
+        bus = f"[{width - 1}:0] " if width > 1 else ""
+        if name in signals:
+            wires.append(f"  wire {bus}{net};")
+            connections_gold.append(f".{escape(name)}({net})")
+            continue
+        if name not in mut_ports or mut_ports[name] != (direction, width):
+            sys.exit(f"mutant_proof: FAIL, the port {name} differs between the designs")
+        if direction == "input":
+            declarations.append(f"  input {bus}{net}")
+            connections_gold.append(f".{escape(name)}({net})")
+            connections_mut.append(f".{escape(name)}({net})")
+        else:
+            wires.append(f"  wire {bus}{net}_g, {net}_m;")
+            connections_gold.append(f".{escape(name)}({net}_g)")
+            connections_mut.append(f".{escape(name)}({net}_m)")
+            differences.append(f"|({net}_g ^ {net}_m)")
+    missing = [name for name in mut_ports if name not in gold_names]
+    if missing:
+        sys.exit(f"mutant_proof: FAIL, ports of the mutant only: {missing[:4]}")
+    signal_nets = {}
+    for name, _, _ in gold:
+        if name in signals:
+            signal_nets[name] = f"p{[n for n, _, _ in gold].index(name)}"
+    outputs = ["  output trigger"] if with_mutant else []
+    if invariant and with_mutant:
+        outputs.append("  output invariant_fails")
+    elif invariant:
+        outputs.extend(f"  output clause{index}_fails" for index in range(len(invariant)))
+    lines.append(",\n".join(declarations + outputs))
+    lines.append(");")
+    lines.extend(wires)
+    lines.append(f"  gold u_gold ({', '.join(connections_gold)});")
+    if with_mutant:
+        lines.append(f"  mut u_mut ({', '.join(connections_mut)});")
+        lines.append(f"  assign trigger = {' | '.join(differences)};")
+    clauses = []
+    for clause in invariant or []:
+        for index, signal in enumerate(signals):
+            clause = re.sub(rf"\bs{index}\b", signal_nets[signal], clause)
+        clauses.append(f"({clause})")
+    if invariant and with_mutant:
+        lines.append(f"  assign invariant_fails = !({' & '.join(clauses)});")
+    else:
+        lines.extend(f"  assign clause{index}_fails = !{clause};" for index, clause in enumerate(clauses))
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def build_aig(out, tag, with_mutant):
+    script = f"""\
+read_rtlil {out}/gold.il
+{"read_rtlil " + out + "/mut.il" if with_mutant else ""}
+read_verilog {out}/{tag}.v
+hierarchy -top harness
+flatten
+opt -fast
+techmap
+opt -fast
+aigmap
+opt_clean
+write_aiger -zinit -map {out}/{tag}.map {out}/{tag}.aig
+"""
+    open(f"{out}/{tag}.ys", "w").write(script)
+    if run(["yosys", "-q", "-l", f"{out}/{tag}.log", f"{out}/{tag}.ys"], f"{out}/{tag}.out") != 0:
+        sys.exit(f"mutant_proof: FAIL, the {tag} AIG was not written, see {out}/{tag}.log")
+    order = [line.split()[-1] for line in open(f"{out}/{tag}.map") if line.startswith("output")]
+    return order
+
+
+def prove(out, tag, commands, budget):
+    """runs the prover; returns 'proved', 'differs' or 'undecided'"""
+    log = f"{out}/{tag}_abc.log"
+    start = time.time()
+    try:
+        run(["yosys-abc", "-c", f"read {out}/{tag}.aig; strash; " + commands], log, timeout=budget)
+    except subprocess.TimeoutExpired:
+        return "undecided", time.time() - start
+    text = open(log).read()
+    summary = re.search(r"Properties: +All = (\d+)\. +Proved = (\d+)\. +Disproved = (\d+)\.", text)
+    if summary:
+        total, proved, disproved = (int(group) for group in summary.groups())
+        state = "differs" if disproved else "proved" if proved == total else "undecided"
+        return state, time.time() - start
+    if re.search(r"NOT EQUIVALENT|was asserted in frame|Output \d+ .* was asserted|Property proved false|is SAT", text):
+        return "differs", time.time() - start
+    if re.search(r"Networks are equivalent|Property proved|UNSATISFIABLE|Invariant F\[\d+\] .*\n.*successful", text):
+        return "proved", time.time() - start
+    return "undecided", time.time() - start
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("name")
+    parser.add_argument("out")
+    parser.add_argument("--cut", nargs="*", default=[])
+    parser.add_argument("--invariant", nargs="*", default=[])
+    parser.add_argument("--signal", nargs="*", default=[])
+    parser.add_argument("--budget", type=int, default=1200)
+    args = parser.parse_args()
+    if bool(args.invariant) != bool(args.signal):
+        sys.exit("mutant_proof: FAIL, --invariant and --signal go together")
+
+    out = os.path.abspath(args.out)
+    os.makedirs(out, exist_ok=True)
+    open(f"{out}/stubs.sv", "w").write(STUBS)
+    golden = [os.path.join(ROOT, f) for f in json.load(open(os.path.join(ROOT, "design.json")))["files"]]
+    if subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "mutants.py"), args.name, out]).returncode:
+        sys.exit(f"mutant_proof: FAIL, the mutant {args.name} was not written")
+    mutated = [line.strip() for line in open(f"{out}/files.txt") if line.strip()]
+
+    prepare(golden, "gold", out, args.cut, args.signal)
+    prepare(mutated, "mut", out, args.cut, [])
+    gold_ports = ports(f"{out}/gold.il", "gold")
+    mut_ports = ports(f"{out}/mut.il", "mut")
+    for signal in args.signal:
+        if signal not in {name for name, _, _ in gold_ports}:
+            sys.exit(f"mutant_proof: FAIL, the wire {signal} was not found in the golden design")
+
+    if args.invariant:
+        open(f"{out}/invariant.v", "w").write(harness(gold_ports, mut_ports, args.signal, args.invariant, False))
+        build_aig(out, "invariant", False)
+        verdict, seconds = prove(out, "invariant", "&get; &scl; &put; pdr -a -T %d" % args.budget, args.budget + 60)
+        print(f"mutant_proof: invariant of the golden design {verdict} in {seconds:.0f} s")
+        for line in open(f"{out}/invariant_abc.log"):
+            if re.match(r"(Output +\d+ was asserted|Properties:)", line):
+                print("  " + line.strip())
+        for index, clause in enumerate(args.invariant):
+            print(f"  clause {index}: {clause}")
+        if verdict != "proved":
+            print(f"mutant_proof: {args.name} NOT PROVED, see {out}/invariant_abc.log")
+            return 1
+
+    open(f"{out}/miter.v", "w").write(harness(gold_ports, mut_ports, args.signal, args.invariant, True))
+    order = build_aig(out, "miter", True)
+    if order != (["trigger", "invariant_fails"] if args.invariant else ["trigger"]):
+        sys.exit(f"mutant_proof: FAIL, the miter's outputs are in the order {order}")
+    # the invariant's failure is the last output, a constraint of the sweep, and is then dropped
+    commands = ("scorr -c -N 1 -F 2; constr -N 1; fold; " if args.invariant else "&get; &scl; &lcorr; &scorr; &put; ")
+    commands += "dprove -T %d" % args.budget
+    verdict, seconds = prove(out, "miter", commands, args.budget + 60)
+    print(f"mutant_proof: {args.name} {verdict} in {seconds:.0f} s, cut at the pins of {', '.join(MACROS + args.cut)}")
+    return 0 if verdict == "proved" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
