@@ -237,10 +237,10 @@ def main():
     if args.invariant:
         open(f"{out}/invariant.v", "w").write(harness(gold_ports, mut_ports, args.signal, args.invariant, False))
         build_aig(out, "invariant", False)
-        verdict, seconds = prove(out, "invariant", "&get; &scl; &put; pdr -a -T %d" % args.budget, args.budget + 60)
+        verdict, seconds = prove(out, "invariant", "orpos; &get; &scl; &put; pdr -T %d" % args.budget, args.budget + 60)
         print(f"mutant_proof: invariant of the golden design {verdict} in {seconds:.0f} s")
         for line in open(f"{out}/invariant_abc.log"):
-            if re.match(r"(Output +\d+ was asserted|Properties:)", line):
+            if re.match(r"(Output +\d+ .*was asserted|Property proved|Property UNDECIDED)", line):
                 print("  " + line.strip())
         for index, clause in enumerate(args.invariant):
             print(f"  clause {index}: {clause}")
