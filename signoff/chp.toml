@@ -71,9 +71,10 @@ name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 lib = { slow = "build/views/fakeram7_128x64.lib", typical = "build/views/fakeram7_128x64.lib", fast = "build/views/fakeram7_128x64.lib" }
 
-# the bench's clock-gate model, which counts the gated clock's edges for the bench; its logic is the cell's
+# the bench's clock-gate models, one for each threshold flavour that the layout may use, which count the gated
+# clock's edges for the bench; their logic is the cell's
 [sim]
-models = ["tb/cells/ICGx1_ASAP7_75t_R.sv"]
+models = ["tb/cells/ICGx1_ASAP7_75t_R.sv", "tb/cells/ICGx1_ASAP7_75t_SL.sv", "tb/cells/ICGx1_ASAP7_75t_L.sv"]
 
 [power]
 workload = "test=virus,seed=9"

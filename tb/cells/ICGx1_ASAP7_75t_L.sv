@@ -1,0 +1,16 @@
+// the same clock gate in another threshold flavour, as the layout may swap it
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .GCLK (GCLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .CLK  (CLK)
+  );
+
+endmodule
