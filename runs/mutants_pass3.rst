@@ -247,12 +247,12 @@ PREDICT gate edges and checks 112 reset edges.
      - lines, branches covered
      - ten bench runs
    * - mut2 (``--only lock,design,bench,mutants``)
-     - 43f9c49
+     - 09e90cf
      - 29 of 30, 18 of 20 (96.7%, 90%)
      - 
      - 6.8 s (5.0 s in the run before the checks)
    * - cov2 (``--only lock,design,bench,coverage``)
-     - 43f9c49
+     - 09e90cf
      - 
      - 99.468% (1,121 of 1,127), 98.92% (458 of 463), unchanged
      - 
@@ -284,3 +284,71 @@ so it does not see a missing edge. The four-state reset run (tools/reset_check.s
 (168 reset edges, 80,527 SOLVE gate edges judged). The gate runs of the synthesized and routed netlists, and the
 scan shift script, were not run with the new checks; the gate check needs the instance names to keep u_gate_absorb,
 u_gate_solve and u_gate_predict, and fails when it finds none.
+
+That happened in the first whole sign-off after the checks (``make signoff`` on a clean checkout of c13b44b, run
+chp-c13): gatesim failed its ten runs on the routed netlist, and power and ir failed with it, since their workload
+is the virus run on that netlist. Each stopped with ``no clock-gate model reports for each of ABSORB, SOLVE and
+PREDICT: the engine clock check cannot run``. The layout holds the four clock gates as ICGx1_ASAP7_75t_SL, which the
+sign-off took from the kit, so no gate reported its edges. The bench now gives the SLVT and LVT flavours the same
+model, and the sign-off simulates all three. The synthesized netlist's ten runs had passed.
+
+Survivors put to the open prover
+--------------------------------
+
+The equivalence tool gave no answer for four survivors (2, 24, 98, 107; see the tool notes' mutant proof record),
+so the open tools stand in for that step: ``scripts/mutant_proof.py NAME OUT --cut MODULE ...`` reads the frozen
+RTL and the mutated copy (``scripts/mutants.py``) in Yosys as the mutants check reads them (read_slang, assertions
+removed), flattens both, and starts them from all registers at zero. Every input is free in every step, both
+clocks and both resets included, and each clock's edges are found by sampling (clk2fflogic), so a gated clock is
+compared as it runs and any order of clk and hclk edges is covered. Undefined values read as 0 in both designs. The
+27 macros and every instance of the named modules are cut at their pins: their outputs become inputs shared by both
+designs, and their inputs become compared outputs. The miter fails if any port or any cut pin differs in any step.
+That claims more than equivalence at the ports, so a cut can make the proof fail where the designs agree, never
+pass where they differ. ABC's sequential sweep (lcorr, scorr) and its prover (dprove: induction, interpolation,
+then property directed reachability) decide the miter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - mutant
+     - cut at their pins (besides the macros)
+     - miter
+     - outcome
+   * - 107, valid loaded except at predict_start
+     - chp_history, chp_corr_engine, chp_divider, chp_solver_mac, chp_pred_lane
+     - 19,025 latches, 95,028 AND nodes
+     - proved equivalent in 18 s: the sweep left 715 latches, and property directed reachability found an
+       inductive invariant of 221 clauses (``Networks are equivalent``)
+   * - 12, ce reset value (check of the proof)
+     - the same
+     - 19,026 latches
+     - not equivalent in 5 s, the difference in frame 3 (``Output 0 of miter was asserted in frame 3``), as it
+       must be: the mutant enables a correlation macro during reset. The proof is thus seen to fail.
+   * - 2, predict_after stuck at 0
+     - chp_history, chp_corr_engine, chp_divider, chp_solver_mac (the predictor's lanes are not cut, since their
+       clock pin differs by the extra edge)
+     - 27,939 latches, 294,730 AND nodes
+     - no answer in 960 s: the sweep stopped at its conflict limit, and the prover ran out of time
+   * - 98, issue_valid stuck at 1
+     - as for 107
+     - 19,025 latches
+     - no answer: the sweep kept 18,071 latches, since the mutant's valid flags are 1 where the design's are 0, and
+       an induction step that allows a group tag other than 0 with nothing issuing disproves the registers
+       behind them one after another; the prover then made no progress (11 frames of bounded search in 300 s)
+   * - 98, with an invariant of the design
+     - chp_history, chp_corr_lane, chp_divider, chp_solver_mac, chp_pred_lane, and also chp_ahb_regs,
+       chp_config_xfer, chp_status_xfer and chp_egress
+     - 11,178 latches in the design alone
+     - no answer. The invariant that the proof needs (a group tag is 0 whenever its valid flag is 0, and the
+       predictor's group is 0 whenever it is not issuing) rests on PREDICT never starting while a word issues.
+       That was written as 16 clauses over the predictor, the sequencer, the solver's state and the correlation
+       engine's done. The prover found no run that breaks it, but did not prove it within 900 s (correlation
+       engine's lanes cut) or 1,500 s (the register port and egress cut too), and it is not inductive to a depth
+       of 8. With the whole correlation engine cut, a 12-clause version was broken in 3 s by a run that only
+       the cut allows: its done then comes during a SOLVE, which starts a second SOLVE request.
+
+Mutant 107 is therefore proved equivalent to the frozen RTL under the stated model; a proof with cuts holds for the
+uncut design too. The sign-off's own analysis of it gives no answer within its time, so the sign-off still
+counts it as a survivor. Mutants 2 and 98 remain open: no port scenario exists by the reasoning in the table of
+survivors above, but neither tool has proved it.
