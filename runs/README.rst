@@ -244,3 +244,28 @@ before the clock tree. Area is cells, taps and macros.
      - not judged
      - not recorded
      - release_1_0.rst
+   * - chp-c13
+     - c13b44b, ``make signoff`` on a clean checkout
+     - whole sign-off: SIGNOFF FAIL on gatesim, power and ir (and record, which lacked the power figure): the
+       routed netlist holds the clock gates as SLVT cells, which the bench did not model, so its gate check
+       stopped every run on that netlist; mended in 5f0793b. Mutants 29 of 30, control 18 of 20
+     - 80,701 synthesized
+     - +15.5 at sign-off
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,691
+     - mutants_pass3.rst
+   * - chp-a0a
+     - a0a94f1, ``make signoff`` on a clean checkout
+     - whole sign-off: SIGNOFF PASS, 30 checks passed (lock compared), gate-level 20 of 20, mutants 29 of 30 and
+       control 18 of 20, then the hand-off views; routed DEF byte-identical to release 1.0
+     - 80,701 synthesized
+     - +15.5 at sign-off
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,691
+     - mutants_pass3.rst

@@ -290,7 +290,10 @@ chp-c13): gatesim failed its ten runs on the routed netlist, and power and ir fa
 is the virus run on that netlist. Each stopped with ``no clock-gate model reports for each of ABSORB, SOLVE and
 PREDICT: the engine clock check cannot run``. The layout holds the four clock gates as ICGx1_ASAP7_75t_SL, which the
 sign-off took from the kit, so no gate reported its edges. The bench now gives the SLVT and LVT flavours the same
-model, and the sign-off simulates all three. The synthesized netlist's ten runs had passed.
+model, and the sign-off simulates all three. The synthesized netlist's ten runs had passed. ``make signoff`` on a
+clean checkout of a0a94f1 (run chp-a0a) then gave SIGNOFF PASS: gate-level 20 of 20 items on the synthesized and
+routed netlists, power and ir passed on the virus run, and mutants 29 of 30 and 18 of 20 with survivors 2, 98 and
+107.
 
 Survivors put to the open prover
 --------------------------------
