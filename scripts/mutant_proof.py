@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Sequential equivalence of one mutated RTL copy against the RTL, with the open synthesis suite and its prover.
 
-scripts/mutant_proof.py NAME OUT_DIR [--cut MODULE ...] [--invariant EXPR --signal WIRE ...] [--budget SECONDS]
+scripts/mutant_proof.py NAME OUT_DIR [--cut MODULE ...] [--top MODULE --instance PATH [--design-cut MODULE ...]]
+                        [--invariant CLAUSE ... --signal WIRE ...] [--budget SECONDS]
 
 NAME is a mutant of scripts/mutants.py. Both designs are read from the RTL as the mutants check reads it (no
 assertions), flattened, and start from all registers at zero, as the mutants check's proofs do; every input,
@@ -12,9 +13,15 @@ This is sound for any module whose copies are the same in both designs: equal pi
 outputs, whatever the module holds. It proves more than port equivalence (the cut pins must agree too), so it can
 fail where the designs are equal at the ports, never pass where they differ.
 
---invariant gives a property of the golden design alone, a Verilog expression over the wires named by --signal
-(written as s0, s1, ... in that order). It is first proved to hold in every reachable state of the golden design;
-only then is it taken as a constraint on the golden copy in the equivalence proof.
+--top compares one module that holds the mutation instead of the whole block, with all its inputs free, and
+--instance names its one instance in the block (u_predictor).
+
+--invariant gives a property of the golden design as a list of clauses, Verilog expressions over the wires named
+by --signal (written as s0, s1, ... in that order). It is first proved, with the clauses ORed into one output, to
+hold in every reachable state of the whole golden block, where the wires are looked up under --instance and the
+--design-cut modules are cut as well. Only then is it taken as a constraint on the golden copy in the equivalence
+proof. With --top this is an assume-guarantee split: the module's copies agree in every run of their inputs in
+which the invariant holds, and the block gives its module only such runs.
 
 Exit 0: proved. Exit 1: a difference, a failed invariant, or no answer within the budget.
 """
@@ -55,13 +62,13 @@ def run(command, log, timeout=None):
         return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout).returncode
 
 
-def prepare(files, name, out, cut, signals):
+def prepare(files, name, out, cut, signals, top="chp"):
     blackboxed = " ".join(f"--blackboxed-module {module}" for module in cut)
     everted = " ".join(f"t:{module}" for module in MACROS + cut)
     exposed = " ".join(f"w:{signal}" for signal in signals)
     script = f"""\
-read_slang --top chp --empty-blackboxes {blackboxed} {" ".join(files)} {out}/stubs.sv
-hierarchy -top chp
+read_slang --top {top} --empty-blackboxes {blackboxed} {" ".join(files)} {out}/stubs.sv
+hierarchy -top {top}
 proc
 chformal -remove
 flatten
@@ -74,7 +81,7 @@ clk2fflogic
 setundef -zero
 setundef -zero -init
 opt -fast
-rename chp {name}
+rename {top} {name}
 write_rtlil {out}/{name}.il
 """
     path = f"{out}/{name}.ys"
@@ -104,7 +111,7 @@ def escape(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
 
 
-def harness(gold, mut, signals, invariant, with_mutant):
+def harness(gold, mut, signals, invariant, with_mutant, gold_module="gold"):
     """harness.v: both designs on shared inputs, the difference as trigger, the invariant's failure as last output"""
     gold_names = {name for name, _, _ in gold}
     mut_ports = {name: (direction, width) for name, direction, width in mut}
@@ -114,14 +121,17 @@ def harness(gold, mut, signals, invariant, with_mutant):
     connections_mut = []
     differences = []
     wires = []
+    signal_nets = {}
     for index, (name, direction, width) in enumerate(gold):
         net = f"p{index}"
         bus = f"[{width - 1}:0] " if width > 1 else ""
         if name in signals:
+            signal_nets[name] = net
+        if name in signals and name not in mut_ports:
             wires.append(f"  wire {bus}{net};")
             connections_gold.append(f".{escape(name)}({net})")
             continue
-        if name not in mut_ports or mut_ports[name] != (direction, width):
+        if with_mutant and (name not in mut_ports or mut_ports[name] != (direction, width)):
             sys.exit(f"mutant_proof: FAIL, the port {name} differs between the designs")
         if direction == "input":
             declarations.append(f"  input {bus}{net}")
@@ -132,22 +142,20 @@ def harness(gold, mut, signals, invariant, with_mutant):
             connections_gold.append(f".{escape(name)}({net}_g)")
             connections_mut.append(f".{escape(name)}({net}_m)")
             differences.append(f"|({net}_g ^ {net}_m)")
+            if name in signals:
+                signal_nets[name] = f"{net}_g"
     missing = [name for name in mut_ports if name not in gold_names]
-    if missing:
+    if with_mutant and missing:
         sys.exit(f"mutant_proof: FAIL, ports of the mutant only: {missing[:4]}")
-    signal_nets = {}
-    for name, _, _ in gold:
-        if name in signals:
-            signal_nets[name] = f"p{[n for n, _, _ in gold].index(name)}"
     outputs = ["  output trigger"] if with_mutant else []
     if invariant and with_mutant:
         outputs.append("  output invariant_fails")
     elif invariant:
-        outputs.extend(f"  output clause{index}_fails" for index in range(len(invariant)))
+        outputs.append("  output invariant_fails")
     lines.append(",\n".join(declarations + outputs))
     lines.append(");")
     lines.extend(wires)
-    lines.append(f"  gold u_gold ({', '.join(connections_gold)});")
+    lines.append(f"  {gold_module} u_gold ({', '.join(connections_gold)});")
     if with_mutant:
         lines.append(f"  mut u_mut ({', '.join(connections_mut)});")
         lines.append(f"  assign trigger = {' | '.join(differences)};")
@@ -156,18 +164,16 @@ def harness(gold, mut, signals, invariant, with_mutant):
         for index, signal in enumerate(signals):
             clause = re.sub(rf"\bs{index}\b", signal_nets[signal], clause)
         clauses.append(f"({clause})")
-    if invariant and with_mutant:
+    if invariant:
         lines.append(f"  assign invariant_fails = !({' & '.join(clauses)});")
-    else:
-        lines.extend(f"  assign clause{index}_fails = !{clause};" for index, clause in enumerate(clauses))
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
 
-def build_aig(out, tag, with_mutant):
+def build_aig(out, tag, designs):
+    reads = "\n".join(f"read_rtlil {out}/{design}.il" for design in designs)
     script = f"""\
-read_rtlil {out}/gold.il
-{"read_rtlil " + out + "/mut.il" if with_mutant else ""}
+{reads}
 read_verilog {out}/{tag}.v
 hierarchy -top harness
 flatten
@@ -211,12 +217,19 @@ def main():
     parser.add_argument("name")
     parser.add_argument("out")
     parser.add_argument("--cut", nargs="*", default=[])
+    parser.add_argument("--top", default="chp")
+    parser.add_argument("--instance", default="")
+    parser.add_argument("--design-cut", nargs="*", default=[])
     parser.add_argument("--invariant", nargs="*", default=[])
     parser.add_argument("--signal", nargs="*", default=[])
     parser.add_argument("--budget", type=int, default=1200)
     args = parser.parse_args()
     if bool(args.invariant) != bool(args.signal):
         sys.exit("mutant_proof: FAIL, --invariant and --signal go together")
+    if (args.top != "chp") != bool(args.instance):
+        sys.exit("mutant_proof: FAIL, --top and --instance go together")
+    if args.top != "chp" and not args.invariant and args.design_cut:
+        sys.exit("mutant_proof: FAIL, --design-cut serves only the invariant's proof")
 
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
@@ -226,19 +239,20 @@ def main():
         sys.exit(f"mutant_proof: FAIL, the mutant {args.name} was not written")
     mutated = [line.strip() for line in open(f"{out}/files.txt") if line.strip()]
 
-    prepare(golden, "gold", out, args.cut, args.signal)
-    prepare(mutated, "mut", out, args.cut, [])
-    gold_ports = ports(f"{out}/gold.il", "gold")
-    mut_ports = ports(f"{out}/mut.il", "mut")
-    for signal in args.signal:
-        if signal not in {name for name, _, _ in gold_ports}:
-            sys.exit(f"mutant_proof: FAIL, the wire {signal} was not found in the golden design")
-
+    # the invariant, on the whole golden block
+    prefix = args.instance + "." if args.instance else ""
+    wires = [prefix + signal for signal in args.signal]
     if args.invariant:
-        open(f"{out}/invariant.v", "w").write(harness(gold_ports, mut_ports, args.signal, args.invariant, False))
-        build_aig(out, "invariant", False)
-        verdict, seconds = prove(out, "invariant", "orpos; &get; &scl; &put; pdr -T %d" % args.budget, args.budget + 60)
-        print(f"mutant_proof: invariant of the golden design {verdict} in {seconds:.0f} s")
+        prepare(golden, "design", out, args.cut + args.design_cut, wires)
+        design_ports = ports(f"{out}/design.il", "design")
+        for wire in wires:
+            if wire not in {name for name, _, _ in design_ports}:
+                sys.exit(f"mutant_proof: FAIL, the wire {wire} was not found in the golden design")
+        open(f"{out}/invariant.v", "w").write(harness(design_ports, [], wires, args.invariant, False, "design"))
+        build_aig(out, "invariant", ["design"])
+        verdict, seconds = prove(out, "invariant", "&get; &scl; &put; pdr -T %d" % args.budget, args.budget + 60)
+        print(f"mutant_proof: invariant of the golden design {verdict} in {seconds:.0f} s, "
+              f"cut at the pins of {', '.join(MACROS + args.cut + args.design_cut)}")
         for line in open(f"{out}/invariant_abc.log"):
             if re.match(r"(Output +\d+ .*was asserted|Property proved|Property UNDECIDED)", line):
                 print("  " + line.strip())
@@ -248,15 +262,25 @@ def main():
             print(f"mutant_proof: {args.name} NOT PROVED, see {out}/invariant_abc.log")
             return 1
 
-    open(f"{out}/miter.v", "w").write(harness(gold_ports, mut_ports, args.signal, args.invariant, True))
-    order = build_aig(out, "miter", True)
+    # the equivalence miter, of the block or of the module that holds the mutation
+    signals = args.signal if args.top != "chp" else wires if args.invariant else []
+    prepare(golden, "gold", out, args.cut, signals, args.top)
+    prepare(mutated, "mut", out, args.cut, [], args.top)
+    gold_ports = ports(f"{out}/gold.il", "gold")
+    mut_ports = ports(f"{out}/mut.il", "mut")
+    for signal in signals:
+        if signal not in {name for name, _, _ in gold_ports}:
+            sys.exit(f"mutant_proof: FAIL, the wire {signal} was not found in {args.top}")
+    open(f"{out}/miter.v", "w").write(harness(gold_ports, mut_ports, signals, args.invariant, True))
+    order = build_aig(out, "miter", ["gold", "mut"])
     if order != (["trigger", "invariant_fails"] if args.invariant else ["trigger"]):
         sys.exit(f"mutant_proof: FAIL, the miter's outputs are in the order {order}")
     # the invariant's failure is the last output, a constraint of the sweep, and is then dropped
     commands = ("scorr -c -N 1 -F 2; constr -N 1; fold; " if args.invariant else "&get; &scl; &lcorr; &scorr; &put; ")
     commands += "dprove -T %d" % args.budget
     verdict, seconds = prove(out, "miter", commands, args.budget + 60)
-    print(f"mutant_proof: {args.name} {verdict} in {seconds:.0f} s, cut at the pins of {', '.join(MACROS + args.cut)}")
+    print(f"mutant_proof: {args.name} {verdict} in {seconds:.0f} s, {args.top} compared, "
+          f"cut at the pins of {', '.join(MACROS + args.cut)}")
     return 0 if verdict == "proved" else 1
 
 
