@@ -547,6 +547,7 @@ module chp_tb;
         cfg_quiet = 1'b0;
         absorb_until = 0;
         clear_floor();
+        judge_gate_windows();
         timeline_reset();
       end
       reset_seen = 1'b1;
@@ -742,11 +743,26 @@ module chp_tb;
   longint gate_seen[$];
   bit gates_found;
   longint gate_edges_judged[3];
+  longint window_cycles_checked[3];
 
   // per engine: earliest first busy cycle and latest cycle after the last busy cycle of each phase
   longint gw_lo[3][$];
   longint gw_hi[3][$];
   int gw_at[3];
+
+  // per engine: latest first busy cycle and earliest cycle after the last busy cycle, the cycles surely in the window
+  longint gw_sure_lo[3][$];
+  longint gw_sure_hi[3][$];
+
+  // gated edges of each gate and the unjudged cycles since the core reset, as runs of consecutive cycles
+  typedef struct {
+    longint first;
+    longint last;
+  } span_t;
+
+  span_t edge_spans[int][$];
+  span_t skipped_spans[$];
+  longint edges_through;
 
   function automatic longint later(longint a, longint b);
     return a > b ? a : b;
@@ -768,6 +784,8 @@ module chp_tb;
     for (int k = 0; k < 3; k++) begin
       gw_lo[k].delete();
       gw_hi[k].delete();
+      gw_sure_lo[k].delete();
+      gw_sure_hi[k].delete();
       gw_at[k] = 0;
     end
     prev_s_end_lo = -LATEST;
@@ -800,9 +818,14 @@ module chp_tb;
       p_hi = plus(s_end_hi, START_DELAY);
       gw_lo[GATE_ABSORB].push_back(a_lo);
       gw_hi[GATE_ABSORB].push_back(plus(a_end_hi, 1));
+      gw_sure_lo[GATE_ABSORB].push_back(a_hi);
+      gw_sure_hi[GATE_ABSORB].push_back(plus(a_end_lo, 1));
       gw_lo[GATE_SOLVE].push_back(s_lo);
       gw_hi[GATE_SOLVE].push_back(plus(s_end_hi, 1));
+      gw_sure_lo[GATE_SOLVE].push_back(s_hi);
+      gw_sure_hi[GATE_SOLVE].push_back(plus(s_end_lo, 1));
       gw_lo[GATE_PREDICT].push_back(p_lo);
+      gw_sure_lo[GATE_PREDICT].push_back(p_hi);
       prev_s_end_lo = s_end_lo;
       prev_s_end_hi = s_end_hi;
       if (tl_last_offer[n] >= 0) begin
@@ -813,8 +836,120 @@ module chp_tb;
         prev_p_end_hi = LATEST;
       end
       gw_hi[GATE_PREDICT].push_back(plus(prev_p_end_hi, 1));
+      gw_sure_hi[GATE_PREDICT].push_back(plus(prev_p_end_lo, 1));
     end
     gw_dirty = 1'b0;
+  endfunction
+
+  function automatic void add_edge(int g, longint at);
+    int last;
+    last = edge_spans[g].size() - 1;
+    if (last >= 0 && edge_spans[g][last].last + 1 == at) begin
+      edge_spans[g][last].last = at;
+    end else begin
+      edge_spans[g].push_back('{first: at, last: at});
+    end
+  endfunction
+
+  function automatic void add_skipped(longint at);
+    int last;
+    last = skipped_spans.size() - 1;
+    if (last >= 0 && skipped_spans[last].last + 1 == at) begin
+      skipped_spans[last].last = at;
+    end else begin
+      skipped_spans.push_back('{first: at, last: at});
+    end
+  endfunction
+
+  // Every judged cycle that is surely inside a phase window must have a gated edge. Windows still open at the last
+  // recorded edge are left out, since a core reset or the end of the run cut them short.
+  function automatic void judge_gate_windows();
+    int edge_at[int];
+    int skip_at;
+    longint lo;
+    longint hi;
+    longint missed[int];
+    longint first_miss[int];
+    longint judged;
+    bit covered;
+    string spans;
+    if (gate_kind.size() != chp_probe_pkg::gate_names.size()) begin
+      find_gates();
+    end
+    if (gw_dirty) begin
+      gate_windows_update();
+    end
+    for (int k = 0; k < 3; k++) begin
+      foreach (gate_kind[g]) begin
+        edge_at[g] = 0;
+      end
+      skip_at = 0;
+      foreach (gw_sure_lo[k][i]) begin
+        lo = gw_sure_lo[k][i];
+        hi = gw_sure_hi[k][i];
+        if (lo > hi || hi > edges_through) begin
+          continue;
+        end
+        foreach (gate_kind[g]) begin
+          missed[g] = 0;
+          first_miss[g] = -1;
+        end
+        judged = 0;
+        for (longint c = lo; c <= hi; c++) begin
+          while (skip_at < skipped_spans.size() && skipped_spans[skip_at].last < c) begin
+            skip_at++;
+          end
+          if (skip_at < skipped_spans.size() && skipped_spans[skip_at].first <= c) begin
+            continue;
+          end
+          judged++;
+          foreach (gate_kind[g]) begin
+            if (gate_kind[g] != k) begin
+              continue;
+            end
+            while (edge_at[g] < edge_spans[g].size() && edge_spans[g][edge_at[g]].last < c) begin
+              edge_at[g]++;
+            end
+            covered = edge_at[g] < edge_spans[g].size() && edge_spans[g][edge_at[g]].first <= c;
+            if (!covered) begin
+              missed[g]++;
+              if (first_miss[g] < 0) begin
+                first_miss[g] = c;
+              end
+            end
+          end
+        end
+        window_cycles_checked[k] += judged;
+        foreach (gate_kind[g]) begin
+          if (gate_kind[g] != k) begin
+            continue;
+          end
+          if (verbose) begin
+            spans = "";
+            foreach (edge_spans[g][s]) begin
+              if (edge_spans[g][s].last >= gw_lo[k][i] - 3 && edge_spans[g][s].first <= gw_hi[k][i] + 3) begin
+                spans = {spans, $sformatf(" %0d-%0d", edge_spans[g][s].first, edge_spans[g][s].last)};
+              end
+            end
+            $display("gate window %s of snapshot %0d: cycles %0d to %0d surely, %0d to %0d at most; edges of %s:%s",
+                     gate_phase[k], epoch_first + i, lo, hi, gw_lo[k][i], gw_hi[k][i],
+                     chp_probe_pkg::gate_names[g], spans);
+          end
+          if (missed[g] > 0) begin
+            failures++;
+            $error("clock gate %s: no gated edge in cycle %0d, inside the %s window of snapshot %0d (cycles %0d to %0d); %s",
+                   chp_probe_pkg::gate_names[g], first_miss[g], gate_phase[k], epoch_first + i, lo, hi,
+                   $sformatf("edges are missing in %0d of its %0d judged cycles", missed[g], judged));
+          end
+        end
+      end
+    end
+
+    // the next epoch starts with no runs
+    foreach (gate_kind[g]) begin
+      edge_spans[g].delete();
+    end
+    skipped_spans.delete();
   endfunction
 
   function automatic void judge_gate_edge(int g, longint at);
@@ -901,18 +1036,27 @@ module chp_tb;
     foreach (gate_kind[g]) begin
       if (chp_probe_pkg::gate_edges[g] != gate_seen[g]) begin
         gate_seen[g] = chp_probe_pkg::gate_edges[g];
+        add_edge(g, edge_cycle);
         if (edge_rst_low == 3'b000 && !edge_scan[0]) begin
           judge_gate_edge(g, edge_cycle);
         end
       end
     end
+    if (edge_rst_low != 3'b000 || edge_scan[0]) begin
+      add_skipped(edge_cycle);
+    end
+    edges_through = edge_cycle;
   end
 
   function automatic void report_probes();
-    $display("probes: %0d macros, %0d clk edges of core resets with every macro checked; %0d clock gates, %s",
+    judge_gate_windows();
+    $display("probes: %0d macros, %0d clk edges of core resets with every macro checked; %0d clock gates, %s, %s",
              chp_probe_pkg::macros, ce_edges_checked, gate_kind.size(),
              $sformatf("gated edges judged: ABSORB %0d, SOLVE %0d, PREDICT %0d", gate_edges_judged[GATE_ABSORB],
-                       gate_edges_judged[GATE_SOLVE], gate_edges_judged[GATE_PREDICT]));
+                       gate_edges_judged[GATE_SOLVE], gate_edges_judged[GATE_PREDICT]),
+             $sformatf("window cycles checked for an edge: ABSORB %0d, SOLVE %0d, PREDICT %0d",
+                       window_cycles_checked[GATE_ABSORB], window_cycles_checked[GATE_SOLVE],
+                       window_cycles_checked[GATE_PREDICT]));
     if (chp_probe_pkg::macros != MACROS) begin
       fail($sformatf("%0d macro models report their ce_in, not %0d: the reset check of the macro enables cannot run",
                      chp_probe_pkg::macros, MACROS));
@@ -926,6 +1070,9 @@ module chp_tb;
     for (int k = 0; k < 3; k++) begin
       if (gate_edges_judged[k] == 0) begin
         fail($sformatf("bench error: no edge of the %s gate was judged", gate_phase[k]));
+      end
+      if (window_cycles_checked[k] == 0) begin
+        fail($sformatf("bench error: no cycle of a %s window was checked for a gated edge", gate_phase[k]));
       end
     end
     if (chp_probe_pkg::ce_faults > 0) begin
@@ -2472,8 +2619,10 @@ module chp_tb;
     gates_found = 1'b0;
     for (int k = 0; k < 3; k++) begin
       gate_edges_judged[k] = 0;
+      window_cycles_checked[k] = 0;
       gw_at[k] = 0;
     end
+    edges_through = 0;
     source = new(64'(seed) * 7 + 1);
     traffic = new(64'(seed) * 13 + 5);
     channel = new(source, 9000.0, 24);
