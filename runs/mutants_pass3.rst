@@ -355,3 +355,41 @@ Mutant 107 is therefore proved equivalent to the frozen RTL under the stated mod
 uncut design too. The sign-off's own analysis of it gives no answer within its time, so the sign-off still
 counts it as a survivor. Mutants 2 and 98 remain open: no port scenario exists by the reasoning in the table of
 survivors above, but neither tool has proved it.
+
+Mutant 98 split at the predictor
+--------------------------------
+
+Mutant 98 changes only chp_predictor, so the proof was split there (``scripts/mutant_proof.py`` with ``--top
+chp_predictor --instance u_predictor``). The two copies of the predictor alone, every input free and the lanes cut,
+are compared under one assumption on their inputs and state, that predict_start is never 1 while issuing is 1. The
+same property must then hold in the whole golden block, where the sequencer drives predict_start. Together the two
+give equivalence at the block's ports: the rest of the block is the same in both designs, so both predictors see
+the same inputs in every cycle, and the block never gives them a cycle that breaks the assumption.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - proof
+     - cut at their pins (besides the macros)
+     - outcome
+   * - the two predictors, assuming that PREDICT never starts while a word issues
+     - chp_pred_lane
+     - proved equivalent in 20 s (induction with the assumption as a constraint, then an invariant of 631
+       clauses, ``Networks are equivalent``)
+   * - the same without the assumption (check of the proof)
+     - chp_pred_lane
+     - not equivalent in 11 s (``Output 0 of miter ... was asserted in frame 15``), as expected, since a PREDICT
+       started mid-word leaves the group tag at 1 with nothing issuing
+   * - the assumption on the whole golden block
+     - chp_pred_lane, chp_history, chp_corr_lane, chp_divider, chp_solver_mac, chp_ahb_regs, chp_status_xfer
+     - no answer in 2,400 s (property directed reachability at frame 55, no counterexample)
+   * - the same
+     - as above, and also chp_config_xfer and chp_egress
+     - no answer in 2,400 s (frame 69, no counterexample)
+
+The predictor's half thus reduces mutant 98 to one property of the golden block: predict_start, two cycles after a
+solver done, never meets a word in issue. By a reading of the sequencer, it rests on the sequencer never starting a SOLVE while a PREDICT or
+another SOLVE is under way, which in turn rests on the ingest hold (predict_behind) and on the assertion that
+absorb_wait and solve_wait are never both set, which the simulations check. The property was not proved, so mutant 98 stays open. Mutant 107,
+run again with the changed script, was proved equivalent in 14 s as before.
