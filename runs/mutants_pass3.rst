@@ -393,3 +393,19 @@ solver done, never meets a word in issue. By a reading of the sequencer, it rest
 another SOLVE is under way, which in turn rests on the ingest hold (predict_behind) and on the assertion that
 absorb_wait and solve_wait are never both set, which the simulations check. The property was not proved, so mutant 98 stays open. Mutant 107,
 run again with the changed script, was proved equivalent in 14 s as before.
+
+Edges missing from a phase window
+---------------------------------
+
+The engine clock check judged only edges that fall outside a phase window, so mutant 2, whose predictor gate
+closes one cycle early, survived. The testbench now also requires a gated edge in every cycle that surely lies in a
+window, from the latest first busy cycle to the earliest cycle after the last busy cycle, as the plan's section Scan
+and clock gating states. Edges are kept as runs of consecutive cycles, and a window is judged at the next core
+reset or at the end of the run once it has closed. A miss stops the run with ``clock gate NAME: no gated edge in
+cycle C, inside the PREDICT window of snapshot N (cycles A to B)``. On the frozen RTL the vectors run checks 56,733
+ABSORB, 307,720 SOLVE and 53,904 PREDICT window cycles, every one of its judged gate edges.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of bd0b2fe (run chp-bd0) gave SIGNOFF PASS with the new
+check: bench 14 of 14, gate-level 20 of 20 on the synthesized and routed netlists, and mutants 30 of 30 (100%) and
+control 18 of 20 (90%). Mutant 2 was caught by the ahb run (``test=ahb,seed=4``). The survivors are 98 and 107.
+The failing message itself was not kept, since the sign-off keeps no log of a mutant's runs.

@@ -20,12 +20,13 @@ are estimates.
 |---|---|---|---|---|
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none pending | 625b54f | chp |
 | whole sign-off after the bench's reset and clock-gating checks | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (lock compared), none pending; same routed DEF as release 1.0 | a0a94f1 | chp-a0a (`make signoff` on a clean checkout) |
+| whole sign-off after the bench's gated-edge check | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock compared, record written), none pending; same routed DEF as release 1.0 | bd0b2fe | chp-bd0 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout) |
 | sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (lock compared), record 19 of 19 equal to runs/signoff.csv | 625b54f | release (`--release`, same build) |
 | snapshot period (virus run) | at most 48,000 cycles | 28,512 | 625b54f | chp (goals) |
 | longest solve | at most 290 cycles | 190 | 625b54f | chp (goals) |
-| bench runs on the RTL and the netlist | all pass | bench 14 of 14 items (the ten runs make 450 latency checks and check macro enables in reset and every gated engine clock edge), gate-level 20 of 20 items | a0a94f1 | chp-a0a (bench, gatesim) |
+| bench runs on the RTL and the netlist | all pass | bench 14 of 14 items (the ten runs make 450 latency checks, check macro enables in reset, and check every gated engine clock edge against its phase window and every cycle surely inside a window for an edge), gate-level 20 of 20 items | bd0b2fe | chp-bd0 (bench, gatesim) |
 | line and branch coverage | at least 90% | 99.47% of lines, 98.92% of branches | 625b54f | chp (coverage) |
-| mutants caught | at least 85%, control 70% | 96.7%, control 90% (29 of 30, 18 of 20); of the 3 survivors, 107 proved equivalent with the open prover, 2 and 98 open (runs/mutants_pass3.rst) | a0a94f1 | chp-a0a (mutants) |
+| mutants caught | at least 85%, control 70% | 100%, control 90% (30 of 30, 18 of 20); of the 2 survivors, 107 proved equivalent with the open prover, 98 proved equivalent at the predictor under an assumption that is not proved on the block (runs/mutants_pass3.rst) | bd0b2fe | chp-bd0 (mutants) |
 | cells at synthesis | about 80,000 (size check ceiling 160,000) | 80,701 | 625b54f | chp (size) |
 | outline | at most 83,877 um2 (bounding box) | 83,876 um2, 366.336 x 228.96 um with the notch | 625b54f | chp (goals) |
 | setup, both modes, SS/TT/FF, extracted | not negative | +15.5 ps (func SS), +122.6 (func TT), +142.4 (func FF), +546.2 (shift SS), +676.6 (shift FF) | 625b54f | chp (slack) |
@@ -95,13 +96,14 @@ equivalence runners, tool versions and which tool runs each step) are in tools/.
 
 ## Open points
 
-- Two mutants are neither caught nor proved equivalent (runs/mutants_pass3.rst): predict_after stuck at 0, which
-  removes a clock edge that the predictor does not need, and issue_valid stuck at 1, whose effect the group tags
-  mask. No port scenario exists by the reasoning in that record, but the equivalence tool gave no answer within up
-  to 3,600 s, and the open prover none within 960 s (the first) or 1,500 s (an invariant that the second needs). A
-  third survivor of the sign-off, the slot-valid mask loaded a cycle late, is proved equivalent with the open
-  prover, which the sign-off's own analysis does not take up. The testbench now checks the plan's reset and
-  clock-gating properties, which caught the other two former survivors.
+- One mutant is neither caught nor proved equivalent (runs/mutants_pass3.rst): issue_valid stuck at 1, whose
+  effect the group tags mask. The two copies of the predictor are proved equivalent under the assumption that
+  PREDICT never starts while a word issues, but that property of the whole block was not proved within 2,400 s by
+  the open prover, and the equivalence tool gave no answer for the whole mutant within 3,600 s. A second survivor
+  of the sign-off, the slot-valid mask loaded a cycle late, is proved equivalent with the open prover, which the
+  sign-off's own analysis does not take up. The testbench checks the plan's reset and clock-gating properties,
+  each gated engine clock edge against its phase window and each cycle surely inside a window for an edge, which
+  caught the other three former survivors.
 - The sign-off simulates the bench's own clock-gate models in place of the kit's cell (same latch and AND), so
   that the bench can count each gate's edges on the RTL and on every netlist.
 - One memory clock leads its feeding registers by 8.4 ps at FF; the leads are chosen on global-route parasitics,
