@@ -2,7 +2,7 @@
 """Sequential equivalence of one mutated RTL copy against the RTL, with the open synthesis suite and its prover.
 
 scripts/mutant_proof.py NAME OUT_DIR [--cut MODULE ...] [--top MODULE --instance PATH [--design-cut MODULE ...]]
-                        [--invariant CLAUSE ... --signal WIRE ...] [--budget SECONDS]
+                        [--invariant CLAUSE ... --signal WIRE ... [--assume-unproved]] [--budget SECONDS]
 
 NAME is a mutant of scripts/mutants.py. Both designs are read from the RTL as the mutants check reads it (no
 assertions), flattened, and start from all registers at zero, as the mutants check's proofs do; every input,
@@ -20,7 +20,8 @@ fail where the designs are equal at the ports, never pass where they differ.
 by --signal (written as s0, s1, ... in that order). It is first proved, with the clauses ORed into one output, to
 hold in every reachable state of the whole golden block, where the wires are looked up under --instance and the
 --design-cut modules are cut as well. Only then is it taken as a constraint on the golden copy in the equivalence
-proof. With --top this is an assume-guarantee split: the module's copies agree in every run of their inputs in
+proof. --assume-unproved skips that proof and runs the equivalence proof under the invariant alone, which never
+passes: it shows whether the invariant is all that the proof lacks. With --top this is an assume-guarantee split: the module's copies agree in every run of their inputs in
 which the invariant holds, and the block gives its module only such runs.
 
 Exit 0: proved. Exit 1: a difference, a failed invariant, or no answer within the budget.
@@ -107,6 +108,13 @@ def ports(rtlil, module):
     return found
 
 
+def require_wires(found, wires, where):
+    names = {name for name, _, _ in found}
+    for wire in wires:
+        if wire not in names:
+            sys.exit(f"mutant_proof: FAIL, the wire {wire} was not found in {where}")
+
+
 def escape(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
 
@@ -148,9 +156,7 @@ def harness(gold, mut, signals, invariant, with_mutant, gold_module="gold"):
     if with_mutant and missing:
         sys.exit(f"mutant_proof: FAIL, ports of the mutant only: {missing[:4]}")
     outputs = ["  output trigger"] if with_mutant else []
-    if invariant and with_mutant:
-        outputs.append("  output invariant_fails")
-    elif invariant:
+    if invariant:
         outputs.append("  output invariant_fails")
     lines.append(",\n".join(declarations + outputs))
     lines.append(");")
@@ -222,14 +228,15 @@ def main():
     parser.add_argument("--design-cut", nargs="*", default=[])
     parser.add_argument("--invariant", nargs="*", default=[])
     parser.add_argument("--signal", nargs="*", default=[])
+    parser.add_argument("--assume-unproved", action="store_true")
     parser.add_argument("--budget", type=int, default=1200)
     args = parser.parse_args()
     if bool(args.invariant) != bool(args.signal):
         sys.exit("mutant_proof: FAIL, --invariant and --signal go together")
     if (args.top != "chp") != bool(args.instance):
         sys.exit("mutant_proof: FAIL, --top and --instance go together")
-    if args.top != "chp" and not args.invariant and args.design_cut:
-        sys.exit("mutant_proof: FAIL, --design-cut serves only the invariant's proof")
+    if (args.design_cut or args.assume_unproved) and not args.invariant:
+        sys.exit("mutant_proof: FAIL, --design-cut and --assume-unproved serve only an invariant")
 
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
@@ -242,12 +249,10 @@ def main():
     # the invariant, on the whole golden block
     prefix = args.instance + "." if args.instance else ""
     wires = [prefix + signal for signal in args.signal]
-    if args.invariant:
+    if args.invariant and not args.assume_unproved:
         prepare(golden, "design", out, args.cut + args.design_cut, wires)
         design_ports = ports(f"{out}/design.il", "design")
-        for wire in wires:
-            if wire not in {name for name, _, _ in design_ports}:
-                sys.exit(f"mutant_proof: FAIL, the wire {wire} was not found in the golden design")
+        require_wires(design_ports, wires, "chp")
         open(f"{out}/invariant.v", "w").write(harness(design_ports, [], wires, args.invariant, False, "design"))
         build_aig(out, "invariant", ["design"])
         verdict, seconds = prove(out, "invariant", "&get; &scl; &put; pdr -T %d" % args.budget, args.budget + 60)
@@ -268,9 +273,7 @@ def main():
     prepare(mutated, "mut", out, args.cut, [], args.top)
     gold_ports = ports(f"{out}/gold.il", "gold")
     mut_ports = ports(f"{out}/mut.il", "mut")
-    for signal in signals:
-        if signal not in {name for name, _, _ in gold_ports}:
-            sys.exit(f"mutant_proof: FAIL, the wire {signal} was not found in {args.top}")
+    require_wires(gold_ports, signals, args.top)
     open(f"{out}/miter.v", "w").write(harness(gold_ports, mut_ports, signals, args.invariant, True))
     order = build_aig(out, "miter", ["gold", "mut"])
     if order != (["trigger", "invariant_fails"] if args.invariant else ["trigger"]):
@@ -281,6 +284,9 @@ def main():
     verdict, seconds = prove(out, "miter", commands, args.budget + 60)
     print(f"mutant_proof: {args.name} {verdict} in {seconds:.0f} s, {args.top} compared, "
           f"cut at the pins of {', '.join(MACROS + args.cut)}")
+    if args.assume_unproved:
+        print(f"mutant_proof: {args.name} NOT PROVED, the invariant was assumed and not proved on the block")
+        return 1
     return 0 if verdict == "proved" else 1
 
 
