@@ -359,8 +359,11 @@ survivors above, but neither tool has proved it.
 Mutant 98 split at the predictor
 --------------------------------
 
-Mutant 98 changes only chp_predictor, so the proof was split there (``scripts/mutant_proof.py`` with ``--top
-chp_predictor --instance u_predictor``). The two copies of the predictor alone, every input free and the lanes cut,
+Mutant 98 changes only chp_predictor, so the proof was split there (``scripts/mutant_proof.py m98_issue_valid OUT
+--top chp_predictor --instance u_predictor --cut chp_pred_lane --invariant '!s0 | !s1' --signal predict_start
+issuing``, with ``--design-cut`` for the block's proof). The script proves the block's half first and stops when
+it fails, so the predictor's half was run under the assumption with ``--assume-unproved``, which exits 1 by design,
+and without the assumption by leaving out ``--invariant``. The two copies of the predictor alone, every input free and the lanes cut,
 are compared under one assumption on their inputs and state, that predict_start is never 1 while issuing is 1. The
 same property must then hold in the whole golden block, where the sequencer drives predict_start. Together the two
 give equivalence at the block's ports: the rest of the block is the same in both designs, so both predictors see
@@ -375,8 +378,8 @@ the same inputs in every cycle, and the block never gives them a cycle that brea
      - outcome
    * - the two predictors, assuming that PREDICT never starts while a word issues
      - chp_pred_lane
-     - proved equivalent in 20 s (induction with the assumption as a constraint, then an invariant of 631
-       clauses, ``Networks are equivalent``)
+     - proved equivalent in 20 s, and in 33 s with the script as committed (induction with the assumption as a
+       constraint, then an invariant of 631 clauses, ``Networks are equivalent``)
    * - the same without the assumption (check of the proof)
      - chp_pred_lane
      - not equivalent in 11 s (``Output 0 of miter ... was asserted in frame 15``), as expected, since a PREDICT
