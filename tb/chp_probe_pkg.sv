@@ -8,6 +8,13 @@ package chp_probe_pkg;
   int ce_faults = 0;
   int macros = 0;
 
+  function automatic void check_ce(string name, logic ce_in);
+    if (ce_must_be_low && ce_in !== 1'b0) begin
+      ce_faults++;
+      $error("%s: ce_in is high in cycle %0d, edge E%0d of a core reset", name, ce_cycle, ce_reset_edge);
+    end
+  endfunction
+
   // clock gates: instance name and rising edges of each gated clock
   string gate_names[$];
   longint gate_edges[$];

@@ -22,14 +22,15 @@ module fakeram_256x128 (
   end
 
   // no access at the edges of a core reset that the bench marks
-  initial chp_probe_pkg::macros++;
+  string name;
+
+  initial begin
+    name = $sformatf("%m");
+    chp_probe_pkg::macros++;
+  end
 
   always @(posedge clk) begin
-    if (chp_probe_pkg::ce_must_be_low && ce_in !== 1'b0) begin
-      chp_probe_pkg::ce_faults++;
-      $error("%m: ce_in is high in cycle %0d, edge E%0d of a core reset", chp_probe_pkg::ce_cycle,
-             chp_probe_pkg::ce_reset_edge);
-    end
+    chp_probe_pkg::check_ce(name, ce_in);
   end
 
 endmodule
