@@ -74,7 +74,7 @@ lib = { slow = "build/views/fakeram7_128x64.lib", typical = "build/views/fakeram
 # the bench's clock-gate models, one for each threshold flavour that the layout may use, which count the gated
 # clock's edges for the bench; their logic is the cell's
 [sim]
-models = ["tb/cells/ICGx1_ASAP7_75t_R.sv", "tb/cells/ICGx1_ASAP7_75t_SL.sv", "tb/cells/ICGx1_ASAP7_75t_L.sv"]
+models = ["tb/cells/ICGx1_ASAP7_75t_R.sv", "tb/cells/ICGx1_ASAP7_75t_flavours.sv"]
 
 [power]
 workload = "test=virus,seed=9"
