@@ -750,9 +750,15 @@ module chp_tb;
   longint gw_hi[3][$];
   int gw_at[3];
 
-  // per engine: latest first busy cycle and earliest cycle after the last busy cycle, the cycles surely in the window
-  longint gw_sure_lo[3][$];
-  longint gw_sure_hi[3][$];
+  // latest first busy cycle and earliest cycle after the last busy cycle of each phase, the cycles surely inside
+  typedef struct {
+    int engine;
+    int snapshot;
+    longint lo;
+    longint hi;
+  } sure_window_t;
+
+  sure_window_t gw_sure[$];
 
   // gated edges of each gate and the unjudged cycles since the core reset, as runs of consecutive cycles
   typedef struct {
@@ -763,6 +769,10 @@ module chp_tb;
   span_t edge_spans[int][$];
   span_t skipped_spans[$];
   longint edges_through;
+
+  // open run of each gate, moved to its spans when it breaks
+  longint run_first[$];
+  longint run_last[$];
 
   function automatic longint later(longint a, longint b);
     return a > b ? a : b;
@@ -781,13 +791,18 @@ module chp_tb;
     longint p_lo, p_hi;
     longint prev_s_end_lo, prev_s_end_hi, prev_p_end_lo, prev_p_end_hi;
     int users;
-    for (int k = 0; k < 3; k++) begin
-      gw_lo[k].delete();
-      gw_hi[k].delete();
-      gw_sure_lo[k].delete();
-      gw_sure_hi[k].delete();
-      gw_at[k] = 0;
-    end
+
+    // Each queue is cleared by a constant index, since with an index variable the simulator builds a scratch queue
+    // every time a calling block runs, which is every clk edge.
+    gw_lo[GATE_ABSORB].delete();
+    gw_lo[GATE_SOLVE].delete();
+    gw_lo[GATE_PREDICT].delete();
+    gw_hi[GATE_ABSORB].delete();
+    gw_hi[GATE_SOLVE].delete();
+    gw_hi[GATE_PREDICT].delete();
+    gw_sure.delete();
+    gw_at = '{0, 0, 0};
+
     prev_s_end_lo = -LATEST;
     prev_s_end_hi = -LATEST;
     prev_p_end_lo = -LATEST;
@@ -818,14 +833,11 @@ module chp_tb;
       p_hi = plus(s_end_hi, START_DELAY);
       gw_lo[GATE_ABSORB].push_back(a_lo);
       gw_hi[GATE_ABSORB].push_back(plus(a_end_hi, 1));
-      gw_sure_lo[GATE_ABSORB].push_back(a_hi);
-      gw_sure_hi[GATE_ABSORB].push_back(plus(a_end_lo, 1));
+      gw_sure.push_back('{engine: GATE_ABSORB, snapshot: n, lo: a_hi, hi: plus(a_end_lo, 1)});
       gw_lo[GATE_SOLVE].push_back(s_lo);
       gw_hi[GATE_SOLVE].push_back(plus(s_end_hi, 1));
-      gw_sure_lo[GATE_SOLVE].push_back(s_hi);
-      gw_sure_hi[GATE_SOLVE].push_back(plus(s_end_lo, 1));
+      gw_sure.push_back('{engine: GATE_SOLVE, snapshot: n, lo: s_hi, hi: plus(s_end_lo, 1)});
       gw_lo[GATE_PREDICT].push_back(p_lo);
-      gw_sure_lo[GATE_PREDICT].push_back(p_hi);
       prev_s_end_lo = s_end_lo;
       prev_s_end_hi = s_end_hi;
       if (tl_last_offer[n] >= 0) begin
@@ -836,19 +848,24 @@ module chp_tb;
         prev_p_end_hi = LATEST;
       end
       gw_hi[GATE_PREDICT].push_back(plus(prev_p_end_hi, 1));
-      gw_sure_hi[GATE_PREDICT].push_back(plus(prev_p_end_lo, 1));
+      gw_sure.push_back('{engine: GATE_PREDICT, snapshot: n, lo: p_hi, hi: plus(prev_p_end_lo, 1)});
     end
     gw_dirty = 1'b0;
   endfunction
 
-  function automatic void add_edge(int g, longint at);
-    int last;
-    last = edge_spans[g].size() - 1;
-    if (last >= 0 && edge_spans[g][last].last + 1 == at) begin
-      edge_spans[g][last].last = at;
-    end else begin
-      edge_spans[g].push_back('{first: at, last: at});
+  function automatic void close_run(int g);
+    if (run_last[g] >= 0) begin
+      edge_spans[g].push_back('{first: run_first[g], last: run_last[g]});
+      run_last[g] = -1;
     end
+  endfunction
+
+  function automatic void add_edge(int g, longint at);
+    if (run_last[g] < 0 || run_last[g] + 1 != at) begin
+      close_run(g);
+      run_first[g] = at;
+    end
+    run_last[g] = at;
   endfunction
 
   function automatic void add_skipped(longint at);
@@ -864,15 +881,16 @@ module chp_tb;
   // Every judged cycle that is surely inside a phase window must have a gated edge. Windows still open at the last
   // recorded edge are left out, since a core reset or the end of the run cut them short.
   function automatic void judge_gate_windows();
-    int edge_at[int];
+    int edge_at;
     int skip_at;
+    int i;
+    bit first_gate;
     longint lo;
     longint hi;
-    longint missed[int];
-    longint first_miss[int];
     longint judged;
-    bit covered;
-    string spans;
+    longint missed;
+    longint first_miss;
+    string shown;
     if (gate_kind.size() != chp_probe_pkg::gate_names.size()) begin
       find_gates();
     end
@@ -880,73 +898,73 @@ module chp_tb;
       gate_windows_update();
     end
     for (int k = 0; k < 3; k++) begin
+      first_gate = 1'b1;
       foreach (gate_kind[g]) begin
-        edge_at[g] = 0;
-      end
-      skip_at = 0;
-      foreach (gw_sure_lo[k][i]) begin
-        lo = gw_sure_lo[k][i];
-        hi = gw_sure_hi[k][i];
-        if (lo > hi || hi > edges_through) begin
+        if (gate_kind[g] != k) begin
           continue;
         end
-        foreach (gate_kind[g]) begin
-          missed[g] = 0;
-          first_miss[g] = -1;
-        end
-        judged = 0;
-        for (longint c = lo; c <= hi; c++) begin
-          while (skip_at < skipped_spans.size() && skipped_spans[skip_at].last < c) begin
-            skip_at++;
-          end
-          if (skip_at < skipped_spans.size() && skipped_spans[skip_at].first <= c) begin
+        close_run(g);
+        edge_at = 0;
+        skip_at = 0;
+        foreach (gw_sure[w]) begin
+          lo = gw_sure[w].lo;
+          hi = gw_sure[w].hi;
+          if (gw_sure[w].engine != k || lo > hi || hi > edges_through) begin
             continue;
           end
-          judged++;
-          foreach (gate_kind[g]) begin
-            if (gate_kind[g] != k) begin
+
+          // cycles of the window outside resets and scan shift, each with an edge
+          judged = 0;
+          missed = 0;
+          first_miss = -1;
+          for (longint c = lo; c <= hi; c++) begin
+            while (skip_at < skipped_spans.size() && skipped_spans[skip_at].last < c) begin
+              skip_at++;
+            end
+            if (skip_at < skipped_spans.size() && skipped_spans[skip_at].first <= c) begin
               continue;
             end
-            while (edge_at[g] < edge_spans[g].size() && edge_spans[g][edge_at[g]].last < c) begin
-              edge_at[g]++;
+            judged++;
+            while (edge_at < edge_spans[g].size() && edge_spans[g][edge_at].last < c) begin
+              edge_at++;
             end
-            covered = edge_at[g] < edge_spans[g].size() && edge_spans[g][edge_at[g]].first <= c;
-            if (!covered) begin
-              missed[g]++;
-              if (first_miss[g] < 0) begin
-                first_miss[g] = c;
+            if (edge_at >= edge_spans[g].size() || edge_spans[g][edge_at].first > c) begin
+              missed++;
+              if (first_miss < 0) begin
+                first_miss = c;
               end
             end
           end
-        end
-        window_cycles_checked[k] += judged;
-        foreach (gate_kind[g]) begin
-          if (gate_kind[g] != k) begin
-            continue;
+          if (first_gate) begin
+            window_cycles_checked[k] += judged;
           end
+
           if (verbose) begin
-            spans = "";
+            i = gw_sure[w].snapshot - epoch_first;
+            shown = "";
             foreach (edge_spans[g][s]) begin
               if (edge_spans[g][s].last >= gw_lo[k][i] - 3 && edge_spans[g][s].first <= gw_hi[k][i] + 3) begin
-                spans = {spans, $sformatf(" %0d-%0d", edge_spans[g][s].first, edge_spans[g][s].last)};
+                shown = {shown, $sformatf(" %0d-%0d", edge_spans[g][s].first, edge_spans[g][s].last)};
               end
             end
             $display("gate window %s of snapshot %0d: cycles %0d to %0d surely, %0d to %0d at most; edges of %s:%s",
-                     gate_phase[k], epoch_first + i, lo, hi, gw_lo[k][i], gw_hi[k][i],
-                     chp_probe_pkg::gate_names[g], spans);
+                     gate_phase[k], gw_sure[w].snapshot, lo, hi, gw_lo[k][i], gw_hi[k][i],
+                     chp_probe_pkg::gate_names[g], shown);
           end
-          if (missed[g] > 0) begin
+          if (missed > 0) begin
             failures++;
             $error("clock gate %s: no gated edge in cycle %0d, inside the %s window of snapshot %0d (cycles %0d to %0d); %s",
-                   chp_probe_pkg::gate_names[g], first_miss[g], gate_phase[k], epoch_first + i, lo, hi,
-                   $sformatf("edges are missing in %0d of its %0d judged cycles", missed[g], judged));
+                   chp_probe_pkg::gate_names[g], first_miss, gate_phase[k], gw_sure[w].snapshot, lo, hi,
+                   $sformatf("edges are missing in %0d of its %0d judged cycles", missed, judged));
           end
         end
+        first_gate = 1'b0;
       end
     end
 
     // the next epoch starts with no runs
     foreach (gate_kind[g]) begin
+      run_last[g] = -1;
       edge_spans[g].delete();
     end
     skipped_spans.delete();
@@ -1000,6 +1018,8 @@ module chp_tb;
         end
       end
       gate_seen.push_back(chp_probe_pkg::gate_edges[g]);
+      run_first.push_back(-1);
+      run_last.push_back(-1);
     end
     foreach (gate_kind[g]) begin
       if (gate_kind[g] != GATE_OTHER) begin
