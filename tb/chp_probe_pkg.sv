@@ -7,11 +7,19 @@ package chp_probe_pkg;
   longint ce_reset_edge = 0;
   int ce_faults = 0;
   int macros = 0;
+  string macro_names[$];
 
-  function automatic void check_ce(string name, logic ce_in);
+  function automatic int add_macro(string name);
+    macro_names.push_back(name);
+    macros++;
+    return macros - 1;
+  endfunction
+
+  // the instance's name is looked up only on a fault, since this runs at every edge of every macro
+  function automatic void check_ce(int macro, logic ce_in);
     if (ce_must_be_low && ce_in !== 1'b0) begin
       ce_faults++;
-      $error("%s: ce_in is high in cycle %0d, edge E%0d of a core reset", name, ce_cycle, ce_reset_edge);
+      $error("%s: ce_in is high in cycle %0d, edge E%0d of a core reset", macro_names[macro], ce_cycle, ce_reset_edge);
     end
   endfunction
 

@@ -22,15 +22,12 @@ module fakeram_256x128 (
   end
 
   // no access at the edges of a core reset that the bench marks
-  string name;
+  int probe;
 
-  initial begin
-    name = $sformatf("%m");
-    chp_probe_pkg::macros++;
-  end
+  initial probe = chp_probe_pkg::add_macro($sformatf("%m"));
 
   always @(posedge clk) begin
-    chp_probe_pkg::check_ce(name, ce_in);
+    chp_probe_pkg::check_ce(probe, ce_in);
   end
 
 endmodule
