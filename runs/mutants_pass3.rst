@@ -400,15 +400,121 @@ run again with the changed script, was proved equivalent in 14 s as before.
 Edges missing from a phase window
 ---------------------------------
 
-The engine clock check judged only edges that fall outside a phase window, so mutant 2, whose predictor gate
-closes one cycle early, survived. The testbench now also requires a gated edge in every cycle that surely lies in a
-window, from the latest first busy cycle to the earliest cycle after the last busy cycle, as the plan's section Scan
-and clock gating states. Edges are kept as runs of consecutive cycles, and a window is judged at the next core
-reset or at the end of the run once it has closed. A miss stops the run with ``clock gate NAME: no gated edge in
-cycle C, inside the PREDICT window of snapshot N (cycles A to B)``. On the frozen RTL the vectors run checks 56,733
-ABSORB, 307,720 SOLVE and 53,904 PREDICT window cycles, every one of its judged gate edges.
+The engine clock check rejected only an edge outside a window, so a gate that closes one cycle early passed it and
+mutant 2 survived. The testbench now also requires an edge of an engine's gate in every cycle that surely lies in
+one of that engine's phase windows, from the latest possible first busy cycle to the earliest possible cycle after
+the last busy cycle. Where the bounds are exact, that is the whole window. The edges of each gate are kept as runs
+of consecutive cycles since the core reset, and so are the cycles of scan shift and of the edges E1 to E(N+2) of a
+core reset, which are not judged. The windows are judged at each core reset and at the end of the run, when the
+timeline of the snapshots is complete. A window that has not closed by then is left out, because the reset or the
+end of the run cut it short. The probes line gives the window cycles checked for each engine, and a run in which
+an engine has none fails as a bench error.
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of bd0b2fe (run chp-bd0) gave SIGNOFF PASS with the new
-check: bench 14 of 14, gate-level 20 of 20 on the synthesized and routed netlists, and mutants 30 of 30 (100%) and
-control 18 of 20 (90%). Mutant 2 was caught by the ahb run (``test=ahb,seed=4``). The survivors are 98 and 107.
-The failing message itself was not kept, since the sign-off keeps no log of a mutant's runs.
+On the frozen RTL, +verbose prints each judged window with the edge runs of its gate::
+
+   gate window ABSORB of snapshot 0: cycles 296 to 1373 surely, 296 to 1373 at most; edges of chp_tb.dut.u_gate_absorb.u_icg: 296-1373
+   gate window SOLVE of snapshot 0: cycles 1374 to 7495 surely, 1374 to 7495 at most; edges of chp_tb.dut.u_gate_solve.u_icg: 1374-7495
+   gate window PREDICT of snapshot 0: cycles 7496 to 8539 surely, 7496 to 8539 at most; edges of chp_tb.dut.u_gate_predict.u_icg: 7496-8539
+
+The ten runs judge 647 windows. Each had exact bounds when it was judged, and in each the gate rose in one unbroken
+run from the first busy cycle to the cycle after the last busy cycle, as the plan (section Scan and clock gating)
+states. The vectors run checks 56,733 ABSORB, 307,720 SOLVE and 53,904 PREDICT window cycles.
+
+Mutant 2's copy of the RTL (``scripts/mutants.py m2_predict_after``), built and run in the simulator the way the
+sign-off runs the bench, failed all ten runs at the first judged PREDICT window, in the cycle after its done pulse.
+The traffic run gave::
+
+   clock gate chp_tb.dut.u_gate_predict.u_icg: no gated edge in cycle 8539, inside the PREDICT window of snapshot 0
+   (cycles 7496 to 8539); edges are missing in 1 of its 1044 judged cycles
+
+The resets, reset_sweep and vectors runs report it at the first core reset after that window. In the mutants check
+the flat netlist of mutant 2 failed the ahb run with the same line (cycle 5195). ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of bd0b2fe (run chp-bd0) then gave SIGNOFF PASS with the check: bench
+14 of 14, gate-level 20 of 20 on the synthesized and routed netlists, and mutants 30 of 30 and control 18 of 20,
+mutant 2 caught by the ahb run.
+
+Two repeated parts of the bench's models were merged with this change. The ce_in check of the three macro models
+is one function of the probe package, to which each model passes an index that it takes at start. Its message is
+unchanged, as mutant 12's copy shows (``chp_tb.dut.u_corr_store.g_macro[1].u_ram.u_macro: ce_in is high in cycle
+2, edge E3 of a core reset``). The SLVT and LVT clock-gate models are one file, which the sign-off's list of
+simulation models names once.
+
+At c103a02 the virus run took 5.63 G instructions, against 4.29 G before the check. The simulator built scratch
+queues at every clk edge for the window queues, and copied each macro's name at every edge when the name was
+passed to the ce_in check. The open run of each gate is now kept in plain queues, the window queues are cleared
+by constant index, and the macro models pass an index, which brought the virus run to 4.37 G.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - mutants caught (all, control)
+     - lines, branches covered
+     - ten bench runs
+     - gate-level runs
+   * - mut-base (``--only design,bench,mutants`` on an export)
+     - c9a6cfd
+     - 29 of 30, 18 of 20 (96.7%, 90%)
+     -
+     - 26.65 G instructions, 4.8 s
+     -
+   * - mut (``--only lock,design,bench,mutants,coverage``)
+     - bd0b2fe
+     - 30 of 30, 18 of 20 (100%, 90%)
+     - 99.468%, 98.92%
+     -
+     -
+   * - gs (``--only lock,design,gatesim``)
+     - bd0b2fe
+     -
+     -
+     -
+     - 20 of 20 items
+   * - gs2, clock-gate flavours in one file
+     - c103a02
+     -
+     -
+     -
+     - 20 of 20 items
+   * - mut-final
+     - a998035
+     - 30 of 30, 18 of 20 (100%, 90%)
+     - 99.468%, 98.92%, unchanged
+     - 27.07 G instructions, 4.5 s
+     -
+   * - gs-final
+     - a998035
+     -
+     -
+     -
+     - 20 of 20 items
+
+The ten bench runs are those of the bench built at each commit as the sign-off builds it. Their instruction
+counts, taken with valgrind's instruction counter, repeat exactly, so the check adds 1.6%. The seconds are the least processor time
+of five repetitions on a machine shared with other jobs, and they do not resolve that difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - before
+     - after
+   * - 2 (all), predict_after stuck at 0
+     - survived
+     - caught, test=ahb,seed=4
+   * - 98 (control), issue_valid stuck at 1
+     - survived
+     - survived
+   * - 107 (control), valid loaded except at predict_start
+     - survived
+     - survived
+
+The four-state reset run (tools/reset_check.sh) passed with 15,088 ABSORB, 79,586 SOLVE and 11,484 PREDICT window
+cycles checked, and the scan shift script passed on the routed netlist. The whole sign-off was run on bd0b2fe alone, before the
+models were merged.
+
+Not checked: every judged window had exact bounds, so the sure part of a window whose bounds differ (a SOLVE with
+a stopped recursion) was never judged. A window that a core reset cuts short is not judged, nor the one still open
+at the end of a run (the virus run leaves 159 cycles of its last SOLVE). A missing edge is reported when its window
+is judged, at the next core reset or the end of the run, not in its own cycle. The bench never asserts scan_en, so the exclusion of scan shift cycles is not exercised.
