@@ -760,19 +760,21 @@ module chp_tb;
 
   sure_window_t gw_sure[$];
 
-  // gated edges of each gate and the unjudged cycles since the core reset, as runs of consecutive cycles
+  // runs of consecutive cycles since the core reset: run 0 holds the cycles of core resets and scan shift, which are
+  // not judged, and run g + 1 the gated edges of gate g
+  localparam int UNJUDGED = 0;
+
   typedef struct {
     longint first;
     longint last;
   } span_t;
 
-  span_t edge_spans[int][$];
-  span_t skipped_spans[$];
+  span_t spans[int][$];
   longint edges_through;
 
-  // open run of each gate, moved to its spans when it breaks
-  longint run_first[$];
-  longint run_last[$];
+  // open run of each, moved to its spans when it breaks
+  longint run_first[$] = '{-1};
+  longint run_last[$] = '{-1};
 
   function automatic longint later(longint a, longint b);
     return a > b ? a : b;
@@ -853,29 +855,19 @@ module chp_tb;
     gw_dirty = 1'b0;
   endfunction
 
-  function automatic void close_run(int g);
-    if (run_last[g] >= 0) begin
-      edge_spans[g].push_back('{first: run_first[g], last: run_last[g]});
-      run_last[g] = -1;
+  function automatic void close_run(int r);
+    if (run_last[r] >= 0) begin
+      spans[r].push_back('{first: run_first[r], last: run_last[r]});
+      run_last[r] = -1;
     end
   endfunction
 
-  function automatic void add_edge(int g, longint at);
-    if (run_last[g] < 0 || run_last[g] + 1 != at) begin
-      close_run(g);
-      run_first[g] = at;
+  function automatic void extend_run(int r, longint at);
+    if (run_last[r] < 0 || run_last[r] + 1 != at) begin
+      close_run(r);
+      run_first[r] = at;
     end
-    run_last[g] = at;
-  endfunction
-
-  function automatic void add_skipped(longint at);
-    int last;
-    last = skipped_spans.size() - 1;
-    if (last >= 0 && skipped_spans[last].last + 1 == at) begin
-      skipped_spans[last].last = at;
-    end else begin
-      skipped_spans.push_back('{first: at, last: at});
-    end
+    run_last[r] = at;
   endfunction
 
   // Every judged cycle that is surely inside a phase window must have a gated edge. Windows still open at the last
@@ -897,13 +889,14 @@ module chp_tb;
     if (gw_dirty) begin
       gate_windows_update();
     end
+    close_run(UNJUDGED);
     for (int k = 0; k < 3; k++) begin
       first_gate = 1'b1;
       foreach (gate_kind[g]) begin
         if (gate_kind[g] != k) begin
           continue;
         end
-        close_run(g);
+        close_run(g + 1);
         edge_at = 0;
         skip_at = 0;
         foreach (gw_sure[w]) begin
@@ -918,17 +911,17 @@ module chp_tb;
           missed = 0;
           first_miss = -1;
           for (longint c = lo; c <= hi; c++) begin
-            while (skip_at < skipped_spans.size() && skipped_spans[skip_at].last < c) begin
+            while (skip_at < spans[UNJUDGED].size() && spans[UNJUDGED][skip_at].last < c) begin
               skip_at++;
             end
-            if (skip_at < skipped_spans.size() && skipped_spans[skip_at].first <= c) begin
+            if (skip_at < spans[UNJUDGED].size() && spans[UNJUDGED][skip_at].first <= c) begin
               continue;
             end
             judged++;
-            while (edge_at < edge_spans[g].size() && edge_spans[g][edge_at].last < c) begin
+            while (edge_at < spans[g + 1].size() && spans[g + 1][edge_at].last < c) begin
               edge_at++;
             end
-            if (edge_at >= edge_spans[g].size() || edge_spans[g][edge_at].first > c) begin
+            if (edge_at >= spans[g + 1].size() || spans[g + 1][edge_at].first > c) begin
               missed++;
               if (first_miss < 0) begin
                 first_miss = c;
@@ -942,9 +935,9 @@ module chp_tb;
           if (verbose) begin
             i = gw_sure[w].snapshot - epoch_first;
             shown = "";
-            foreach (edge_spans[g][s]) begin
-              if (edge_spans[g][s].last >= gw_lo[k][i] - 3 && edge_spans[g][s].first <= gw_hi[k][i] + 3) begin
-                shown = {shown, $sformatf(" %0d-%0d", edge_spans[g][s].first, edge_spans[g][s].last)};
+            foreach (spans[g + 1][s]) begin
+              if (spans[g + 1][s].last >= gw_lo[k][i] - 3 && spans[g + 1][s].first <= gw_hi[k][i] + 3) begin
+                shown = {shown, $sformatf(" %0d-%0d", spans[g + 1][s].first, spans[g + 1][s].last)};
               end
             end
             $display("gate window %s of snapshot %0d: cycles %0d to %0d surely, %0d to %0d at most; edges of %s:%s",
@@ -963,11 +956,10 @@ module chp_tb;
     end
 
     // the next epoch starts with no runs
-    foreach (gate_kind[g]) begin
-      run_last[g] = -1;
-      edge_spans[g].delete();
+    foreach (run_last[r]) begin
+      run_last[r] = -1;
     end
-    skipped_spans.delete();
+    spans.delete();
   endfunction
 
   function automatic void judge_gate_edge(int g, longint at);
@@ -1056,14 +1048,14 @@ module chp_tb;
     foreach (gate_kind[g]) begin
       if (chp_probe_pkg::gate_edges[g] != gate_seen[g]) begin
         gate_seen[g] = chp_probe_pkg::gate_edges[g];
-        add_edge(g, edge_cycle);
+        extend_run(g + 1, edge_cycle);
         if (edge_rst_low == 3'b000 && !edge_scan[0]) begin
           judge_gate_edge(g, edge_cycle);
         end
       end
     end
     if (edge_rst_low != 3'b000 || edge_scan[0]) begin
-      add_skipped(edge_cycle);
+      extend_run(UNJUDGED, edge_cycle);
     end
     edges_through = edge_cycle;
   end
