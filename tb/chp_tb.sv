@@ -759,6 +759,7 @@ module chp_tb;
   } sure_window_t;
 
   sure_window_t gw_sure[$];
+  int empty_windows;
 
   // runs of consecutive cycles since the core reset: run 0 holds the cycles of core resets and scan shift, which are
   // not judged, and run g + 1 the gated edges of gate g
@@ -902,7 +903,16 @@ module chp_tb;
         foreach (gw_sure[w]) begin
           lo = gw_sure[w].lo;
           hi = gw_sure[w].hi;
-          if (gw_sure[w].engine != k || lo > hi || hi > edges_through) begin
+          if (gw_sure[w].engine != k) begin
+            continue;
+          end
+          if (lo > hi) begin
+            if (first_gate && gw_hi[k][gw_sure[w].snapshot - epoch_first] <= edges_through) begin
+              empty_windows++;
+            end
+            continue;
+          end
+          if (hi > edges_through) begin
             continue;
           end
 
@@ -1062,13 +1072,14 @@ module chp_tb;
 
   function automatic void report_probes();
     judge_gate_windows();
-    $display("probes: %0d macros, %0d clk edges of core resets with every macro checked; %0d clock gates, %s, %s",
+    $display("probes: %0d macros, %0d clk edges of core resets with every macro checked; %0d clock gates, %s, %s, %s",
              chp_probe_pkg::macros, ce_edges_checked, gate_kind.size(),
              $sformatf("gated edges judged: ABSORB %0d, SOLVE %0d, PREDICT %0d", gate_edges_judged[GATE_ABSORB],
                        gate_edges_judged[GATE_SOLVE], gate_edges_judged[GATE_PREDICT]),
              $sformatf("window cycles checked for an edge: ABSORB %0d, SOLVE %0d, PREDICT %0d",
                        window_cycles_checked[GATE_ABSORB], window_cycles_checked[GATE_SOLVE],
-                       window_cycles_checked[GATE_PREDICT]));
+                       window_cycles_checked[GATE_PREDICT]),
+             $sformatf("windows without a sure cycle: %0d", empty_windows));
     if (chp_probe_pkg::macros != MACROS) begin
       fail($sformatf("%0d macro models report their ce_in, not %0d: the reset check of the macro enables cannot run",
                      chp_probe_pkg::macros, MACROS));
@@ -2635,6 +2646,7 @@ module chp_tb;
       gw_at[k] = 0;
     end
     edges_through = 0;
+    empty_windows = 0;
     source = new(64'(seed) * 7 + 1);
     traffic = new(64'(seed) * 13 + 5);
     channel = new(source, 9000.0, 24);
