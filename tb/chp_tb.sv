@@ -750,15 +750,20 @@ module chp_tb;
   longint gw_hi[3][$];
   int gw_at[3];
 
-  // latest first busy cycle and earliest cycle after the last busy cycle of each phase, the cycles surely inside
+  // latest first busy cycle and earliest cycle after the last busy cycle of each phase, the cycles surely inside,
+  // and the part of them already judged (none while judged_lo is above judged_hi), at 3 (n - epoch_first) + engine
+  // for snapshot n
   typedef struct {
     int engine;
     int snapshot;
     longint lo;
     longint hi;
+    longint judged_lo;
+    longint judged_hi;
   } sure_window_t;
 
   sure_window_t gw_sure[$];
+  int gw_next;
   int empty_windows;
 
   // runs of consecutive cycles since the core reset: run 0 holds the cycles of core resets and scan shift, which are
@@ -785,6 +790,17 @@ module chp_tb;
     return a >= LATEST ? LATEST : a + b;
   endfunction
 
+  function automatic void set_sure_window(int engine, int snapshot, longint lo, longint hi);
+    int w;
+    w = 3 * (snapshot - epoch_first) + engine;
+    if (w == gw_sure.size()) begin
+      gw_sure.push_back('{engine: engine, snapshot: snapshot, lo: lo, hi: hi, judged_lo: 1, judged_hi: 0});
+    end else begin
+      gw_sure[w].lo = lo;
+      gw_sure[w].hi = hi;
+    end
+  endfunction
+
   // From the latencies: ABSORB n starts 2 cycles after INGEST n and SOLVE n-1, SOLVE n 2 cycles after ABSORB n
   // and PREDICT n-1, PREDICT n 2 cycles after SOLVE n. Lengths: ABSORB 512 U + 51 to 54, SOLVE from the
   // reference's least and most, PREDICT at least 512 U + 16 and ending 2 cycles after its last beat is offered.
@@ -803,8 +819,8 @@ module chp_tb;
     gw_hi[GATE_ABSORB].delete();
     gw_hi[GATE_SOLVE].delete();
     gw_hi[GATE_PREDICT].delete();
-    gw_sure.delete();
     gw_at = '{0, 0, 0};
+    gw_next = 0;
 
     prev_s_end_lo = -LATEST;
     prev_s_end_hi = -LATEST;
@@ -836,10 +852,10 @@ module chp_tb;
       p_hi = plus(s_end_hi, START_DELAY);
       gw_lo[GATE_ABSORB].push_back(a_lo);
       gw_hi[GATE_ABSORB].push_back(plus(a_end_hi, 1));
-      gw_sure.push_back('{engine: GATE_ABSORB, snapshot: n, lo: a_hi, hi: plus(a_end_lo, 1)});
+      set_sure_window(GATE_ABSORB, n, a_hi, plus(a_end_lo, 1));
       gw_lo[GATE_SOLVE].push_back(s_lo);
       gw_hi[GATE_SOLVE].push_back(plus(s_end_hi, 1));
-      gw_sure.push_back('{engine: GATE_SOLVE, snapshot: n, lo: s_hi, hi: plus(s_end_lo, 1)});
+      set_sure_window(GATE_SOLVE, n, s_hi, plus(s_end_lo, 1));
       gw_lo[GATE_PREDICT].push_back(p_lo);
       prev_s_end_lo = s_end_lo;
       prev_s_end_hi = s_end_hi;
@@ -851,7 +867,7 @@ module chp_tb;
         prev_p_end_hi = LATEST;
       end
       gw_hi[GATE_PREDICT].push_back(plus(prev_p_end_hi, 1));
-      gw_sure.push_back('{engine: GATE_PREDICT, snapshot: n, lo: p_hi, hi: plus(prev_p_end_lo, 1)});
+      set_sure_window(GATE_PREDICT, n, p_hi, plus(prev_p_end_lo, 1));
     end
     gw_dirty = 1'b0;
   endfunction
@@ -871,12 +887,38 @@ module chp_tb;
     run_last[r] = at;
   endfunction
 
-  // Every judged cycle that is surely inside a phase window must have a gated edge. Windows still open at the last
-  // recorded edge are left out, since a core reset or the end of the run cut them short.
-  function automatic void judge_gate_windows();
+  // Runs of the window being judged, copied to plain queues because each look-up of spans[r] searches its index.
+  // They are not local to judge_window, since the simulator would then build them at every clk edge.
+  span_t unjudged[$];
+  span_t edges[$];
+
+  function automatic void copy_runs(int r, ref span_t runs[$]);
+    runs = spans[r];
+    if (run_last[r] >= 0) begin
+      runs.push_back('{first: run_first[r], last: run_last[r]});
+    end
+  endfunction
+
+  // Cycles must be asked in rising order, since index keeps the place reached in runs.
+  function automatic bit in_runs(ref span_t runs[$], input longint at, inout int index);
+    while (index < runs.size() && runs[index].last < at) begin
+      index++;
+    end
+    return index < runs.size() && runs[index].first <= at;
+  endfunction
+
+  function automatic bit judged_whole(int w);
+    return gw_sure[w].lo > gw_sure[w].hi || (gw_sure[w].judged_lo <= gw_sure[w].lo &&
+                                             gw_sure[w].judged_hi >= gw_sure[w].hi);
+  endfunction
+
+  // Every cycle of the sure span outside resets and scan shift must have a gated edge. A span only grows as the
+  // timeline fills in, so the cycles judged before are not judged again.
+  function automatic void judge_window(int w);
+    int k;
+    int i;
     int edge_at;
     int skip_at;
-    int i;
     bit first_gate;
     longint lo;
     longint hi;
@@ -884,92 +926,108 @@ module chp_tb;
     longint missed;
     longint first_miss;
     string shown;
+    k = gw_sure[w].engine;
+    lo = gw_sure[w].lo;
+    hi = gw_sure[w].hi;
+    copy_runs(UNJUDGED, unjudged);
+    first_gate = 1'b1;
+    foreach (gate_kind[g]) begin
+      if (gate_kind[g] != k) begin
+        continue;
+      end
+      copy_runs(g + 1, edges);
+      edge_at = 0;
+      skip_at = 0;
+      judged = 0;
+      missed = 0;
+      first_miss = -1;
+      for (longint c = lo; c <= hi; c++) begin
+        if (c >= gw_sure[w].judged_lo && c <= gw_sure[w].judged_hi) begin
+          continue;
+        end
+        if (in_runs(unjudged, c, skip_at)) begin
+          continue;
+        end
+        judged++;
+        if (!in_runs(edges, c, edge_at)) begin
+          missed++;
+          if (first_miss < 0) begin
+            first_miss = c;
+          end
+        end
+      end
+      if (first_gate) begin
+        window_cycles_checked[k] += judged;
+      end
+
+      if (verbose) begin
+        i = gw_sure[w].snapshot - epoch_first;
+        shown = "";
+        foreach (edges[s]) begin
+          if (edges[s].last >= gw_lo[k][i] - 3 && edges[s].first <= gw_hi[k][i] + 3) begin
+            shown = {shown, $sformatf(" %0d-%0d", edges[s].first, edges[s].last)};
+          end
+        end
+        $display("gate window %s of snapshot %0d: cycles %0d to %0d surely, %0d to %0d at most; edges of %s:%s",
+                 gate_phase[k], gw_sure[w].snapshot, lo, hi, gw_lo[k][i], gw_hi[k][i],
+                 chp_probe_pkg::gate_names[g], shown);
+      end
+      if (missed > 0) begin
+        failures++;
+        $error("clock gate %s: no gated edge in cycle %0d, inside the %s window of snapshot %0d (cycles %0d to %0d); %s",
+               chp_probe_pkg::gate_names[g], first_miss, gate_phase[k], gw_sure[w].snapshot, lo, hi,
+               $sformatf("edges are missing in %0d of its %0d judged cycles", missed, judged));
+      end
+      first_gate = 1'b0;
+    end
+    gw_sure[w].judged_lo = lo;
+    gw_sure[w].judged_hi = hi;
+  endfunction
+
+  // windows whose sure span has passed, judged at once so that a missing edge stops the run in its own cycle
+  function automatic void judge_passed_windows();
+    if (gw_dirty) begin
+      gate_windows_update();
+    end
+    for (int w = gw_next; w < gw_sure.size(); w++) begin
+      if (gw_sure[w].hi <= edges_through && !judged_whole(w)) begin
+        judge_window(w);
+      end
+    end
+    while (gw_next < gw_sure.size() && judged_whole(gw_next)) begin
+      gw_next++;
+    end
+  endfunction
+
+  // At a core reset and at the end of the run, what the timeline has since fixed is judged. Windows still open at
+  // the last recorded edge are left out, since the reset or the end of the run cut them short.
+  function automatic void judge_gate_windows();
+    int i;
     if (gate_kind.size() != chp_probe_pkg::gate_names.size()) begin
       find_gates();
     end
     if (gw_dirty) begin
       gate_windows_update();
     end
-    close_run(UNJUDGED);
-    for (int k = 0; k < 3; k++) begin
-      first_gate = 1'b1;
-      foreach (gate_kind[g]) begin
-        if (gate_kind[g] != k) begin
-          continue;
+    foreach (gw_sure[w]) begin
+      i = gw_sure[w].snapshot - epoch_first;
+      if (gw_sure[w].lo > gw_sure[w].hi) begin
+        if (gw_hi[gw_sure[w].engine][i] <= edges_through) begin
+          empty_windows++;
         end
-        close_run(g + 1);
-        edge_at = 0;
-        skip_at = 0;
-        foreach (gw_sure[w]) begin
-          lo = gw_sure[w].lo;
-          hi = gw_sure[w].hi;
-          if (gw_sure[w].engine != k) begin
-            continue;
-          end
-          if (lo > hi) begin
-            if (first_gate && gw_hi[k][gw_sure[w].snapshot - epoch_first] <= edges_through) begin
-              empty_windows++;
-            end
-            continue;
-          end
-          if (hi > edges_through) begin
-            continue;
-          end
-
-          // cycles of the window outside resets and scan shift, each with an edge
-          judged = 0;
-          missed = 0;
-          first_miss = -1;
-          for (longint c = lo; c <= hi; c++) begin
-            while (skip_at < spans[UNJUDGED].size() && spans[UNJUDGED][skip_at].last < c) begin
-              skip_at++;
-            end
-            if (skip_at < spans[UNJUDGED].size() && spans[UNJUDGED][skip_at].first <= c) begin
-              continue;
-            end
-            judged++;
-            while (edge_at < spans[g + 1].size() && spans[g + 1][edge_at].last < c) begin
-              edge_at++;
-            end
-            if (edge_at >= spans[g + 1].size() || spans[g + 1][edge_at].first > c) begin
-              missed++;
-              if (first_miss < 0) begin
-                first_miss = c;
-              end
-            end
-          end
-          if (first_gate) begin
-            window_cycles_checked[k] += judged;
-          end
-
-          if (verbose) begin
-            i = gw_sure[w].snapshot - epoch_first;
-            shown = "";
-            foreach (spans[g + 1][s]) begin
-              if (spans[g + 1][s].last >= gw_lo[k][i] - 3 && spans[g + 1][s].first <= gw_hi[k][i] + 3) begin
-                shown = {shown, $sformatf(" %0d-%0d", spans[g + 1][s].first, spans[g + 1][s].last)};
-              end
-            end
-            $display("gate window %s of snapshot %0d: cycles %0d to %0d surely, %0d to %0d at most; edges of %s:%s",
-                     gate_phase[k], gw_sure[w].snapshot, lo, hi, gw_lo[k][i], gw_hi[k][i],
-                     chp_probe_pkg::gate_names[g], shown);
-          end
-          if (missed > 0) begin
-            failures++;
-            $error("clock gate %s: no gated edge in cycle %0d, inside the %s window of snapshot %0d (cycles %0d to %0d); %s",
-                   chp_probe_pkg::gate_names[g], first_miss, gate_phase[k], gw_sure[w].snapshot, lo, hi,
-                   $sformatf("edges are missing in %0d of its %0d judged cycles", missed, judged));
-          end
-        end
-        first_gate = 1'b0;
+      end else if (gw_sure[w].hi <= edges_through && !judged_whole(w)) begin
+        judge_window(w);
       end
     end
 
-    // the next epoch starts with no runs
+    // the next epoch starts with no runs and no windows
     foreach (run_last[r]) begin
       run_last[r] = -1;
     end
     spans.delete();
+    gw_sure.delete();
+    gw_next = 0;
+    gw_dirty = 1'b1;
   endfunction
 
   function automatic void judge_gate_edge(int g, longint at);
@@ -1068,6 +1126,7 @@ module chp_tb;
       extend_run(UNJUDGED, edge_cycle);
     end
     edges_through = edge_cycle;
+    judge_passed_windows();
   end
 
   function automatic void report_probes();
@@ -2646,6 +2705,7 @@ module chp_tb;
       gw_at[k] = 0;
     end
     edges_through = 0;
+    gw_next = 0;
     empty_windows = 0;
     source = new(64'(seed) * 7 + 1);
     traffic = new(64'(seed) * 13 + 5);
