@@ -511,10 +511,111 @@ of five repetitions on a machine shared with other jobs, and they do not resolve
      - survived
 
 The four-state reset run (tools/reset_check.sh) passed with 15,088 ABSORB, 79,586 SOLVE and 11,484 PREDICT window
-cycles checked, and the scan shift script passed on the routed netlist. The whole sign-off was run on bd0b2fe alone, before the
-models were merged.
+cycles checked, and the scan shift script passed on the routed netlist. The whole sign-off was run on bd0b2fe
+alone, before the models were merged.
 
 Not checked: every judged window had exact bounds, so the sure part of a window whose bounds differ (a SOLVE with
 a stopped recursion) was never judged. A window that a core reset cuts short is not judged, nor the one still open
-at the end of a run (the virus run leaves 159 cycles of its last SOLVE). A missing edge is reported when its window
-is judged, at the next core reset or the end of the run, not in its own cycle. The bench never asserts scan_en, so the exclusion of scan shift cycles is not exercised.
+at the end of a run (the virus run leaves 159 cycles of its last SOLVE). Until the change below, a missing edge was
+reported only when its window was judged, at the next core reset or the end of the run. The bench never asserts
+scan_en, so the exclusion of scan shift cycles is not exercised.
+
+Windows judged as they pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each window is now judged at the falling clk edge after the last cycle of its sure span, so a missing edge stops the
+run within that cycle. A sure span can only grow as later beats fix the timeline, so each window keeps the part it
+has judged, and the judgment at a core reset and at the end of the run covers what was fixed after that. A window
+whose sure span is empty, because its bounds are wider than the phase, was skipped without a trace. It is now
+counted once its latest end has passed, and the probes line ends with ``windows without a sure cycle: N``. The edges
+of each gate and the cycles of core resets and scan shift are kept by the same run function.
+
+On the frozen RTL the ten runs pass and check the same window cycles as before, run by run. Every window was judged
+once, with exact bounds, and no run had a window without a sure cycle (``windows without a sure cycle: 0`` in all ten
+probes lines). A scratch copy of the testbench that doubles SOLVE's most cycles in the bounds counted 3 to 82 such
+windows a run and failed six runs on ``no cycle of a PREDICT window was checked for a gated edge``.
+
+Mutant 2's copy of the RTL fails all ten runs with the same line as before, at the same cycle, but the run now
+stops at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - missing edge in cycle
+     - run stopped at, before
+     - run stopped at, after
+   * - traffic, seed 1
+     - 8,539
+     - 101,214 ns (end of run)
+     - 6,952 ns
+   * - traffic, seed 2, 3 users
+     - 12,739
+     - 146,407 ns (end of run)
+     - 10,370 ns
+   * - config
+     - 4,351
+     - 102,132 ns (end of run)
+     - 3,543 ns
+   * - ahb
+     - 5,195
+     - 10,514 ns (end of run)
+     - 4,230 ns
+   * - stream_errors
+     - 8,495
+     - 67,049 ns (end of run)
+     - 6,916 ns
+   * - resets
+     - 8,511
+     - 12,788 ns (next core reset)
+     - 6,929 ns
+   * - reset_sweep
+     - 14,698
+     - 18,252 ns (end of run)
+     - 11,965 ns
+   * - degenerate
+     - 1,395
+     - 158,762 ns (end of run)
+     - 1,136 ns
+   * - virus
+     - 33,183
+     - 212,839 ns (end of run)
+     - 27,012 ns
+   * - vectors
+     - 4,401
+     - 44,475 ns (next core reset)
+     - 3,583 ns
+
+Judging at every clk edge costs little only if nothing is built there. Local queues in the judging function were
+built by the simulator at every clk edge and cost 9% more instructions in the traffic run, and runs kept in
+associative arrays cost 5%, so the runs of a window are copied once into two queues of the module. The ten runs,
+built as the sign-off builds them, then take 27.34 G instructions against 27.07 G at 2f45fad (1.0% more, the
+virus run 1.8%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run at 960b737
+     - result
+   * - bench-edges (``--only lock,design,bench``)
+     - bench 14 of 14 items
+   * - mut-edges (``--only mutants``)
+     - 30 of 30 and 18 of 20 (100%, 90%), survivors 98 and 107; mutant 2 caught by test=ahb,seed=4, as below
+   * - cov-edges (``--only coverage``)
+     - 99.468% of lines, 98.92% of branches, unchanged
+   * - gs-edges (``--only gatesim``)
+     - 20 of 20 items, ``windows without a sure cycle: 0`` in all 80 runs
+   * - four-state reset run (tools/reset_check.sh)
+     - pass, with the same 15,088 ABSORB, 79,586 SOLVE and 11,484 PREDICT window cycles as before
+   * - scan shift script, routed netlist
+     - pass, 16 chains
+
+The mutants check's flat netlist of mutant 2 stopped at the same point as the copy of the RTL::
+
+   [4230000] %Error: chp_tb.sv:977: Assertion failed in chp_tb.judge_window.unnamedblk7: clock gate
+   chp_tb.dut.u_gate_predict.u_icg: no gated edge in cycle 5195, inside the PREDICT window of snapshot 0 (cycles
+   4664 to 5195); edges are missing in 1 of its 532 judged cycles
+
+Not checked: no run judged a window in two parts, so the cycles that a later change of the bounds adds to a sure
+span were never judged on their own. The whole sign-off was not run on these commits.
+
