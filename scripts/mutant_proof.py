@@ -2,7 +2,8 @@
 """Sequential equivalence of one mutated RTL copy against the RTL, with the open synthesis suite and its prover.
 
 scripts/mutant_proof.py NAME OUT_DIR [--cut MODULE ...] [--top MODULE --instance PATH [--design-cut MODULE ...]]
-                        [--invariant CLAUSE ... --signal WIRE ... [--assume-unproved]] [--budget SECONDS]
+                        [--invariant CLAUSE ... --signal WIRE ... [--strengthen FILE | --assume-unproved]]
+                        [--budget SECONDS]
 
 NAME is a mutant of scripts/mutants.py. Both designs are read from the RTL as the mutants check reads it (no
 assertions), flattened, and start from all registers at zero, as the mutants check's proofs do; every input,
@@ -16,13 +17,20 @@ fail where the designs are equal at the ports, never pass where they differ.
 --top compares one module that holds the mutation instead of the whole block, with all its inputs free, and
 --instance names its one instance in the block (u_predictor).
 
---invariant gives a property of the golden design as a list of clauses, Verilog expressions over the wires named
-by --signal (written as s0, s1, ... in that order). It is first proved, with the clauses ORed into one output, to
-hold in every reachable state of the whole golden block, where the wires are looked up under --instance and the
---design-cut modules are cut as well. Only then is it taken as a constraint on the golden copy in the equivalence
-proof. --assume-unproved skips that proof and runs the equivalence proof under the invariant alone, which never
-passes: it shows whether the invariant is all that the proof lacks. With --top this is an assume-guarantee split: the module's copies agree in every run of their inputs in
-which the invariant holds, and the block gives its module only such runs.
+--invariant gives a property of the golden design as a list of clauses, Verilog expressions over the wires named by
+--signal (written as s0, s1, ... in that order). It is first proved, with the clauses ORed into one output, to hold
+in every reachable state of the whole golden block, where the wires are looked up under --instance and the
+--design-cut modules are cut as well. Induction over one step is tried first (the clauses hold with all registers
+at zero, and every step from a state where they hold keeps them), then property directed reachability. Only then is
+it taken as a constraint on the golden copy in the equivalence proof. --assume-unproved skips that proof and runs
+the equivalence proof under the invariant alone, which never passes: it shows whether the invariant is all that the
+proof lacks. With --top this is an assume-guarantee split: the module's copies agree in every run of their inputs
+in which the invariant holds, and the block gives its module only such runs.
+
+--strengthen names a file of further clauses, one a line, over wires of the whole block written with their
+hierarchical names (u_control.u_sequencer.solve_run). A line that begins with "wire" declares a helper net in
+Verilog, and # starts a comment. These clauses are proved together with the invariant on the block, which is how an
+invariant that is not inductive by itself is proved, but only the invariant constrains the equivalence proof.
 
 Exit 0: proved. Exit 1: a difference, a failed invariant, or no answer within the budget.
 """
@@ -60,7 +68,8 @@ endmodule
 
 def run(command, log, timeout=None):
     with open(log, "w") as out:
-        return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout,
+                              cwd=os.path.dirname(log)).returncode
 
 
 def prepare(files, name, out, cut, signals, top="chp"):
@@ -119,7 +128,29 @@ def escape(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else f"\\{name} "
 
 
-def harness(gold, mut, signals, invariant, with_mutant, gold_module="gold"):
+def strengthening(path, wires):
+    """the clauses and helper nets of a --strengthen file, each hierarchical wire added to wires and named s<index>"""
+    wires = list(wires)
+    definitions = []
+    clauses = []
+
+    def signal(match):
+        if match.group(0) not in wires:
+            wires.append(match.group(0))
+        return f"s{wires.index(match.group(0))}"
+
+    for line in open(path):
+        line = re.sub(r"\b[A-Za-z_]\w*(\.[A-Za-z_]\w*)+", signal, line.split("#")[0].strip())
+        if line.startswith("wire "):
+            definitions.append(line)
+        elif line:
+            clauses.append(line)
+    if not clauses:
+        sys.exit(f"mutant_proof: FAIL, no clause in {path}")
+    return wires, definitions, clauses
+
+
+def harness(gold, mut, signals, invariant, with_mutant, gold_module="gold", definitions=()):
     """harness.v: both designs on shared inputs, the difference as trigger, the invariant's failure as last output"""
     gold_names = {name for name, _, _ in gold}
     mut_ports = {name: (direction, width) for name, direction, width in mut}
@@ -165,13 +196,15 @@ def harness(gold, mut, signals, invariant, with_mutant, gold_module="gold"):
     if with_mutant:
         lines.append(f"  mut u_mut ({', '.join(connections_mut)});")
         lines.append(f"  assign trigger = {' | '.join(differences)};")
-    clauses = []
-    for clause in invariant or []:
+
+    def nets(text):
         for index, signal in enumerate(signals):
-            clause = re.sub(rf"\bs{index}\b", signal_nets[signal], clause)
-        clauses.append(f"({clause})")
+            text = re.sub(rf"\bs{index}\b", signal_nets[signal], text)
+        return text
+
+    lines.extend(f"  {nets(definition)}" for definition in definitions)
     if invariant:
-        lines.append(f"  assign invariant_fails = !({' & '.join(clauses)});")
+        lines.append(f"  assign invariant_fails = !({' & '.join(f'({nets(clause)})' for clause in invariant)});")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -228,6 +261,7 @@ def main():
     parser.add_argument("--design-cut", nargs="*", default=[])
     parser.add_argument("--invariant", nargs="*", default=[])
     parser.add_argument("--signal", nargs="*", default=[])
+    parser.add_argument("--strengthen", default="")
     parser.add_argument("--assume-unproved", action="store_true")
     parser.add_argument("--budget", type=int, default=1200)
     args = parser.parse_args()
@@ -235,8 +269,10 @@ def main():
         sys.exit("mutant_proof: FAIL, --invariant and --signal go together")
     if (args.top != "chp") != bool(args.instance):
         sys.exit("mutant_proof: FAIL, --top and --instance go together")
-    if (args.design_cut or args.assume_unproved) and not args.invariant:
-        sys.exit("mutant_proof: FAIL, --design-cut and --assume-unproved serve only an invariant")
+    if (args.design_cut or args.strengthen or args.assume_unproved) and not args.invariant:
+        sys.exit("mutant_proof: FAIL, --design-cut, --strengthen and --assume-unproved serve only an invariant")
+    if args.strengthen and args.assume_unproved:
+        sys.exit("mutant_proof: FAIL, --strengthen is proved with the invariant, which --assume-unproved skips")
 
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
@@ -250,19 +286,29 @@ def main():
     prefix = args.instance + "." if args.instance else ""
     wires = [prefix + signal for signal in args.signal]
     if args.invariant and not args.assume_unproved:
-        prepare(golden, "design", out, args.cut + args.design_cut, wires)
+        block_wires, definitions, lemmas = wires, [], []
+        if args.strengthen:
+            block_wires, definitions, lemmas = strengthening(args.strengthen, wires)
+        prepare(golden, "design", out, args.cut + args.design_cut, block_wires)
         design_ports = ports(f"{out}/design.il", "design")
-        require_wires(design_ports, wires, "chp")
-        open(f"{out}/invariant.v", "w").write(harness(design_ports, [], wires, args.invariant, False, "design"))
+        require_wires(design_ports, block_wires, "chp")
+        open(f"{out}/invariant.v", "w").write(harness(design_ports, [], block_wires, args.invariant + lemmas, False,
+                                                      "design", definitions))
         build_aig(out, "invariant", ["design"])
-        verdict, seconds = prove(out, "invariant", "&get; &scl; &put; pdr -T %d" % args.budget, args.budget + 60)
+        verdict, seconds = prove(out, "invariant", "&get; &scl; &put; bmc3 -F 2; ind -F 2", args.budget + 60)
+        if verdict == "undecided":
+            verdict, more = prove(out, "invariant", "&get; &scl; &put; pdr -T %d" % args.budget, args.budget + 60)
+            seconds += more
+        verdict = "failed" if verdict == "differs" else verdict
         print(f"mutant_proof: invariant of the golden design {verdict} in {seconds:.0f} s, "
               f"cut at the pins of {', '.join(MACROS + args.cut + args.design_cut)}")
         for line in open(f"{out}/invariant_abc.log"):
-            if re.match(r"(Output +\d+ .*was asserted|Property proved|Property UNDECIDED)", line):
+            if re.match(r"(Output +\d+ .*was asserted|Property proved|Property UNDECIDED|Networks are)", line):
                 print("  " + line.strip())
         for index, clause in enumerate(args.invariant):
             print(f"  clause {index}: {clause}")
+        if lemmas:
+            print(f"  and the {len(lemmas)} clauses of {args.strengthen}")
         if verdict != "proved":
             print(f"mutant_proof: {args.name} NOT PROVED, see {out}/invariant_abc.log")
             return 1
