@@ -359,43 +359,96 @@ survivors above, but neither tool has proved it.
 Mutant 98 split at the predictor
 --------------------------------
 
-Mutant 98 changes only chp_predictor, so the proof was split there (``scripts/mutant_proof.py m98_issue_valid OUT
---top chp_predictor --instance u_predictor --cut chp_pred_lane --invariant '!s0 | !s1' --signal predict_start
-issuing``, with ``--design-cut`` for the block's proof). The script proves the block's half first and stops when
-it fails, so the predictor's half was run under the assumption with ``--assume-unproved``, which exits 1 by design,
-and without the assumption by leaving out ``--invariant``. The two copies of the predictor alone, every input free and the lanes cut,
-are compared under one assumption on their inputs and state, that predict_start is never 1 while issuing is 1. The
-same property must then hold in the whole golden block, where the sequencer drives predict_start. Together the two
-give equivalence at the block's ports: the rest of the block is the same in both designs, so both predictors see
-the same inputs in every cycle, and the block never gives them a cycle that breaks the assumption.
+Mutant 98 changes only chp_predictor, so the proof is split there. The two copies of the predictor alone, every
+input free and the lanes cut, are compared under one assumption on their inputs and state, that predict_start is
+never 1 while issuing is 1. The same property must then hold in the whole golden block, where the sequencer drives
+predict_start. Together the two give equivalence at the block's ports: the rest of the block is the same in both
+designs, so both predictors see the same inputs in every cycle, and the block never gives them a cycle that breaks
+the assumption. Without the assumption the predictors differ in frame 15, since a PREDICT started mid-word leaves
+the group tag at 1 with nothing issuing.
+
+The property is not inductive by itself. A step from a state with predict_wait set and a word in issue breaks it,
+and property directed reachability gave no answer on it in 2,400 s with either cut set. It is proved together with
+45 further clauses of the block, kept in ``tests/cases/predict_start_invariant.txt`` and given to the script with
+``--strengthen``. All of them hold with every register at zero, and every step from a state where they all hold
+keeps them, so induction over one step proves the conjunction. Only the property itself constrains the
+predictor's proof. The clauses were found from counterexamples to induction on the same netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 18 42 40
 
-   * - proof
-     - cut at their pins (besides the macros)
+   * - group
+     - clauses
+     - why they hold
+   * - predictor
+     - issuing implies running, running implies predict_run, and predict_start and predict_done come only with
+       predict_run and running clear
+     - running is set only by predict_start, and predict_done follows the cycle in which running falls, while the
+       gate is still open
+   * - solver
+     - solve_done exactly in FINISH, the solver out of IDLE only with solve_run, solve_start only in IDLE
+     - the solver leaves IDLE only on solve_start, and its gate is open from solve_start to the cycle after done
+   * - phases
+     - no SOLVE beside a PREDICT (wait, start or run) or an ABSORB; a waiting SOLVE beside no other SOLVE, ABSORB,
+       PREDICT start or snapshot in the ingress; no ABSORB waiting while one runs; solve_after equal to
+       predict_wait
+     - solve_go checks predict_wait and predict_run, absorb_go checks solve_run, and a new snapshot needs ABSORB
+       free and no PREDICT behind, which the slot clauses give
+   * - slots
+     - head, absorb_ctx.base, solve_ctx.base and predict_ctx.base equal, or one slot apart where a later
+       snapshot has been kept, for each combination of phases
+     - head moves only when a snapshot is kept, to the slot opened one after it, and each context copies the one
+       before it in the cycle after done. So predict_behind holds off the next snapshot while a SOLVE waits for
+       the PREDICT before it, which is why absorb_wait and solve_wait are never both set (the sequencer's
+       assertion)
+   * - ingress
+     - ingest_kept comes with ingest_close and ingest_busy, ready and open are clear at ingest_close, index is 0
+       outside a snapshot
+     - closing clears ready, open and index, and ingest_busy follows ingest_open by a cycle
+   * - correlation engine
+     - drained (no weight step, wait, read, hold pulse, group in issue or entry closing) outside ABSORB, at
+       absorb_start and when done is raised; one weight step at a time, and only while the engine waits; groups
+       taken by the update stage, plus a hold pulse and a group in issue, never more than the groups read; at
+       most one hold pulse, placed by the frame and the word counter
+     - hold pulses leave 16 cycles apart and the update stage takes at most 10 cycles for a group, so none arrives
+       mid-group. done needs every group taken, so nothing is left in flight after it and absorb_done comes once
+       for each absorb_start
+
+The whole proof is one command, which proves the property and the clauses on the block and then, only if they
+hold, the two predictors under the property::
+
+   scripts/mutant_proof.py m98_issue_valid OUT --top chp_predictor --instance u_predictor --cut chp_pred_lane
+       --design-cut chp_history chp_corr_lane chp_divider chp_solver_mac chp_ahb_regs chp_status_xfer
+       chp_config_xfer chp_egress --invariant '!s0 | !s1' --signal predict_start issuing
+       --strengthen tests/cases/predict_start_invariant.txt
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
      - outcome
-   * - the two predictors, assuming that PREDICT never starts while a word issues
-     - chp_pred_lane
-     - proved equivalent in 20 s, and in 33 s with the script as committed (induction with the assumption as a
-       constraint, then an invariant of 631 clauses, ``Networks are equivalent``)
-   * - the same without the assumption (check of the proof)
-     - chp_pred_lane
-     - not equivalent in 11 s (``Output 0 of miter ... was asserted in frame 15``), as expected, since a PREDICT
-       started mid-word leaves the group tag at 1 with nothing issuing
-   * - the assumption on the whole golden block
-     - chp_pred_lane, chp_history, chp_corr_lane, chp_divider, chp_solver_mac, chp_ahb_regs, chp_status_xfer
-     - no answer in 2,400 s (property directed reachability at frame 55, no counterexample)
-   * - the same
-     - as above, and also chp_config_xfer and chp_egress
-     - no answer in 2,400 s (frame 69, no counterexample)
+   * - the property and the 45 clauses on the whole golden block (789 latches after the sequential cleanup)
+     - proved in 1 s by induction over one step (``Networks are equivalent.  Time =     0.28 sec``)
+   * - the two predictors under the property, lanes cut
+     - proved equivalent in 40 s (an invariant of 631 clauses, ``Networks are equivalent``), exit 0
+   * - the same command with one clause made false (``!u_ingress.open`` for the index clause)
+     - the invariant failed in 0 s (``Output 0 of miter ... was asserted in frame 3``), ``NOT PROVED``, exit 1
+   * - the same command without the group-count clause, budget 300 s
+     - undecided: induction over one step did not close, and property directed reachability gave no answer
+       in 300 s (``Property UNDECIDED``), ``NOT PROVED``, exit 1
+   * - mutant 107 with the changed script, cuts as before
+     - proved equivalent in 21 s, exit 0
+   * - mutant 12 with the changed script, cuts as before
+     - differs in 10 s, exit 1
 
-The predictor's half thus reduces mutant 98 to one property of the golden block: predict_start, two cycles after a
-solver done, never meets a word in issue. By a reading of the sequencer, it rests on the sequencer never starting a SOLVE while a PREDICT or
-another SOLVE is under way, which in turn rests on the ingest hold (predict_behind) and on the assertion that
-absorb_wait and solve_wait are never both set, which the simulations check. The property was not proved, so mutant 98 stays open. Mutant 107,
-run again with the changed script, was proved equivalent in 14 s as before.
+Mutant 98 is therefore proved equivalent to the frozen RTL under the script's model: all registers at zero, every
+input free in every step, both clocks sampled and the clock gates run as latch and AND. The cut modules' outputs are
+free, so the proof holds for any configuration words, register port traffic, egress backpressure and data. The
+sign-off's own analysis of mutant 98 was not run again, so the sign-off still counts it as a survivor, as it does
+mutant 107. The proof starts from all registers at zero rather than from a core reset, as the mutant proofs before
+it do. A core reset in mid-run is covered, since rst_n is free in every step.
 
 Edges missing from a phase window
 ---------------------------------

@@ -26,7 +26,7 @@ are estimates.
 | longest solve | at most 290 cycles | 190 | 625b54f | chp (goals) |
 | bench runs on the RTL and the netlist | all pass | bench 14 of 14 items (the ten runs make 450 latency checks, check macro enables in reset, and check every gated engine clock edge against its phase window and every cycle surely inside a window for an edge), gate-level 20 of 20 items | bd0b2fe | chp-bd0 (bench, gatesim) |
 | line and branch coverage | at least 90% | 99.47% of lines, 98.92% of branches | 625b54f | chp (coverage) |
-| mutants caught | at least 85%, control 70% | 100%, control 90% (30 of 30, 18 of 20); of the 2 survivors, 107 proved equivalent with the open prover, 98 proved equivalent at the predictor under an assumption that is not proved on the block (runs/mutants_pass3.rst) | bd0b2fe | chp-bd0 (mutants) |
+| mutants caught | at least 85%, control 70% | 100%, control 90% (30 of 30, 18 of 20); the 2 survivors proved equivalent with the open prover, 107 on the whole block and 98 at the predictor under a property that is proved on the whole block (runs/mutants_pass3.rst) | bd0b2fe | chp-bd0 (mutants) |
 | cells at synthesis | about 80,000 (size check ceiling 160,000) | 80,701 | 625b54f | chp (size) |
 | outline | at most 83,877 um2 (bounding box) | 83,876 um2, 366.336 x 228.96 um with the notch | 625b54f | chp (goals) |
 | setup, both modes, SS/TT/FF, extracted | not negative | +15.5 ps (func SS), +122.6 (func TT), +142.4 (func FF), +546.2 (shift SS), +676.6 (shift FF) | 625b54f | chp (slack) |
@@ -96,14 +96,14 @@ equivalence runners, tool versions and which tool runs each step) are in tools/.
 
 ## Open points
 
-- One mutant is neither caught nor proved equivalent (runs/mutants_pass3.rst): issue_valid stuck at 1, whose
-  effect the group tags mask. The two copies of the predictor are proved equivalent under the assumption that
-  PREDICT never starts while a word issues, but that property of the whole block was not proved within 2,400 s by
-  the open prover, and the equivalence tool gave no answer for the whole mutant within 3,600 s. A second survivor
-  of the sign-off, the slot-valid mask loaded a cycle late, is proved equivalent with the open prover, which the
-  sign-off's own analysis does not take up. The testbench checks the plan's reset and clock-gating properties,
-  each gated engine clock edge against its phase window and each cycle surely inside a window for an edge, which
-  caught the other three former survivors.
+- Two survivors of the sign-off's mutants check are proved equivalent only with the open prover, whose proofs the
+  sign-off's own analysis does not take up, so the sign-off still counts them (runs/mutants_pass3.rst): the
+  slot-valid mask loaded a cycle late, and issue_valid stuck at 1, whose effect the group tags mask. The second is
+  proved at the predictor under the property that PREDICT never starts while a word issues, and that property is
+  proved on the whole block by induction together with 45 further clauses. The equivalence tool gave no answer for
+  either whole mutant within 3,600 s. The testbench checks the plan's reset and clock-gating properties, each gated
+  engine clock edge against its phase window and each cycle surely inside a window for an edge, which caught the
+  other three former survivors.
 - The sign-off simulates the bench's own clock-gate models in place of the kit's cell (same latch and AND), so
   that the bench can count each gate's edges on the RTL and on every netlist.
 - One memory clock leads its feeding registers by 8.4 ps at FF; the leads are chosen on global-route parasitics,
