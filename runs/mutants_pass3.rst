@@ -369,7 +369,7 @@ the group tag at 1 with nothing issuing.
 
 The property is not inductive by itself. A step from a state with predict_wait set and a word in issue breaks it,
 and property directed reachability gave no answer on it in 2,400 s with either cut set. It is proved together with
-45 further clauses of the block, kept in ``tests/cases/predict_start_invariant.txt`` and given to the script with
+45 further clauses of the block, kept in ``scripts/predict_start_invariant.txt`` and given to the script with
 ``--strengthen``. All of them hold with every register at zero, and every step from a state where they all hold
 keeps them, so induction over one step proves the conjunction. Only the property itself constrains the
 predictor's proof. The clauses were found from counterexamples to induction on the same netlist.
@@ -421,7 +421,7 @@ hold, the two predictors under the property::
    scripts/mutant_proof.py m98_issue_valid OUT --top chp_predictor --instance u_predictor --cut chp_pred_lane
        --design-cut chp_history chp_corr_lane chp_divider chp_solver_mac chp_ahb_regs chp_status_xfer
        chp_config_xfer chp_egress --invariant '!s0 | !s1' --signal predict_start issuing
-       --strengthen tests/cases/predict_start_invariant.txt
+       --strengthen scripts/predict_start_invariant.txt
 
 .. list-table::
    :header-rows: 1
