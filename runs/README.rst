@@ -282,3 +282,28 @@ before the clock tree. Area is cells, taps and macros.
      - 0 router, 0 DRC beyond stock rules
      - 47,691
      - mutants_pass3.rst
+   * - chp-806
+     - 8065e3f, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+     - whole sign-off: SIGNOFF PASS, 29 checks passed (lock compared, 17 figures written to runs/signoff.csv and
+       equal to those committed), gate-level 20 of 20, mutants 30 of 30 and control 18 of 20 (both survivors proved
+       equivalent with the open prover), own checks, then the hand-off views; routed DEF byte-identical to
+       release 1.0
+     - 80,701 synthesized
+     - +15.5 at sign-off
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,691
+     - mutants_pass3.rst
+   * - release-806
+     - 8065e3f
+     - the whole sign-off again with --release on the build of chp-806: SIGNOFF PASS, 30 passed, record 19 of 19
+     - as chp-806
+     - +15.5 at sign-off (func, SS)
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,691
+     - mutants_pass3.rst

@@ -670,5 +670,34 @@ The mutants check's flat netlist of mutant 2 stopped at the same point as the co
    4664 to 5195); edges are missing in 1 of its 532 judged cycles
 
 Not checked: no run judged a window in two parts, so the cycles that a later change of the bounds adds to a sure
-span were never judged on their own. The whole sign-off was not run on these commits.
+span were never judged on their own.
+
+Whole sign-off at 8065e3f
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 8065e3f with an empty build/ (run chp-806) took 43
+minutes 34 seconds and ended::
+
+   PASS  bench        14 of 14 items passed, 66 s
+   PASS  gatesim      20 of 20 items passed, 1682 s
+   PASS  mutants      2 of 2 items passed, 1837 s
+           note: survivor 98 (control): rtl/chp_predictor.sv:214: the value after 'if (frame == 2'd1) begin' stuck at 1, in the logic of u_predictor.issue_valid
+           note: survivor 107 (control): rtl/chp_predictor.sv:98: u_control.u_sequencer.predict_start inverted as the condition of 'if (predict_start) begin', in the logic of u_predictor.valid
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS chp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The mutants check caught 30 of 30 (100%) and 18 of 20 in the control logic (90%). Both survivors are proved
+equivalent with the open prover (sections above), which the sign-off's own analysis does not take up. The 17 figures
+written were byte-identical to the committed runs/signoff.csv, and the routed DEF is byte-identical to release 1.0
+(md5 e33285fb), so every layout figure of release 1.0 stands. The project's own checks in the same run passed
+(scan shift through 16 chains, the four-state reset check, the floorplan and routed checks, the clock report),
+and so did the hand-off views and their view, GDS and manifest checks, the manifest naming the clean commit.
+
+``signoff run signoff/chp.toml --release -j 8 --out build/signoff/release`` on the same build (run release-806)
+took 34 minutes 15 seconds and ended::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS chp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (.ci/run on a clean clone with an empty HOME) passed on 8065e3f in 23 minutes 12 seconds.
 

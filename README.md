@@ -11,43 +11,41 @@ ports; a 32-bit AHB-Lite port carries the configuration and status. The block is
 
 ## Targets
 
-Every figure below comes from commit 625b54f, built by `make signoff` from a clean checkout with an empty build/,
-and from the whole sign-off run `chp` that it ran (`signoff run signoff/chp.toml --record`, runs/signoff.csv), unless
-the row names another run. Figures that rest on the SRAMs' typical-only timing views or on their specified power
-are estimates.
+Every figure below comes from commit 8065e3f, built by `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+with an empty build/, and from the whole sign-off run `chp-806` that it ran (`signoff run signoff/chp.toml --record`,
+runs/signoff.csv), unless the row names another run. Figures that rest on the SRAMs' typical-only timing views or on
+their specified power are estimates.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none pending | 625b54f | chp |
-| whole sign-off after the bench's reset and clock-gating checks | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (lock compared), none pending; same routed DEF as release 1.0 | a0a94f1 | chp-a0a (`make signoff` on a clean checkout) |
-| whole sign-off after the bench's gated-edge check | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock compared, record written), none pending; same routed DEF as release 1.0 | bd0b2fe | chp-bd0 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout) |
-| sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (lock compared), record 19 of 19 equal to runs/signoff.csv | 625b54f | release (`--release`, same build) |
-| snapshot period (virus run) | at most 48,000 cycles | 28,512 | 625b54f | chp (goals) |
-| longest solve | at most 290 cycles | 190 | 625b54f | chp (goals) |
-| bench runs on the RTL and the netlist | all pass | bench 14 of 14 items (the ten runs make 450 latency checks, check macro enables in reset, and check every gated engine clock edge against its phase window and every cycle surely inside a window for an edge), gate-level 20 of 20 items | bd0b2fe | chp-bd0 (bench, gatesim) |
-| line and branch coverage | at least 90% | 99.47% of lines, 98.92% of branches | 625b54f | chp (coverage) |
-| mutants caught | at least 85%, control 70% | 100%, control 90% (30 of 30, 18 of 20); the 2 survivors proved equivalent with the open prover, 107 on the whole block and 98 at the predictor under a property that is proved on the whole block (runs/mutants_pass3.rst) | bd0b2fe | chp-bd0 (mutants) |
-| cells at synthesis | about 80,000 (size check ceiling 160,000) | 80,701 | 625b54f | chp (size) |
-| outline | at most 83,877 um2 (bounding box) | 83,876 um2, 366.336 x 228.96 um with the notch | 625b54f | chp (goals) |
-| setup, both modes, SS/TT/FF, extracted | not negative | +15.5 ps (func SS), +122.6 (func TT), +142.4 (func FF), +546.2 (shift SS), +676.6 (shift FF) | 625b54f | chp (slack) |
-| hold, both modes, SS/TT/FF, extracted | not negative | +6.4 ps at FF, +10.1 at TT, +18.7 at SS (both modes) | 625b54f | chp (slack) |
-| clock skew and slew | port registers within 40.7 ps of the mean, slew at most 60 ps | 13.1 ps, 27.7 ps | 625b54f | chp (clocks) |
-| insertion delay and skew over all registers | reported | clk 393.5 ps mean, 29.1 ps skew at SS (217.3 and 20.8 at FF); hclk 109.2 and 3.3 at SS | 625b54f | `make clock-report` on the build of chp |
-| memory clock lead over feeding registers | about 30 ps (the plan) | 8.4 to 43.2 ps at FF, mean 29.7 (22.6 to 80.2 at SS) | 625b54f | `make clock-report` on the build of chp |
-| static IR drop at virus power (estimate) | at most 2.4% a rail | VDD 1.39% (9.74 mV), VSS 1.43% (10.03 mV), at 163.4 mW | 625b54f | chp (power, ir) |
-| static IR drop at 1.25 times virus power (estimate) | at most 3% a rail | VDD 1.74%, VSS 1.79% | 625b54f | chp (ir), drop times 1.25 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock compared, 17 figures written to runs/signoff.csv and equal to those committed), none pending; same routed DEF as release 1.0 | 8065e3f | chp-806 |
+| sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (lock compared), record 19 of 19 equal to runs/signoff.csv | 8065e3f | release-806 (`--release`, same build as chp-806) |
+| snapshot period (virus run) | at most 48,000 cycles | 28,512 | 8065e3f | chp-806 (goals) |
+| longest solve | at most 290 cycles | 190 | 8065e3f | chp-806 (goals) |
+| bench runs on the RTL and the netlist | all pass | bench 14 of 14 items (the ten runs make 450 latency checks, check macro enables in reset, and check every gated engine clock edge against its phase window and every cycle surely inside a window for an edge, as each window passes), gate-level 20 of 20 items | 8065e3f | chp-806 (bench, gatesim) |
+| line and branch coverage | at least 90% | 99.47% of lines, 98.92% of branches | 8065e3f | chp-806 (coverage) |
+| mutants caught | at least 85%, control 70% | 100%, control 90% (30 of 30, 18 of 20); the 2 survivors proved equivalent with the open prover, 107 on the whole block and 98 at the predictor under a property that is proved on the whole block (runs/mutants_pass3.rst) | 8065e3f | chp-806 (mutants) |
+| cells at synthesis | about 80,000 (size check ceiling 160,000) | 80,701 | 8065e3f | chp-806 (size) |
+| outline | at most 83,877 um2 (bounding box) | 83,876 um2, 366.336 x 228.96 um with the notch | 8065e3f | chp-806 (goals) |
+| setup, both modes, SS/TT/FF, extracted | not negative | +15.5 ps (func SS), +122.6 (func TT), +142.4 (func FF), +546.2 (shift SS), +676.6 (shift FF) | 8065e3f | chp-806 (slack) |
+| hold, both modes, SS/TT/FF, extracted | not negative | +6.4 ps at FF, +10.1 at TT, +18.7 at SS (both modes) | 8065e3f | chp-806 (slack) |
+| clock skew and slew | port registers within 40.7 ps of the mean, slew at most 60 ps | 13.1 ps, 27.7 ps | 8065e3f | chp-806 (clocks) |
+| insertion delay and skew over all registers | reported | clk 393.5 ps mean, 29.1 ps skew at SS (217.3 and 20.8 at FF); hclk 109.2 and 3.3 at SS | 8065e3f | `make clock-report` on the build of chp-806 |
+| memory clock lead over feeding registers | about 30 ps (the plan) | 8.4 to 43.2 ps at FF, mean 29.7 (22.6 to 80.2 at SS) | 8065e3f | `make clock-report` on the build of chp-806 |
+| static IR drop at virus power (estimate) | at most 2.4% a rail | VDD 1.39% (9.74 mV), VSS 1.43% (10.03 mV), at 163.4 mW | 8065e3f | chp-806 (power, ir) |
+| static IR drop at 1.25 times virus power (estimate) | at most 3% a rail | VDD 1.74%, VSS 1.79% | 8065e3f | chp-806 (ir), drop times 1.25 |
 | hot spots of the virus run (estimate) | cleared by local straps, vias and spread clock buffers | 11 of 12 below their threshold; worst VSS 12.18 to 10.03 mV, VDD 10.72 to 9.74 mV | 9ebb2bf | ir-base, ir-pd3 (runs/hotspots.rst) |
-| DRC and LVS on the GDS | no marker beyond the stock rules, no open or short | 0 violations, LVS clean | 625b54f | chp (drc, lvs) |
-| router violations and overflow | 0 | 0 violations, no global overflow | 625b54f | chp (routing), `make route-check` |
-| utilization of the notched outline | from 63% (placed) to 72% | 63.4% placed, 64.1% routed | 625b54f | `make check-floorplan`, `make check-routed` |
-| SLVT share | at most 25% of cells | 5.1% placed, 6.6% routed | 625b54f | `make check-floorplan`, `make check-routed` |
-| hold buffers on macro inputs | up to 3,900 | 107 (3,707 in all, 983 on shift paths) | 625b54f | `make check-routed` |
-| clock buffers apart | at most 1% of pairs closer than 5.4 um in x and 1.08 um in y | 1 pair of 776 buffers | 625b54f | `make check-routed` |
-| scan shift through all 16 chains of the routed netlist | every bit out as shifted in | pass, 14,940 flops | 625b54f | `make scan-shift` |
-| routed netlist equal to the RTL | proved | equivalent (scan_en held at 0) | 625b54f | `make equivalence` in CI on a clean clone |
-| four-state reset check | no control output unknown after reset | pass | 625b54f | `make reset-check` |
-| hand-off views | built and consistent | GDS, LEF, netlists, SPEF, derated SS/TT/FF models and integration SDC of both modes, drop map and table, bumps, manifest; view, GDS and manifest checks pass | 625b54f | `make handoff` in `make signoff` |
-| timing models against the routed block | within 2 ps in every port group | within 2 ps in all 120 compared groups (the hresetn crossing listed, not compared) | 625b54f | `make handoff` in `make signoff` |
+| DRC and LVS on the GDS | no marker beyond the stock rules, no open or short | 0 violations, LVS clean | 8065e3f | chp-806 (drc, lvs) |
+| router violations and overflow | 0 | 0 violations, no global overflow | 8065e3f | chp-806 (routing), `make route-check` |
+| utilization of the notched outline | from 63% (placed) to 72% | 63.4% placed, 64.1% routed | 8065e3f | `make check-floorplan`, `make check-routed` in `make signoff` (chp-806) |
+| SLVT share | at most 25% of cells | 5.1% placed, 6.6% routed | 8065e3f | `make check-floorplan`, `make check-routed` in `make signoff` (chp-806) |
+| hold buffers on macro inputs | up to 3,900 | 107 (3,707 in all, 983 on shift paths) | 8065e3f | `make check-routed` in `make signoff` (chp-806) |
+| clock buffers apart | at most 1% of pairs closer than 5.4 um in x and 1.08 um in y | 1 pair of 776 buffers | 8065e3f | `make check-routed` in `make signoff` (chp-806) |
+| scan shift through all 16 chains of the routed netlist | every bit out as shifted in | pass, 14,940 flops | 8065e3f | `make scan-shift` in `make signoff` (chp-806) |
+| routed netlist equal to the RTL | proved | equivalent (scan_en held at 0) | 8065e3f | `make equivalence` in CI on a clean clone |
+| four-state reset check | no control output unknown after reset | pass | 8065e3f | `make reset-check` in `make signoff` (chp-806) |
+| hand-off views | built and consistent | GDS, LEF, netlists, SPEF, derated SS/TT/FF models and integration SDC of both modes, drop map and table, bumps, manifest; view, GDS and manifest checks pass | 8065e3f | `make handoff` in `make signoff` (chp-806) |
+| timing models against the routed block | within 2 ps in every port group | within 2 ps in all 120 compared groups (the hresetn crossing listed, not compared) | 8065e3f | `make handoff` in `make signoff` (chp-806) |
 
 ## Release 1.0
 
@@ -64,6 +62,13 @@ core reset; each engine's gated clock runs only for its phase), and the sign-off
 models. `make signoff` on a clean checkout of a0a94f1 rebuilt the same routed DEF and gave SIGNOFF PASS (run
 chp-a0a, 39 minutes, 30 checks passed with the locked limits compared), and the hand-off views were built and
 checked again.
+
+The testbench now also checks every cycle surely inside a phase window for a gated edge, judging each window as it
+passes, and both mutants that the sign-off counts as survivors were proved equivalent with the open prover. `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 8065e3f rebuilt the same routed DEF in 44 minutes and gave SIGNOFF
+PASS (run chp-806, 29 checks passed, the 17 figures written equal to those committed), the project's own checks and
+the hand-off view checks passed, and the sign-off with the release bars on the same build gave SIGNOFF PASS with 30
+checks passed and 19 of 19 recorded figures within their bars (run release-806, 34 minutes).
 
 Closed in this release: the hot spots of the virus run (runs/hotspots.rst), drop maps that read alone with their
 scale in mV, the limit and the worst point marked, the phase latencies and the status read-back lag specified and
@@ -121,8 +126,9 @@ equivalence runners, tool versions and which tool runs each step) are in tools/.
   running through a core reset.
 - The scan-shift simulation has zero delays, so it shows connectivity, not shift timing (which the shift mode's
   sign-off covers). DRC runs on 171 of the die's 851 windows of 10 um.
-- The release build's manifest marks its commit as modified, since `--record` rewrites runs/signoff.csv before the
-  views are written.
+- `--record` rewrites runs/signoff.csv before the hand-off views are written, so a build whose figures differ from
+  the committed ones gets a manifest that marks its commit as modified (release 1.0). At 8065e3f the figures were
+  equal and the manifest names the clean commit.
 
 ## Layout of the repository
 
