@@ -122,6 +122,11 @@ equivalence runners, tool versions and which tool runs each step) are in tools/.
   synchronizer reads up to 346 ps better than in the block, which holds its bound at sign-off. The integration
   constraints count the clock latency from an ideal edge at the clock ports (the integration notes, Integration
   constraints).
+- The testbench leaves some cases unexercised (runs/mutants_pass3.rst): a phase window that a core reset cuts short
+  or that is still open at the end of a run is not judged for edges, no run meets a window with inexact bounds or
+  judges one in two parts, and scan_en is never asserted, so the exclusion of scan-shift cycles is not exercised. A
+  PREDICT that starts up to 3 cycles late changes no port, and a status handshake one hclk period faster than
+  specified was not caught in three runs. SOLVE lengths of stopped recursions are bounded, not exact.
 - A core reset that lies wholly inside a stop of hclk is not tested; the integration notes ask the chip to keep hclk
   running through a core reset.
 - The scan-shift simulation has zero delays, so it shows connectivity, not shift timing (which the shift mode's
