@@ -102,9 +102,17 @@ proc net_of {reference} {
             set net [[[find_register $value] findITerm D] getNet]
         }
         port:* {
+            # an input port drives its own buffer alone, so new loads go behind that buffer
             set bterm [$block findBTerm $value]
             if {$bterm eq "NULL"} { error "eco: no port $value" }
-            set net [$bterm getNet]
+            set net ""
+            foreach iterm [[$bterm getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                    set net [[$inst findITerm Y] getNet]
+                }
+            }
+            if {$net eq ""} { error "eco: port $value has no input buffer" }
         }
         default { error "eco: unknown net reference $reference" }
     }

@@ -141,10 +141,10 @@ def main():
     records.append(("gate", "eco1_read_ready", "NAND2x1_ASAP7_75t_R"))
     records.append(("pin", "eco1_read_ready", "A", "port:hresetn"))
     records.append(("pin", "eco1_read_ready", "B", "q:" + READY))
-    records.append(("pin", "eco1_read_ready", "Y", "new:eco1_read_ready"))
+    records.append(("pin", "eco1_read_ready", "Y", "new:eco1_read_ready_y"))
     records.append(("gate", "eco1_read_select", "OR2x2_ASAP7_75t_R"))
     records.append(("pin", "eco1_read_select", "A", "q:" + SELECT))
-    records.append(("pin", "eco1_read_select", "B", "new:eco1_read_ready"))
+    records.append(("pin", "eco1_read_select", "B", "new:eco1_read_ready_y"))
     records.append(("pin", "eco1_read_select", "Y", "new:eco1_read_select_n"))
     for bit, (register, source) in enumerate(CHANGED_REGISTERS):
         term = f"eco1_read_term{bit}"
@@ -152,12 +152,18 @@ def main():
         records.append(("gate", term, "NOR2x1_ASAP7_75t_R"))
         records.append(("pin", term, "A", "q:" + source))
         records.append(("pin", term, "B", "new:eco1_read_select_n"))
-        records.append(("pin", term, "Y", f"new:{term}"))
+        records.append(("pin", term, "Y", f"new:{term}_y"))
         records.append(("gate", join, "OR2x2_ASAP7_75t_R"))
         records.append(("pin", join, "A", "d:" + register))
-        records.append(("pin", join, "B", f"new:{term}"))
-        records.append(("pin", join, "Y", f"new:{join}"))
-        records.append(("rewire", register, "D", f"new:{join}"))
+        records.append(("pin", join, "B", f"new:{term}_y"))
+        records.append(("pin", join, "Y", f"new:{join}_y"))
+        records.append(("rewire", register, "D", f"new:{join}_y"))
+
+    # a net may not share a name with a cell in the written netlist
+    cell_names = {record[1] for record in records if record[0] in ("flop", "gate")}
+    net_refs = {record[3][4:] for record in records if record[0] in ("pin", "rewire") and record[3].startswith("new:")}
+    if cell_names & net_refs:
+        sys.exit(f"eco_patch: nets named as cells: {sorted(cell_names & net_refs)[:5]}")
 
     with open(f"{out_dir}/patch.txt", "w") as out:
         for record in records:
