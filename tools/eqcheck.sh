@@ -1,5 +1,5 @@
 #!/bin/bash
-# tools/eqcheck.sh [NETLIST] [STAGES] [OUT_DIR]
+# tools/eqcheck.sh [NETLIST] [STAGES] [OUT_DIR] [DESIGN_JSON]
 # EQCHECK_MODE (default replace) and EQCHECK_EXTRA (more 'key: value' lines) change the claim, EQCHECK_BUDGET
 # the wall-clock budget in seconds (default 600)
 set -euo pipefail
@@ -8,11 +8,12 @@ cd "$(dirname "$0")/.."
 netlist=${1:-build/flow/6_final.v}
 stages=${2:-build/synth/stages}
 out=${3:-build/equivalence}
+design=${4:-design.json}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 macros="fakeram_256x128 fakeram7_64x256 fakeram7_128x64"
 
-if [ ! -s "$netlist" ] || [ ! -s "$stages/hints.lec" ]; then
-  echo "eqcheck: FAIL, $netlist or the synthesis stages in $stages are missing"
+if [ ! -s "$netlist" ] || [ ! -s "$stages/hints.lec" ] || [ ! -s "$design" ]; then
+  echo "eqcheck: FAIL, $netlist, the synthesis stages in $stages or $design are missing"
   exit 1
 fi
 
@@ -27,8 +28,9 @@ cp -r "$stages" "$work/in/stages"
 # reference
 sources=$(python3 -c '
 import json
-print(" ".join(json.load(open("design.json"))["files"]))
-')
+import sys
+print(" ".join(json.load(open(sys.argv[1]))["files"]))
+' "$design")
 ref_libs="--lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
 for macro in $macros; do
   ref_libs="$ref_libs --lib $lib_dir/$macro.lib"

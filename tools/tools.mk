@@ -23,5 +23,22 @@ equivalence: build/flow/6_final.odb
 reset-check:
 	tools/reset_check.sh
 
+# the same three on the ECO of release 1.1: its routed netlist and chains, and its patched copy of the tree
+ECO_NETLIST ?= build/eco1/flow/6_final.v
+ECO_SCAN_CHAINS ?= build/eco1/flow/5_scan_chains.txt
+ECO_SYNTH_STAGES ?= build/eco1/synth/stages
+ECO_DESIGN ?= build/eco1/design.json
+
+.PHONY: scan-shift-eco1 equivalence-eco1 reset-check-eco1
+
+scan-shift-eco1: build/eco1/flow/6_final.odb
+	tools/scan_shift.sh $(ECO_NETLIST) $(ECO_SCAN_CHAINS) build/eco1/scan_shift
+
+equivalence-eco1: build/eco1/flow/6_final.odb build/eco1/synth/chp.v
+	tools/eqcheck.sh $(ECO_NETLIST) $(ECO_SYNTH_STAGES) build/eco1/equivalence $(ECO_DESIGN)
+
+reset-check-eco1: build/eco1/design.json
+	tools/reset_check.sh $(ECO_DESIGN) build/eco1/reset_check
+
 # this file comes before the flow's rules, so the default goal is left to them
 .DEFAULT_GOAL :=
