@@ -6,6 +6,7 @@ SIGNOFF_VARS = -D flow=$(FLOW_DIR) -D synth=$(SYNTH_DIR)
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco1.mk
 include flow/views.mk
 
 .PHONY: test model-test bench early views signoff own-checks check-routed route-check layout-check
