@@ -1,8 +1,25 @@
+# release 1.1 is the ECO database, release 1.0 the frozen one (make handoff RELEASE=1.0)
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
 HANDOFF_DIR := build/handoff
+HANDOFF_FLOW := $(ECO_FLOW_DIR)
+HANDOFF_SYNTH := $(ECO_SYNTH_DIR)
+HANDOFF_CONFIG := $(ECO_CONFIG)
+HANDOFF_VARS = $(ECO_SIGNOFF_VARS)
+else ifeq ($(RELEASE),1.0)
+HANDOFF_DIR := build/handoff-1.0
+HANDOFF_FLOW := $(FLOW_DIR)
+HANDOFF_SYNTH := $(SYNTH_DIR)
+HANDOFF_CONFIG := $(CONFIG)
+HANDOFF_VARS = $(SIGNOFF_VARS)
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 CLOCK_CORNERS := ss ff
-VIEW_RUN = FLOW_BUILD=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(RUN_ROUTER)
+VIEW_RUN = FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) $(RUN_ROUTER)
 model_lib = $(HANDOFF_DIR)/chp_$(if $(filter shift,$(1)),shift_)$(2).lib
 
 # the model against the routed block, in ps
@@ -19,27 +36,27 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/,chp.gds chp.lef chp.v chp_lvs.v) \
 	$(HANDOFF_DIR)/model_timing.txt $(HANDOFF_DIR)/ir_map.png $(HANDOFF_DIR)/ir_drop.csv $(HANDOFF_DIR)/bumps.toml \
 	$(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
 
-.PHONY: handoff clock-report
+.PHONY: handoff clock-report clock-report-eco1
 
 # views for chip integration, checked against each other and against the die
 handoff: $(HANDOFF) $(SDC_READS)
-	set -o pipefail; tclsh scripts/check_views.tcl $(HANDOFF_DIR) $(FLOW_DIR)/6_final.def | tee $(HANDOFF_DIR)/check.log
-	set -o pipefail; python3 scripts/check_gds.py $(HANDOFF_DIR)/chp.gds $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/chp.lef | tee $(HANDOFF_DIR)/check_gds.log
+	set -o pipefail; tclsh scripts/check_views.tcl $(HANDOFF_DIR) $(HANDOFF_FLOW)/6_final.def | tee $(HANDOFF_DIR)/check.log
+	set -o pipefail; python3 scripts/check_gds.py $(HANDOFF_DIR)/chp.gds $(HANDOFF_FLOW)/6_final.def $(HANDOFF_DIR)/chp.lef | tee $(HANDOFF_DIR)/check_gds.log
 	python3 scripts/manifest.py write $(HANDOFF_DIR)
 	set -o pipefail; python3 scripts/manifest.py check $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/check_manifest.log
 
 # the signed-off layout as it stands
-$(HANDOFF_DIR)/chp.gds: $(FLOW_DIR)/6_final.gds
+$(HANDOFF_DIR)/chp.gds: $(HANDOFF_FLOW)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # abstract and netlists
-$(HANDOFF_DIR)/chp.lef $(HANDOFF_DIR)/chp.v $(HANDOFF_DIR)/chp_lvs.v &: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/settings.tcl
+$(HANDOFF_DIR)/chp.lef $(HANDOFF_DIR)/chp.v $(HANDOFF_DIR)/chp_lvs.v &: $(HANDOFF_FLOW)/6_final.odb flow/views.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	$(VIEW_RUN) flow/views.tcl > $(HANDOFF_DIR)/views.log 2>&1
 
 # parasitics and timing model, one session for each corner
-$(HANDOFF_DIR)/chp_%.lib $(HANDOFF_DIR)/chp_%.spef: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/settings.tcl constraints/func.sdc
+$(HANDOFF_DIR)/chp_%.lib $(HANDOFF_DIR)/chp_%.spef: $(HANDOFF_FLOW)/6_final.odb flow/views.tcl flow/settings.tcl constraints/func.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	VIEW_CORNER=$* $(VIEW_RUN) flow/views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1
 
@@ -80,12 +97,12 @@ $(HANDOFF_DIR)/model_timing.txt: scripts/compare_ports.tcl \
 # static drop at virus power, from a sign-off run of its own on the routed block
 # the supply is the kit's typical one, at which the sign-off takes power, and the limit is the
 # specification's, read from the locked limits.
-IR_RUN ?= build/signoff/handoff-ir
+IR_RUN ?= build/signoff/handoff-ir-$(RELEASE)
 IR_SUPPLY := 0.7
 IR_LIMIT_PCT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/chp.limits.toml)
-$(IR_RUN)/ir/VDD.voltage.csv $(IR_RUN)/ir/VSS.voltage.csv &: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def $(SYNTH_DIR)/chp.v \
-		$(CONFIG) signoff/chp.limits.toml signoff/bumps.toml $(foreach macro,$(MACROS),build/views/$(macro).lib)
-	signoff run $(CONFIG) $(SIGNOFF_VARS) --only power,ir -j 4 --out $(IR_RUN)
+$(IR_RUN)/ir/VDD.voltage.csv $(IR_RUN)/ir/VSS.voltage.csv &: $(HANDOFF_FLOW)/6_final.gds $(HANDOFF_FLOW)/6_final.def $(HANDOFF_SYNTH)/chp.v \
+		$(HANDOFF_CONFIG) signoff/chp.limits.toml signoff/bumps.toml $(foreach macro,$(MACROS),build/views/$(macro).lib)
+	signoff run $(HANDOFF_CONFIG) $(HANDOFF_VARS) --only power,ir -j 4 --out $(IR_RUN)
 
 # drop map and table per rail, on one mV scale for every run
 IR_LIMIT_MV = $(shell awk 'BEGIN { print $(IR_LIMIT_PCT) * $(IR_SUPPLY) * 10 }')
@@ -94,7 +111,7 @@ $(HANDOFF_DIR)/ir_map.png $(HANDOFF_DIR)/ir_drop.csv &: $(IR_RUN)/ir/VDD.voltage
 	@mkdir -p $(HANDOFF_DIR)
 	@test -n "$(IR_LIMIT_PCT)" || { echo "no ir_drop_pct in signoff/chp.limits.toml"; exit 1; }
 	python3 scripts/ir_map.py --supply $(IR_SUPPLY) --limit-mv $(IR_LIMIT_MV) --scale-mv $(IR_SCALE_MV) \
-		--bumps signoff/bumps.toml --def $(FLOW_DIR)/6_final.def --title "chp $$(git rev-parse --short HEAD), virus load, run $(IR_RUN)" \
+		--bumps signoff/bumps.toml --def $(HANDOFF_FLOW)/6_final.def --title "chp release $(RELEASE), $$(git rev-parse --short HEAD), virus load, run $(IR_RUN)" \
 		--table $(HANDOFF_DIR)/ir_drop.csv $(IR_RUN)/ir $(HANDOFF_DIR)/ir_map.png > $(HANDOFF_DIR)/ir_map.log
 
 # feed points of the supplies under the bumps
@@ -102,11 +119,20 @@ $(HANDOFF_DIR)/bumps.toml: signoff/bumps.toml
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# insertion delay and skew of the routed tree
-clock-report: $(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
+# insertion delay and skew of the routed tree, of release 1.0 and of the ECO
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/clock_$(corner).txt)
 	@cat $^
 
-$(HANDOFF_DIR)/clock_%.txt: $(FLOW_DIR)/6_final.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
+clock-report-eco1: $(foreach corner,$(CLOCK_CORNERS),$(ECO_FLOW_DIR)/clock_$(corner).txt)
+	@cat $^
+
+define clock_report
+$(1)/clock_%.txt: $(1)/6_final.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
+	CLOCK_CORNER=$$* FLOW_BUILD=$(1) $(RUN_ROUTER) scripts/clock_report.tcl > $(1)/clock_$$*.log 2>&1
+	grep -E '^(clock|memory|lead|macro|port) ' $(1)/clock_$$*.log > $$@
+endef
+$(foreach flow,$(FLOW_DIR) $(ECO_FLOW_DIR),$(eval $(call clock_report,$(flow))))
+
+$(HANDOFF_DIR)/clock_%.txt: $(HANDOFF_FLOW)/clock_%.txt
 	@mkdir -p $(HANDOFF_DIR)
-	CLOCK_CORNER=$* $(VIEW_RUN) scripts/clock_report.tcl > $(HANDOFF_DIR)/clock_$*.log 2>&1
-	grep -E '^(clock|memory|lead|macro|port) ' $(HANDOFF_DIR)/clock_$*.log > $@
+	cp $< $@
