@@ -11,8 +11,8 @@ include flow/views.mk
 
 .PHONY: test model-test bench early views signoff own-checks check-routed route-check layout-check
 
-# what CI runs
-test: model-test bench place early check-floorplan route-check layout-check scan-shift equivalence
+# what CI runs, the patched copy of release 1.1 included
+test: model-test bench eco-model-test eco-bench place early check-floorplan route-check layout-check scan-shift equivalence
 
 model-test:
 	python3 -m pytest -q model
@@ -30,10 +30,13 @@ views: $(foreach m,$(MACROS),build/views/$(m).lib)
 build/views/%.lib: scripts/macro_power_views.py
 	python3 scripts/macro_power_views.py build/views $(PDK_LIB)/$*.lib
 
-# the whole sign-off on the routed GDS after the project's own checks, then the hand-off views with its drop run
+# the whole sign-off of release 1.0 on its routed GDS after the project's own checks, then the same for the ECO
+# of release 1.1 on that database, then the hand-off views of release 1.1 with the ECO's drop run
 signoff: views gds own-checks
 	signoff run $(CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/chp
-	$(MAKE) -j 3 handoff IR_RUN=build/signoff/chp
+	$(MAKE) eco1 own-checks-eco1
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/chp-eco1
+	$(MAKE) -j 3 handoff RELEASE=1.1 IR_RUN=build/signoff/chp-eco1
 
 # what the sign-off does not measure: scan shift, the four-state reset, the floorplan, Vt and scan targets
 # placed and routed, and the clock tree's insertion delay and skew
