@@ -1,13 +1,13 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 72da7f3..972fc58 100644
+index 72da7f3..daff6df 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -144,6 +144,10 @@ m_axis_tready. Under backpressure PREDICT slows down, and with it the start of t
  beat is lost or repeated. A core reset during a prediction ends it without tlast. The beats already handed over
  stand, and the next prediction starts with its own first beat.
  
-+A prediction is counted in PREDICTIONS at the clk edge that hands over its last beat, which is the edge at which
-+m_axis_tvalid, m_axis_tready and m_axis_tlast are all 1. A prediction that a core reset ends is not counted, and
++A prediction is counted in PREDICTIONS at the clk edge after the one that hands over its last beat, which is the
++edge at which m_axis_tvalid, m_axis_tready and m_axis_tlast are all 1. A prediction that a core reset ends is not counted, and
 +neither is a last beat that is offered but not yet taken when rst_n falls, since m_axis_tvalid is then 0.
 +
  AHB-Lite register port
@@ -45,7 +45,7 @@ index 72da7f3..972fc58 100644
     * - SNAPSHOTS, ERRORS.DROPPED
       - the second edge after the edge that takes the tlast beat
 +   * - PREDICTIONS
-+     - the edge that hands over the last beat of a prediction
++     - the first edge after the edge that hands over the last beat of a prediction
  
  Resets
  ======
@@ -153,7 +153,7 @@ index baae67f..d1fe9a8 100644
    );
  
 diff --git a/rtl/chp_egress.sv b/rtl/chp_egress.sv
-index e64bb13..52dd9e8 100644
+index e64bb13..739d84a 100644
 --- a/rtl/chp_egress.sv
 +++ b/rtl/chp_egress.sv
 @@ -11,7 +11,8 @@ module chp_egress
@@ -166,26 +166,32 @@ index e64bb13..52dd9e8 100644
  );
  
    logic [127:0] entry_data [EGRESS_DEPTH];
-@@ -35,6 +36,7 @@ module chp_egress
+@@ -35,6 +36,8 @@ module chp_egress
    logic [EGRESS_DEPTH-1:0] read_stalled;
    logic [127:0] data_stalled;
    logic last_stalled;
 +  logic last_offered;
++  logic last_taken;
  
    // fifo write
    always_ff @(posedge clk) begin
-@@ -114,6 +116,17 @@ module chp_egress
+@@ -114,6 +117,22 @@ module chp_egress
    assign m_axis_tvalid = out_valid && rst_n;
    assign m_axis_tlast = out_last;
  
 +  // predictions handed over
++  // the handover is registered ahead of the count, so m_axis_tready meets one gate and a register
 +  assign last_offered = out_valid && out_last && rst_n;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
++      last_taken <= 1'b0;
 +      predictions <= '0;
-+    end else if (m_axis_tready && last_offered) begin
-+      predictions <= predictions + 16'd1;
++    end else begin
++      last_taken <= m_axis_tready && last_offered;
++      if (last_taken) begin
++        predictions <= predictions + 16'd1;
++      end
 +    end
 +  end
 +

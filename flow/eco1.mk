@@ -75,11 +75,6 @@ eco-gds: $(ECO_FLOW_DIR)/6_final.gds
 $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb flow/gds.py
 	python3 flow/gds.py $(ECO_FLOW_DIR)/6_final.def $@ > $(ECO_FLOW_DIR)/6_gds.log 2>&1
 
-# the ECO's scripts come with the ECO itself; until then its steps stop here
-scripts/eco_patch.py flow/eco_predictions.tcl:
-	@echo "$@ is missing, so the ECO's cells and layout cannot be made"
-	@exit 1
-
 # the ECO database against the floorplan, Vt and scan targets
 check-routed-eco1: $(ECO_FLOW_DIR)/6_final.odb
 	FLOORPLAN_DEF=$(ECO_FLOW_DIR)/6_final.def $(RUN_ROUTER) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_FLOW_DIR)/check_routed.log | grep -v '^read '
@@ -87,12 +82,18 @@ check-routed-eco1: $(ECO_FLOW_DIR)/6_final.odb
 
 # the bound on added cells in the sign-off configuration is typed in, so it is held here to twice the
 # synthesized difference of the patch in use
-eco-goal-check: $(ECO_DIR)/patch/difference.txt $(ECO_CONFIG)
+eco-goal-check: $(ECO_DIR)/patch/difference.txt $(ECO_DIR)/patch/patch.txt $(ECO_CONFIG)
 	@difference=$$(sed -n 's/^synthesized difference \([0-9]*\)$$/\1/p' $(ECO_DIR)/patch/difference.txt); \
 	bound=$$(python3 -c 'import sys, tomllib; print(*[goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb"))["goal"] if goal["figure"] == "cells_added"])' $(ECO_CONFIG)); \
 	echo "cells_added bound $$bound in $(ECO_CONFIG), synthesized difference $$difference"; \
 	test -n "$$difference" -a -n "$$bound" || { echo "eco-goal-check: FAIL, a figure is missing"; exit 1; }; \
-	test "$$bound" -eq $$((2 * difference)) || { echo "eco-goal-check: FAIL, the bound is not twice the difference"; exit 1; }; \
-	echo "eco-goal-check: PASS"
+	test "$$bound" -eq $$((2 * difference)) || { echo "eco-goal-check: FAIL, the bound is not twice the difference"; exit 1; }
+	@# the frozen table's except list is typed in as well, and must name exactly the registers of the patch
+	@python3 -c 'import sys, tomllib; listed = sorted(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]); \
+		added = sorted(line.split("\t")[1] for line in open(sys.argv[2]) if line.startswith("flop\t")); \
+		print(f"frozen except {len(listed)} names, patch {len(added)} registers"); \
+		sys.exit(0 if listed == added and added else "eco-goal-check: FAIL, the except list is not the registers of the patch")' \
+		$(ECO_CONFIG) $(ECO_DIR)/patch/patch.txt
+	@echo "eco-goal-check: PASS"
 
 own-checks-eco1: scan-shift-eco1 reset-check-eco1 check-routed-eco1 clock-report-eco1 equivalence-eco1 eco-goal-check

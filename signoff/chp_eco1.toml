@@ -139,26 +139,26 @@ built = "$flow/bumps.toml"
 start = "$flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "u_egress.predictions[0]$_SDFFE_PP0P_", "u_egress.predictions[1]$_SDFFE_PP0P_", "u_egress.predictions[2]$_SDFFE_PP0P_", "u_egress.predictions[3]$_SDFFE_PP0P_",
-    "u_egress.predictions[4]$_SDFFE_PP0P_", "u_egress.predictions[5]$_SDFFE_PP0P_", "u_egress.predictions[6]$_SDFFE_PP0P_", "u_egress.predictions[7]$_SDFFE_PP0P_",
-    "u_egress.predictions[8]$_SDFFE_PP0P_", "u_egress.predictions[9]$_SDFFE_PP0P_", "u_egress.predictions[10]$_SDFFE_PP0P_", "u_egress.predictions[11]$_SDFFE_PP0P_",
-    "u_egress.predictions[12]$_SDFFE_PP0P_", "u_egress.predictions[13]$_SDFFE_PP0P_", "u_egress.predictions[14]$_SDFFE_PP0P_", "u_egress.predictions[15]$_SDFFE_PP0P_",
-    "u_control.u_status_xfer.word[84]$_DFFE_PP_", "u_control.u_status_xfer.word[85]$_DFFE_PP_", "u_control.u_status_xfer.word[86]$_DFFE_PP_", "u_control.u_status_xfer.word[87]$_DFFE_PP_",
-    "u_control.u_status_xfer.word[88]$_DFFE_PP_", "u_control.u_status_xfer.word[89]$_DFFE_PP_", "u_control.u_status_xfer.word[90]$_DFFE_PP_", "u_control.u_status_xfer.word[91]$_DFFE_PP_",
-    "u_control.u_status_xfer.word[92]$_DFFE_PP_", "u_control.u_status_xfer.word[93]$_DFFE_PP_", "u_control.u_status_xfer.word[94]$_DFFE_PP_", "u_control.u_status_xfer.word[95]$_DFFE_PP_",
-    "u_control.u_status_xfer.word[96]$_DFFE_PP_", "u_control.u_status_xfer.word[97]$_DFFE_PP_", "u_control.u_status_xfer.word[98]$_DFFE_PP_", "u_control.u_status_xfer.word[99]$_DFFE_PP_",
-    "u_control.u_status_xfer.status_ahb[84]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[85]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[86]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[87]$_SDFFE_PP0P_",
-    "u_control.u_status_xfer.status_ahb[88]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[89]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[90]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[91]$_SDFFE_PP0P_",
-    "u_control.u_status_xfer.status_ahb[92]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[93]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[94]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[95]$_SDFFE_PP0P_",
-    "u_control.u_status_xfer.status_ahb[96]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[97]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[98]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[99]$_SDFFE_PP0P_",
-    "u_control.u_ahb_regs.data_predictions$_SDFF_PP0_"
+    "u_control.u_ahb_regs.data_predictions$_SDFF_PP0_", "u_control.u_status_xfer.status_ahb[84]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[85]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[86]$_SDFFE_PP0P_",
+    "u_control.u_status_xfer.status_ahb[87]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[88]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[89]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[90]$_SDFFE_PP0P_",
+    "u_control.u_status_xfer.status_ahb[91]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[92]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[93]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[94]$_SDFFE_PP0P_",
+    "u_control.u_status_xfer.status_ahb[95]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[96]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[97]$_SDFFE_PP0P_", "u_control.u_status_xfer.status_ahb[98]$_SDFFE_PP0P_",
+    "u_control.u_status_xfer.status_ahb[99]$_SDFFE_PP0P_", "u_control.u_status_xfer.word[84]$_DFFE_PP_", "u_control.u_status_xfer.word[85]$_DFFE_PP_", "u_control.u_status_xfer.word[86]$_DFFE_PP_",
+    "u_control.u_status_xfer.word[87]$_DFFE_PP_", "u_control.u_status_xfer.word[88]$_DFFE_PP_", "u_control.u_status_xfer.word[89]$_DFFE_PP_", "u_control.u_status_xfer.word[90]$_DFFE_PP_",
+    "u_control.u_status_xfer.word[91]$_DFFE_PP_", "u_control.u_status_xfer.word[92]$_DFFE_PP_", "u_control.u_status_xfer.word[93]$_DFFE_PP_", "u_control.u_status_xfer.word[94]$_DFFE_PP_",
+    "u_control.u_status_xfer.word[95]$_DFFE_PP_", "u_control.u_status_xfer.word[96]$_DFFE_PP_", "u_control.u_status_xfer.word[97]$_DFFE_PP_", "u_control.u_status_xfer.word[98]$_DFFE_PP_",
+    "u_control.u_status_xfer.word[99]$_DFFE_PP_", "u_egress.last_taken$_SDFF_PP0_", "u_egress.predictions[0]$_SDFFE_PP0P_", "u_egress.predictions[1]$_SDFFE_PP0P_",
+    "u_egress.predictions[2]$_SDFFE_PP0P_", "u_egress.predictions[3]$_SDFFE_PP0P_", "u_egress.predictions[4]$_SDFFE_PP0P_", "u_egress.predictions[5]$_SDFFE_PP0P_",
+    "u_egress.predictions[6]$_SDFFE_PP0P_", "u_egress.predictions[7]$_SDFFE_PP0P_", "u_egress.predictions[8]$_SDFFE_PP0P_", "u_egress.predictions[9]$_SDFFE_PP0P_",
+    "u_egress.predictions[10]$_SDFFE_PP0P_", "u_egress.predictions[11]$_SDFFE_PP0P_", "u_egress.predictions[12]$_SDFFE_PP0P_", "u_egress.predictions[13]$_SDFFE_PP0P_",
+    "u_egress.predictions[14]$_SDFFE_PP0P_", "u_egress.predictions[15]$_SDFFE_PP0P_"
 ]
-reason = "release 1.1 adds 49 flops for PREDICTIONS, which join existing leaf nets of the clock tree as sinks; fillers are not compared, so those that the new cells replace are not listed"
+reason = "release 1.1 adds 50 flops for PREDICTIONS, which join existing leaf nets of the clock tree as sinks; fillers are not compared, so those that the new cells replace are not listed"
 
 # twice the synthesized difference of the patch (build/eco1/patch/difference.txt), held by make eco-goal-check
 [[goal]]
 figure = "cells_added"
-max = 1720
+max = 1946
 
 [[goal]]
 figure = "cells_moved"
