@@ -102,17 +102,18 @@ proc net_of {reference} {
             set net [[[find_register $value] findITerm D] getNet]
         }
         port:* {
-            # an input port drives its own buffer alone, so new loads go behind that buffer
+            # a port meets only its own buffer, so new loads go behind it: on the buffer's output for an
+            # input, and on the net that feeds the buffer for an output
             set bterm [$block findBTerm $value]
             if {$bterm eq "NULL"} { error "eco: no port $value" }
             set net ""
             foreach iterm [[$bterm getNet] getITerms] {
                 set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                    set net [[$inst findITerm Y] getNet]
-                }
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} { set net [[$inst findITerm Y] getNet] }
+                if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} { set net [[$inst findITerm A] getNet] }
             }
-            if {$net eq ""} { error "eco: port $value has no input buffer" }
+            if {$net eq ""} { error "eco: port $value has no buffer of its own" }
         }
         default { error "eco: unknown net reference $reference" }
     }
