@@ -9,13 +9,18 @@ include flow/flow.mk
 include flow/eco1.mk
 include flow/views.mk
 
-.PHONY: test model-test bench early views signoff own-checks check-routed route-check layout-check
+.PHONY: test model-test bench early views signoff own-checks check-routed route-check route-check-eco1 layout-check wrap-proof
 
 # what CI runs, the patched copy of release 1.1 included
-test: model-test bench eco-model-test eco-bench place early check-floorplan route-check layout-check scan-shift equivalence
+test: model-test bench eco-model-test eco-bench place early check-floorplan route-check layout-check scan-shift equivalence \
+	wrap-proof eco-layout route-check-eco1 check-routed-eco1 scan-shift-eco1 equivalence-eco1 eco-goal-check
 
 model-test:
 	python3 -m pytest -q model
+
+# the wrap of PREDICTIONS, which no bench run reaches, proved on the patched egress
+wrap-proof: $(ECO_DIR)/design.json scripts/predictions_wrap.sh
+	scripts/predictions_wrap.sh $(ECO_TREE)/rtl
 
 # the bench, its design description and, once the bench passes, its mutants and coverage
 bench:
@@ -50,13 +55,21 @@ check-routed: $(FLOW_DIR)/6_final.odb
 layout-check: views $(FLOW_DIR)/6_final.odb
 	signoff run $(CONFIG) $(SIGNOFF_VARS) --only placement,macros,grid,routing --out build/signoff/layout -j 4
 
-# the router's own violation count, and the slacks and electrical limits that the routing stage reports on extracted wires
-route-check: $(FLOW_DIR)/6_final.odb
-	@violations=$$(grep 'Number of violations' $(FLOW_DIR)/6_final.log | tail -1 | awk '{sub(/\.$$/, "", $$NF); print $$NF}'); \
-	setup=$$(grep '^worst slack max' $(FLOW_DIR)/6_final.log | tail -1 | awk '{print $$NF}'); \
-	hold=$$(grep '^worst slack min' $(FLOW_DIR)/6_final.log | tail -1 | awk '{print $$NF}'); \
-	limits=$$(grep -c 'VIOLATED' $(FLOW_DIR)/6_final.log); \
+# the router's own violation count, and the slacks and electrical limits that a routing stage reports on extracted
+# wires, from the stage's log
+define route_check
+	@violations=$$(grep 'Number of violations' $(1) | tail -1 | awk '{sub(/\.$$/, "", $$NF); print $$NF}'); \
+	setup=$$(grep '^worst slack max' $(1) | tail -1 | awk '{print $$NF}'); \
+	hold=$$(grep '^worst slack min' $(1) | tail -1 | awk '{print $$NF}'); \
+	limits=$$(grep -c 'VIOLATED' $(1)); \
 	echo "routed: $$violations router violations, setup WNS $$setup ps, hold WNS $$hold ps, $$limits checks violated"; \
-	test -n "$$violations" -a -n "$$setup" -a -n "$$hold" || { echo "route-check: a figure is missing from the log"; exit 1; }; \
+	test -n "$$violations" -a -n "$$setup" -a -n "$$hold" || { echo "route-check: a figure is missing from $(1)"; exit 1; }; \
 	test "$$violations" -eq 0 -a "$$limits" -eq 0 || exit 1; \
 	awk -v s="$$setup" -v h="$$hold" 'BEGIN { exit !(s >= 0 && h >= 0) }'
+endef
+
+route-check: $(FLOW_DIR)/6_final.odb
+	$(call route_check,$(FLOW_DIR)/6_final.log)
+
+route-check-eco1: $(ECO_FLOW_DIR)/6_final.odb
+	$(call route_check,$(ECO_FLOW_DIR)/6_final.log)

@@ -96,4 +96,5 @@ eco-goal-check: $(ECO_DIR)/patch/difference.txt $(ECO_DIR)/patch/patch.txt $(ECO
 		$(ECO_CONFIG) $(ECO_DIR)/patch/patch.txt
 	@echo "eco-goal-check: PASS"
 
-own-checks-eco1: scan-shift-eco1 reset-check-eco1 check-routed-eco1 clock-report-eco1 equivalence-eco1 eco-goal-check
+own-checks-eco1: scan-shift-eco1 reset-check-eco1 check-routed-eco1 route-check-eco1 clock-report-eco1 equivalence-eco1 \
+	wrap-proof eco-goal-check
