@@ -19,11 +19,13 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_master [$db findMaster $scan_flop]
 
-# each new register takes the clock leaf of a named register of the same function (the plan, Release 1.1).
-# None takes a clock-gate output, which stops while a last beat waits, or a memory clock, which leads.
+# each new register takes the clock leaf of a register of the same function (the plan, Release 1.1). None
+# takes a clock-gate output, which stops while a last beat waits, or a memory clock, which leads. The counter
+# takes the leaves of the egress output registers, not of the valid register alone: its 17 registers on that
+# one leaf raised the leaf's slew to 99 ps at TT, over the 60 ps limit.
 set clock_sources {
-    {u_egress.predictions*} {u_egress.out_valid*}
-    {u_egress.last_taken*} {u_egress.out_valid*}
+    {u_egress.predictions*} {u_egress.out_*}
+    {u_egress.last_taken*} {u_egress.out_*}
     {u_control.u_status_xfer.word*} {u_control.u_status_xfer.word*}
     {u_control.u_status_xfer.status_ahb*} {u_control.u_status_xfer.status_ahb*}
     {u_control.u_ahb_regs.data_predictions*} {u_control.u_status_xfer.status_ahb*}
@@ -220,6 +222,9 @@ proc distance {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# a leaf takes a few new sinks at most, so that its slew and delay stay near the release's
+set leaf_new_sinks 4
+set leaf_added {}
 set leaders {}
 foreach flop $new_flops {
     set name [$flop getName]
@@ -231,15 +236,24 @@ foreach flop $new_flops {
         }
     }
     if {$pattern eq ""} { error "eco: no clock source is named for $name" }
-    set source ""
+    set candidates {}
     foreach inst [$block getInsts] {
         if {![dict exists $start_status [$inst getName]] || ![string match $pattern [$inst getName]]} continue
         if {[$inst findITerm CLK] eq "NULL"} continue
-        if {$source eq "" || [distance $inst $flop] < [distance $source $flop]} { set source $inst }
+        lappend candidates [list [distance $inst $flop] $inst]
     }
-    if {$source eq ""} { error "eco: no register matches $pattern for $name" }
+    set source ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set leaf [[[lindex $candidate 1] findITerm CLK] getNet]
+        if {![dict exists $leaf_added [$leaf getName]] || [dict get $leaf_added [$leaf getName]] < $leaf_new_sinks} {
+            set source [lindex $candidate 1]
+            break
+        }
+    }
+    if {$source eq ""} { error "eco: no register matching $pattern has a leaf free for $name" }
 
     set leaf [[$source findITerm CLK] getNet]
+    dict incr leaf_added [$leaf getName]
     foreach iterm [$leaf getITerms] {
         if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
             error "eco: the leaf of [$source getName] is a clock-gate output"
@@ -283,7 +297,7 @@ foreach line $chain_lines {
 }
 close $record
 if {$stitched != [llength $new_flops]} { error "eco: $stitched of [llength $new_flops] new registers stitched" }
-puts "eco: $stitched registers stitched ahead of their clock sources"
+puts "eco: $stitched registers on [dict size $leaf_added] clock leaves, stitched ahead of their clock sources"
 
 # nothing of the release moves
 proc legalize {} {
