@@ -5,7 +5,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the
 plan. Each finding below came with a failing case, was checked against the plan and the kit's files, and was fixed
 in the plan before the RTL was written. A second reading of the plan (S1 to S6) came later and was settled in the
-specification and the reference model. The last column names the test or run that covers each finding. Bench runs
+specification and the reference model. The plan of release 1.1, which adds PREDICTIONS as an ECO on the routed
+release database, was reviewed in the same way against the landed specification and the RTL that the change touches
+(E1 to E3). The last column names the test or run that covers each finding. Bench runs
 are named by their plusargs (``+test=NAME``), model tests by their function in the model's test file, and layout
 runs by their record in runs/.
 
@@ -149,3 +151,30 @@ runs by their record in runs/.
      - The data registers of both handshakes have no reset and load only while the handshake is idle on both
        sides.
      - ``+test=reset_sweep`` (resets in each cycle of a transfer between the clocks)
+   * - E1
+     - Widening the address decode to sixteen words would leave the release netlist's write strobes and read
+       multiplexer decoding three index bits, so a write of 0 to 0x020 would clear CTRL.ENABLE and reads of 0x024
+       to 0x03C would alias USERS to SOLVE_CYCLES, unless every register's next-state cone were rebuilt, which
+       removes release cells.
+     - serious
+     - The eight-word decode stays, and one hclk select register for exactly 0x020 ORs PREDICTIONS into
+       hrdata[15:0] in the ECO.
+     - ``+test=ahb`` (reads and writes of 0x000 to 0x03C and six higher addresses, with every other register
+       unchanged), the gate-level runs of the ECO netlist (chp-eco1 gatesim), and its equivalence proof against
+       the patched RTL
+   * - E2
+     - New registers clocked from the nearest leaf could land on a gated engine clock, which stops while a last
+       beat waits on m_axis_tready after PREDICT ends, so the count is lost, or on a memory clock, which runs up to
+       80 ps early at SS and breaks the port skew limit of the counter.
+     - serious
+     - Each new register takes the leaf of a register of the same function (the egress output registers, the
+       status word, the register port's status copy), never a clock-gate output or a memory clock; the ECO stage
+       stops if a chosen leaf is either.
+     - ``+test=predictions`` (last beats held past the end of PREDICT), the clocks check of chp-eco1
+   * - E3
+     - Listing removed fillers under the frozen table's except fails the check, since fillers are not compared and
+       an except that matches no change is an error.
+     - minor
+     - Only the added registers are listed.
+     - the frozen check of chp-eco1, and ``make eco-goal-check``, which holds the list to the registers of the
+       patch

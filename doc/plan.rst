@@ -686,3 +686,32 @@ and s_axis_tready comes from one, within the 325 ps budget. m_axis_tready enable
 FIFO read through one mux level, which leaves about 425 ps of the period for that fan-out after the 365 ps budget.
 The AHB address phase is decoded into the hreadyout register within the 1.25 ns budget. rst_n has an input budget of
 180 ps, which leaves room for the AND on the two stream handshakes.
+
+Release 1.1
+===========
+
+Release 1.1 adds the read-only register PREDICTIONS at 0x020, which counts the predictions whose last beat was
+handed over (the interface, Registers). The change is made as an ECO on the routed database of release 1.0, so that
+the block keeps its outline, pins, placement and clock tree and chip integration sees one new register. The frozen
+RTL, constraints and flow stay as they are and still rebuild the release database. The RTL, model, testbench and
+interface changes are one patch in eco/, which make applies to a copy of the tree.
+
+The counter sits in the egress. The handover of a last beat is registered first, and the count follows one cycle
+later, so m_axis_tready meets one gate and a register, as it does elsewhere in the egress. The status word gains the
+count as its top 16 bits, so the release's status bits keep their numbers and the word crosses to hclk through the
+same handshake and bounds. The eight-word decode stays, because widening it would change the write strobes and the
+read multiplexer of every register. One hclk select register is set by a read of exactly 0x020, and the count is ORed
+into hrdata[15:0] ahead of the release's hrdata registers. The patch adds 50 registers: 16 for the count, one for
+the registered handover, 16 each for the clk and hclk copies of the status word, and the select.
+
+The ECO stage copies the new registers' fan-in cones from the synthesis of the patched copy, down to registers and
+ports, and adds the OR terms. Each new cell starts beside its drivers and loads and is legalized into free sites
+with every release cell locked, and a check fails the stage if any release cell moved. A new register takes the
+clock leaf of the nearest register of the same function, never a clock-gate output (a gated engine clock stops
+while a last beat waits) or a memory clock (which runs ahead of the registers and would break the counter's port
+skew). The counter and its handover take the leaves of the egress output registers, and the status copies and the
+select those of the status word and of the register port's status copy. A leaf takes four new sinks at most, since
+all 17 counter registers on the valid register's leaf raised its slew to 99 ps at TT. Each new register is a scan
+flop, stitched into the chain of its clock source right ahead of it, so the chain lengths change and the scan ports
+do not. Hold and slew are repaired on the new nets alone, and only the new and changed nets are routed again, in a
+second pass on extracted wires after the repair.
