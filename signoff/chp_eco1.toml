@@ -163,3 +163,29 @@ max = 1946
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the new logic of release 1.1, each fault planted in the patched copy, where the bench must catch it
+[[fault]]
+name = "predictions_not_cleared"
+build = "patch --follow-symlinks build/eco1/tree/rtl/chp_egress.sv eco/faults/predictions_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+name = "predictions_without_tready"
+build = "patch --follow-symlinks build/eco1/tree/rtl/chp_egress.sv eco/faults/predictions_without_tready.patch"
+fails = "bench"
+
+[[fault]]
+name = "predictions_without_tlast"
+build = "patch --follow-symlinks build/eco1/tree/rtl/chp_egress.sv eco/faults/predictions_without_tlast.patch"
+fails = "bench"
+
+[[fault]]
+name = "predictions_select_wide"
+build = "patch --follow-symlinks build/eco1/tree/rtl/chp_ahb_regs.sv eco/faults/predictions_select_wide.patch"
+fails = "bench"
+
+[[fault]]
+name = "predictions_upper_bits"
+build = "patch --follow-symlinks build/eco1/tree/rtl/chp_ahb_regs.sv eco/faults/predictions_upper_bits.patch"
+fails = "bench"
