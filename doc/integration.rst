@@ -16,6 +16,48 @@ sign-off of release 1.0, made by ``make signoff`` on a clean checkout of commit 
 the hand-off figures come from the views that the same ``make signoff`` wrote from that run. Figures that rest on the SRAMs' typical-only timing views or on their specified power are estimates
 and are marked so.
 
+Release 1.1
+===========
+
+Release 1.1 adds one read-only register, PREDICTIONS at 0x020, which counts the predictions whose last beat was
+handed over to the precoder (the interface, Registers). It is made as an ECO on the routed database of release 1.0,
+so nothing changes at the block's edge: the ports, the pins and their shapes, the pin order, the outline and the
+abstract are those of release 1.0, and every release cell keeps its place. The chip's software can read the count to
+see a stalled or reset egress, and the reset and status-lag rules of the other counters apply to it.
+
+For the chip, the changes are these:
+
+- The register map has one more register. Reads of the other unlisted addresses still return 0, and writes to 0x020
+  are ignored.
+- The scan chains on clk and hclk are longer by the 50 added flops, as the table below gives. The scan ports and the
+  shift timing budgets stay as they are.
+- The timing models, the integration constraints and the drop map are rebuilt from the ECO database. Their
+  differences from release 1.0 are listed under Release 1.1 views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.0
+     - release 1.1
+   * - 8
+     - 984
+     - 996
+   * - 9
+     - 981
+     - 985
+   * - 11
+     - 981
+     - 998
+   * - 15 (hclk)
+     - 225
+     - 242
+
+The other chains keep their lengths (980 or 981). The longest chain loads in about 10.0 us at 100 MHz.
+
+``make signoff`` builds the views of release 1.1 into build/handoff, and those of release 1.0 into build/handoff-1.0
+(``make handoff RELEASE=1.0`` builds them alone).
+
 Outline
 =======
 
