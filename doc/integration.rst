@@ -658,7 +658,47 @@ Manifest
 MANIFEST.tsv has one row per view with the columns file, view, corner, mode, bytes, sha256 and commit. The commit is
 that of the checkout that built the views, with ``-dirty`` added when the checkout had uncommitted changes. The
 manifest is written after the view checks pass and is then checked against the folder, so a changed, added or
-missing file is reported. Logs and the work folder are left out.
+missing file is reported. Logs, the release comparison and the work folder are left out.
+
+Release comparison
+------------------
+
+``make compare-views`` compares the views of release 1.1 in build/handoff with those of release 1.0 in
+build/handoff-1.0 and writes its report to build/handoff/compare_1_0.txt. The target fails when a view that release
+1.1 must keep differs, or when a file is missing or cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - compared
+     - on a difference
+   * - chp.lef
+     - SIZE, CLASS, ORIGIN and FOREIGN, each pin's direction, use and port shapes, and the obstructions
+     - fails
+   * - chp.v
+     - the ports of the top module with their directions, ranges and order
+     - fails
+   * - chp_CORNER.lib, chp_shift_CORNER.lib
+     - the pins with their directions and capacitance
+     - fails
+   * - chp_CORNER.lib, chp_shift_CORNER.lib
+     - each timing group, matched by pin, related pin, timing type, timing sense and sdf_cond, and the largest
+       change of any of its table entries in ps
+     - lists added and removed groups, and those that changed by more than 0.5 ps
+   * - chp_MODE_CORNER.sdc
+     - every line but comments and blank lines
+     - lists the changed lines
+   * - ir_drop.csv
+     - worst drop of each rail, at virus power and at 1.25 times it
+     - lists both figures
+   * - clock_CORNER.txt
+     - mean and largest insertion delay and skew of each clock, SRAM, lead and port line
+     - lists both figures
+
+The sdf_cond is part of the match because each model holds an early and a late group for one arc that differ only
+in it. Tables are compared entry by entry, and a table whose breakpoints moved is marked beside its change, since
+its entries then stand at other slews or loads. Times are scaled to ps from each library's time_unit.
 
 Timing models
 =============

@@ -36,7 +36,7 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/,chp.gds chp.lef chp.v chp_lvs.v) \
 	$(HANDOFF_DIR)/model_timing.txt $(HANDOFF_DIR)/ir_map.png $(HANDOFF_DIR)/ir_drop.csv $(HANDOFF_DIR)/bumps.toml \
 	$(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
 
-.PHONY: handoff clock-report clock-report-eco1
+.PHONY: handoff compare-views clock-report clock-report-eco1
 
 # views for chip integration, checked against each other and against the die
 handoff: $(HANDOFF) $(SDC_READS)
@@ -44,6 +44,13 @@ handoff: $(HANDOFF) $(SDC_READS)
 	set -o pipefail; python3 scripts/check_gds.py $(HANDOFF_DIR)/chp.gds $(HANDOFF_FLOW)/6_final.def $(HANDOFF_DIR)/chp.lef | tee $(HANDOFF_DIR)/check_gds.log
 	python3 scripts/manifest.py write $(HANDOFF_DIR)
 	set -o pipefail; python3 scripts/manifest.py check $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/check_manifest.log
+
+# what changed in the views since release 1.0, each release from its own folder
+# the report is not a view, so the manifest leaves it out.
+COMPARE_TOLERANCE_PS := 0.5
+compare-views:
+	set -o pipefail; python3 scripts/compare_views.py build/handoff-1.0 build/handoff --tolerance-ps $(COMPARE_TOLERANCE_PS) \
+		| tee build/handoff/compare_1_0.txt
 
 # the signed-off layout as it stands
 $(HANDOFF_DIR)/chp.gds: $(HANDOFF_FLOW)/6_final.gds
