@@ -408,16 +408,27 @@ def compare_liberty_file(name, old_dir, new_dir, tolerance):
     for cell in sorted(set(old_cells) & set(new_cells)):
         old_pins, old_arcs = old_cells[cell]
         new_pins, new_arcs = new_cells[cell]
+        # a pin added, removed or turned fails; a pin's capacitance follows the wires behind it and is reported
         pin_lines = []
+        load_lines = []
         for pin in sorted(set(old_pins) | set(new_pins)):
-            if old_pins.get(pin) != new_pins.get(pin):
-                pin_lines.append(f"  pin {pin}: {describe_pin(old_pins.get(pin))} -> {describe_pin(new_pins.get(pin))}")
+            old_pin, new_pin = old_pins.get(pin), new_pins.get(pin)
+            if old_pin == new_pin:
+                continue
+            line = f"  pin {pin}: {describe_pin(old_pin)} -> {describe_pin(new_pin)}"
+            if old_pin is not None and new_pin is not None and old_pin[:2] == new_pin[:2]:
+                load_lines.append(line)
+            else:
+                pin_lines.append(line)
         if pin_lines:
             ok = False
             lines.append(f"cell {cell} pins differ:")
             lines += pin_lines
         else:
-            lines.append(f"cell {cell} pins equal ({len(new_pins)} pins, directions and capacitance)")
+            lines.append(f"cell {cell} pins equal ({len(new_pins)} pins and directions)")
+        if load_lines:
+            lines.append(f"cell {cell} pin capacitance changed on {len(load_lines)} pins:")
+            lines += load_lines
 
         removed = sorted(set(old_arcs) - set(new_arcs))
         added = sorted(set(new_arcs) - set(old_arcs))
