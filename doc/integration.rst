@@ -58,6 +58,48 @@ The other chains keep their lengths (980 or 981). The longest chain loads in abo
 ``make signoff`` builds the views of release 1.1 into build/handoff, and those of release 1.0 into build/handoff-1.0
 (``make handoff RELEASE=1.0`` builds them alone).
 
+Release 1.1 views
+-----------------
+
+``make compare-views`` compared the views of both releases from one ``make signoff`` of commit 49b39df (runs chp-49b
+and chp-eco1-49b, build/handoff-1.0 against build/handoff). The abstract (387 pins, their shapes, the obstructions and
+SIZE) and the netlist's 25 ports are equal. In every timing model the pins and their directions are equal, 16 input
+capacitances moved by at most 0.014 fF, and the 748 arcs are the same arcs. Their values moved as below, at SS
+(the models at TT and FF move less). The integration constraints moved by the registers' mean clock arrival, 0.31 ps
+at most, and the drop table by 0.01 mV at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group, func SS
+     - release 1.0 slack (ps)
+     - release 1.1 slack (ps)
+     - worst path, where traced
+   * - egress_out setup
+     - 23.9
+     - 12.2
+     - m_axis_tdata[22], whose register's output now also drives a longer scan wire to a new register
+       (the README, Open points)
+   * - egress_ready setup
+     - 54.1
+     - 32.3
+     - not traced
+   * - register_reset setup
+     - 857.4
+     - 820.8
+     - not traced
+   * - register_out setup
+     - 998.6
+     - 968.6
+     - not traced
+   * - scan_out setup
+     - 149.2
+     - 138.8
+     - not traced
+
+Each group still meets its budget, and the models match the routed block within 2 ps in all 120 compared groups for
+both releases.
+
 Outline
 =======
 

@@ -307,3 +307,45 @@ before the clock tree. Area is cells, taps and macros.
      - 0 router, 0 DRC beyond stock rules
      - 47,691
      - mutants_pass3.rst
+   * - chp-eco1 development
+     - 0c43a4a with a development build of the ECO (same ECO DEF as chp-eco1-49b)
+     - whole sign-off of release 1.1: every check passed but record, which had no row for chp-eco1 yet; earlier
+       partial runs failed the netlist reader (a net named as a cell), port_buffers (new loads beside port
+       buffers) and the clock slew at TT (99 ps on one leaf), each mended in the ECO stage
+     - 81,674 synthesized
+     - +15.2 at sign-off
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,725
+     - release_1_1.rst
+   * - chp-49b
+     - 49b39df, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+     - whole sign-off of release 1.0 in the first half of ``make signoff``: SIGNOFF PASS, 29 checks passed (lock
+       compared, 17 figures written and equal to those committed), gate-level 20 of 20, mutants 30 of 30 and
+       control 18 of 20; routed DEF byte-identical to release 1.0 (md5 e33285fb); own checks and the 1.0 hand-off
+       views passed
+     - 80,701 synthesized
+     - +15.5 at sign-off
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,691
+     - release_1_1.rst
+   * - chp-eco1-49b
+     - 49b39df, the same ``make signoff``
+     - the ECO of release 1.1 and its whole sign-off in the second half of the same ``make signoff``: SIGNOFF PASS,
+       31 checks passed (frozen 7 of 7, goals 5 of 5, faults 5 of 5, gate-level 22 of 22, mutants 30 of 30 and
+       control 18 of 20, 17 figures written); own checks, the 1.1 hand-off views and their checks passed; the view
+       comparison then failed on pin capacitance and passed once it reported such changes (4e86603); ECO DEF md5
+       5fec35a6
+     - 81,674 synthesized, 233 added by the ECO
+     - +15.2 at sign-off
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,725
+     - release_1_1.rst

@@ -11,41 +11,44 @@ ports; a 32-bit AHB-Lite port carries the configuration and status. The block is
 
 ## Targets
 
-Every figure below comes from commit 8065e3f, built by `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-with an empty build/, and from the whole sign-off run `chp-806` that it ran (`signoff run signoff/chp.toml --record`,
-runs/signoff.csv), unless the row names another run. Figures that rest on the SRAMs' typical-only timing views or on
-their specified power are estimates.
+Both releases were built by one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 49b39df with an
+empty build/: release 1.0 from the frozen RTL and flow (whole sign-off run `chp-49b`), and release 1.1 by the ECO on
+that routed database (run `chp-eco1-49b`, signoff/chp_eco1.toml). A figure comes from those runs and that build
+unless its cell names another. Figures that rest on the SRAMs' typical-only timing views or on their specified power
+are estimates.
 
-| target | limit | measured | commit | run |
-|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock compared, 17 figures written to runs/signoff.csv and equal to those committed), none pending; same routed DEF as release 1.0 | 8065e3f | chp-806 |
-| sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (lock compared), record 19 of 19 equal to runs/signoff.csv | 8065e3f | release-806 (`--release`, same build as chp-806) |
-| snapshot period (virus run) | at most 48,000 cycles | 28,512 | 8065e3f | chp-806 (goals) |
-| longest solve | at most 290 cycles | 190 | 8065e3f | chp-806 (goals) |
-| bench runs on the RTL and the netlist | all pass | bench 14 of 14 items (the ten runs make 450 latency checks, check macro enables in reset, and check every gated engine clock edge against its phase window and every cycle surely inside a window for an edge, as each window passes), gate-level 20 of 20 items | 8065e3f | chp-806 (bench, gatesim) |
-| line and branch coverage | at least 90% | 99.47% of lines, 98.92% of branches | 8065e3f | chp-806 (coverage) |
-| mutants caught | at least 85%, control 70% | 100%, control 90% (30 of 30, 18 of 20); the 2 survivors proved equivalent with the open prover, 107 on the whole block and 98 at the predictor under a property that is proved on the whole block (runs/mutants_pass3.rst) | 8065e3f | chp-806 (mutants) |
-| cells at synthesis | about 80,000 (size check ceiling 160,000) | 80,701 | 8065e3f | chp-806 (size) |
-| outline | at most 83,877 um2 (bounding box) | 83,876 um2, 366.336 x 228.96 um with the notch | 8065e3f | chp-806 (goals) |
-| setup, both modes, SS/TT/FF, extracted | not negative | +15.5 ps (func SS), +122.6 (func TT), +142.4 (func FF), +546.2 (shift SS), +676.6 (shift FF) | 8065e3f | chp-806 (slack) |
-| hold, both modes, SS/TT/FF, extracted | not negative | +6.4 ps at FF, +10.1 at TT, +18.7 at SS (both modes) | 8065e3f | chp-806 (slack) |
-| clock skew and slew | port registers within 40.7 ps of the mean, slew at most 60 ps | 13.1 ps, 27.7 ps | 8065e3f | chp-806 (clocks) |
-| insertion delay and skew over all registers | reported | clk 393.5 ps mean, 29.1 ps skew at SS (217.3 and 20.8 at FF); hclk 109.2 and 3.3 at SS | 8065e3f | `make clock-report` on the build of chp-806 |
-| memory clock lead over feeding registers | about 30 ps (the plan) | 8.4 to 43.2 ps at FF, mean 29.7 (22.6 to 80.2 at SS) | 8065e3f | `make clock-report` on the build of chp-806 |
-| static IR drop at virus power (estimate) | at most 2.4% a rail | VDD 1.39% (9.74 mV), VSS 1.43% (10.03 mV), at 163.4 mW | 8065e3f | chp-806 (power, ir) |
-| static IR drop at 1.25 times virus power (estimate) | at most 3% a rail | VDD 1.74%, VSS 1.79% | 8065e3f | chp-806 (ir), drop times 1.25 |
-| hot spots of the virus run (estimate) | cleared by local straps, vias and spread clock buffers | 11 of 12 below their threshold; worst VSS 12.18 to 10.03 mV, VDD 10.72 to 9.74 mV | 9ebb2bf | ir-base, ir-pd3 (runs/hotspots.rst) |
-| DRC and LVS on the GDS | no marker beyond the stock rules, no open or short | 0 violations, LVS clean | 8065e3f | chp-806 (drc, lvs) |
-| router violations and overflow | 0 | 0 violations, no global overflow | 8065e3f | chp-806 (routing), `make route-check` |
-| utilization of the notched outline | from 63% (placed) to 72% | 63.4% placed, 64.1% routed | 8065e3f | `make check-floorplan`, `make check-routed` in `make signoff` (chp-806) |
-| SLVT share | at most 25% of cells | 5.1% placed, 6.6% routed | 8065e3f | `make check-floorplan`, `make check-routed` in `make signoff` (chp-806) |
-| hold buffers on macro inputs | up to 3,900 | 107 (3,707 in all, 983 on shift paths) | 8065e3f | `make check-routed` in `make signoff` (chp-806) |
-| clock buffers apart | at most 1% of pairs closer than 5.4 um in x and 1.08 um in y | 1 pair of 776 buffers | 8065e3f | `make check-routed` in `make signoff` (chp-806) |
-| scan shift through all 16 chains of the routed netlist | every bit out as shifted in | pass, 14,940 flops | 8065e3f | `make scan-shift` in `make signoff` (chp-806) |
-| routed netlist equal to the RTL | proved | equivalent (scan_en held at 0) | 8065e3f | `make equivalence` in CI on a clean clone |
-| four-state reset check | no control output unknown after reset | pass | 8065e3f | `make reset-check` in `make signoff` (chp-806) |
-| hand-off views | built and consistent | GDS, LEF, netlists, SPEF, derated SS/TT/FF models and integration SDC of both modes, drop map and table, bumps, manifest; view, GDS and manifest checks pass | 8065e3f | `make handoff` in `make signoff` (chp-806) |
-| timing models against the routed block | within 2 ps in every port group | within 2 ps in all 120 compared groups (the hresetn crossing listed, not compared) | 8065e3f | `make handoff` in `make signoff` (chp-806) |
+| target | limit | release 1.0 | release 1.1 |
+|---|---|---|---|
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the 17 recorded figures unchanged (chp-49b); routed DEF byte-identical to release 1.0 (md5 e33285fb) | SIGNOFF PASS, 31 checks passed with the frozen table and 5 planted faults, 17 figures written to runs/signoff.csv (chp-eco1-49b) |
+| sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record 19 of 19 (release-49b, `--release` on the build of chp-49b, 35 min) | RELEASE11 |
+| snapshot period (virus run) | at most 48,000 cycles | 28,512 | 28,512 |
+| longest solve | at most 290 cycles | 190 | 190 |
+| bench runs on the RTL and the netlists | all pass | bench 14 of 14 items (ten runs), gate-level 20 of 20 | bench 15 of 15 items (eleven runs, PREDICTIONS judged in each), gate-level 22 of 22 |
+| line and branch coverage | at least 90% | 99.47%, 98.92% | 99.47%, 98.93% |
+| mutants caught | at least 85%, control 70% | 30 of 30, control 18 of 20 (survivors 98 and 107, proved equivalent with the open prover, runs/mutants_pass3.rst) | 30 of 30, control 18 of 20 (the same survivors); 5 of 5 planted faults of the new logic caught |
+| cells at synthesis | about 80,000 (size check ceiling 160,000) | 80,701 | 81,674 |
+| outline | at most 83,877 um2 (bounding box) | 83,876 um2, 366.336 x 228.96 um with the notch | the same, unchanged (frozen outline, pins, pin order, ports) |
+| cells added and moved by the ECO | added at most 1,946 (twice the synthesized difference of 973), moved 0 | | 233 added, 0 moved, 0 removed or resized, 365 nets routed again (frozen) |
+| setup, both modes, SS/TT/FF, extracted | not negative | +15.5 ps (func SS), +122.6 (TT), +142.4 (FF); shift +546.2 (SS), +676.6 (FF) | +15.2 ps (func SS), +115.2 (TT), +136.8 (FF); shift +419.0 (SS), +634.7 (FF) |
+| hold, both modes, SS/TT/FF, extracted | not negative | +6.4 ps at FF, +10.1 at TT, +18.7 at SS | +6.4 ps at FF, +10.1 at TT, +18.7 at SS |
+| clock skew and slew | port registers within 40.7 ps of the mean, slew at most 60 ps | 13.1 ps, 27.7 ps | 18.7 ps (u_egress.last_taken), 55.8 ps (a counter leaf) |
+| insertion delay and skew over all registers | reported | clk 393.5 ps mean, 29.1 ps skew at SS (217.3 and 20.8 at FF); hclk 109.2 and 3.3 at SS | clk 393.7 ps mean, 35.9 ps skew at SS (217.4 and 25.7 at FF); hclk 110.9 and 5.1 at SS (`make clock-report-eco1`) |
+| memory clock lead over feeding registers | about 30 ps (the plan) | 8.4 to 43.2 ps at FF, mean 29.7 (22.6 to 80.2 at SS) | unchanged: 8.4 to 43.2 ps at FF, mean 29.7 (22.5 to 80.2 at SS) |
+| static IR drop at virus power (estimate) | at most 2.4% a rail | VDD 1.39% (9.74 mV), VSS 1.43% (10.03 mV), at 163.4 mW | VDD 1.39% (9.74 mV), VSS 1.43% (10.03 mV), at 163.6 mW |
+| static IR drop at 1.25 times virus power (estimate) | at most 3% a rail | VDD 1.74%, VSS 1.79% | VDD 1.74%, VSS 1.79% |
+| hot spots of the virus run (estimate) | cleared by local straps, vias and spread clock buffers | 11 of 12 below their threshold (9ebb2bf, runs ir-base and ir-pd3, runs/hotspots.rst) | not measured again; the ECO adds 233 cells to the same grid |
+| DRC and LVS on the GDS | no marker beyond the stock rules, no open or short | 0 violations, LVS clean | 0 violations, LVS clean |
+| router violations and overflow | 0 | 0 violations, no global overflow | 0 violations after both ECO routing passes |
+| utilization of the notched outline | from 63% (placed) to 72% | 63.4% placed, 64.1% routed | 64.1% routed (`make check-routed-eco1`) |
+| SLVT share | at most 25% of cells | 5.1% placed, 6.6% routed | 6.6% routed |
+| hold buffers on macro inputs | up to 3,900 | 107 (3,707 in all, 983 on shift paths) | 107 (3,712 in all, 983 on shift paths) |
+| clock buffers apart | at most 1% of pairs closer than 5.4 um in x and 1.08 um in y | 1 pair of 776 buffers | 1 pair of 776 buffers |
+| scan shift through all 16 chains of the routed netlist | every bit out as shifted in | pass, 14,940 flops | pass, 14,990 flops (`make scan-shift-eco1`) |
+| routed netlist equal to the RTL | proved | equivalent (scan_en held at 0) | equivalent to the patched RTL (`make equivalence-eco1`) |
+| PREDICTIONS wraps at 16 bits | proved, as no bench run reaches it | | proved on the patched egress, a wrong value refuted (`make wrap-proof`) |
+| four-state reset check | no control output unknown after reset | pass | pass on the patched bench (`make reset-check-eco1`) |
+| hand-off views | built and consistent | built into build/handoff-1.0, checks pass | built into build/handoff, checks pass; compared with 1.0 by `make compare-views` |
+| timing models against the routed block | within 2 ps in every port group | within 2 ps in all 120 compared groups (the hresetn crossing listed, not compared) | within 2 ps in all 120 compared groups; the port groups' slacks against 1.0 are in the integration notes |
 
 ## Release 1.0
 
@@ -76,7 +79,24 @@ checked, the hand-off views with derated timing models, integration constraints 
 and the integration notes. What is open is listed below.
 
 The RTL is frozen at commit d5459c0. A later RTL change needs a reason from a sign-off report, a design review
-finding or a failing test.
+finding or a failing test. The RTL of release 1.1 is the frozen RTL with the patch in eco/.
+
+## Release 1.1
+
+Release 1.1 adds PREDICTIONS at 0x020, the count of predictions whose last beat was handed over, as a functional ECO
+on the routed database of release 1.0 (the plan, Release 1.1; the interface, Registers). The frozen RTL, constraints
+and flow are unchanged and still rebuild release 1.0's routed DEF byte for byte (md5 e33285fb). The RTL, model,
+testbench and interface changes are eco/predictions.patch, which make applies to a copy of the tree in
+build/eco1/tree. The ECO stage flow/eco_predictions.tcl adds 226 cells (50 scan flops and the gates copied from the
+patched synthesis, with one OR a bit ahead of hrdata[15:0]) and 7 repair buffers to that database, moves no release
+cell, and routes 365 nets again. Its sign-off configuration is signoff/chp_eco1.toml, with the locked limits, a
+frozen table against the release DEF and its own bounds on added and moved cells. The record is
+runs/release_1_1.rst, and the integration notes give what changes for the chip (one register and longer scan chains;
+no port, pin or outline change).
+
+Release 1.1 is commit 49b39df: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout gave SIGNOFF PASS for
+release 1.0 (run chp-49b) and release 1.1 (run chp-eco1-49b), the project's own checks passed on both databases, and
+the hand-off views of both releases were built, checked and compared. RELEASENOTE
 
 ## Use
 
@@ -84,15 +104,21 @@ The test command, which CI runs, is `make test`: the model's tests, the sign-off
 coverage checks, synthesis and the layout at full size through placement, the early sign-off on the placed DEF, the
 floorplan check, then the clock tree, the local straps, routing and the ECO stage, the route check (router violations, setup, hold and
 electrical limits on extracted wires), the sign-off's placement, macro, grid and routing checks on the routed
-database, the scan shift of the routed netlist and its equivalence with the RTL.
+database, the scan shift of the routed netlist and its equivalence with the RTL. For release 1.1 it then applies
+the patch in eco/ to a copy of the tree, runs the copy's model tests and the lock, design and bench checks of
+chp-eco1, proves the wrap of PREDICTIONS, synthesizes the copy, runs the release 1.1 ECO on the routed database, and
+checks the ECO database: the router's figures, the floorplan and routed checks, the scan shift, the equivalence
+with the patched RTL, and the typed bound and except list of chp-eco1.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the project's own checks (scan shift, the
 four-state reset check, the floorplan, Vt and scan checks on the placed and routed block, the clock report), runs
-the whole sign-off, and then writes the hand-off views into build/handoff, taking the drop map from the sign-off's
-own drop run (`make signoff SIGNOFF_FLAGS=--record` rewrites runs/signoff.csv). It took 43 minutes on eight cores
-for release 1.0 and is not part of CI. `make handoff` alone builds the views with a power and drop run of its own
-(about 19 minutes from an empty build/handoff). build/ is a plain folder in a clone; it may be a link to a larger
-disk.
+the whole sign-off of release 1.0 (chp), then builds the ECO of release 1.1, runs the same own checks on it with
+its equivalence proof and the wrap proof, and runs the whole sign-off of release 1.1 (chp-eco1). It then writes the
+hand-off views of both releases, each with the drop map of its own sign-off run, into build/handoff-1.0 and
+build/handoff (release 1.1), and compares them (`make signoff SIGNOFF_FLAGS=--record` rewrites runs/signoff.csv for
+both runs). It is not part of CI. `make handoff` alone builds the views of release 1.1 with a power and drop run of
+its own, and `make handoff RELEASE=1.0` those of release 1.0. build/ is a plain folder in a clone; it may be a link
+to a larger disk.
 
 Needed on the machine: the ASAP7 kit and OpenROAD flow scripts ($FLOW_HOME), OpenROAD, KLayout's Python module,
 Verilator, Python 3 with pytest, numpy and matplotlib (for the drop maps), and the sign-off command `signoff`, which
@@ -100,6 +126,33 @@ is the project's sign-off. The tool-specific parts (synthesis script, make inclu
 equivalence runners, tool versions and which tool runs each step) are in tools/.
 
 ## Open points
+
+Release 1.1:
+
+- The counter registers are placed beside the counter's logic, not beside their clock sources. u_egress.predictions[9]
+  sits 118 um (x plus y) from its source out_data[24] and from out_data[22], after which it is stitched, so the
+  release net from out_data[22]'s QN now carries 16.9 fF instead of 1.5 fF and a 268 ps slew at SS, and the long
+  leaf wire gives the 55.8 ps clock slew below. The release net is held during the ECO's repair, so it got no buffer. The output path to
+  m_axis_tdata[22] lost 160 ps of its 260 ps (signoff, func SS, 100 ps left), and the egress_out port group went
+  from 23.9 to 12.2 ps at SS in the models. The fix is to place each new register beside its clock source, or to
+  take its scan input through a new buffer beside the chain's previous register; it is not made yet.
+- The counter's clock leaves carry four new sinks at most. The slowest of them reaches 55.8 ps of clock slew at TT
+  against the 60 ps limit (27.7 ps in release 1.0), and the clk skew over all registers grew from 29.1 to 35.9 ps at
+  SS. All 17 counter registers on the egress valid register's leaf alone, as the plan first had it, gave 99 ps and
+  failed, so the counter takes the leaves of the egress output registers (runs/release_1_1.rst).
+- The new status bits add the tightest shift-mode setup path, word to status copy under the crossing's maximum
+  delay: +419.0 ps at SS, against +546.2 ps in release 1.0.
+- The bench judges PREDICTIONS within the status lag window, which is about 26 clk cycles wide, so a count one edge
+  early or late inside that window is not caught (the count at the handover edge itself passes). A handover register
+  that a core reset does not clear cannot be told apart, since its input already holds rst_n. No bench run reaches
+  65,536 predictions; the wrap rests on the proof on the egress and the model's tests.
+- Of the sign-off's drawn mutants one lands in the new logic (status_ahb[90], caught). The counter, the select and
+  the OR are covered by the five faults that chp-eco1 plants, each caught by a bench run.
+- The hot spots of the virus run were not measured again on the ECO database; the drop figures of both releases are
+  the sign-off's.
+
+Release 1.0 and both:
+
 
 - Two survivors of the sign-off's mutants check are proved equivalent only with the open prover, whose proofs the
   sign-off's own analysis does not take up, so the sign-off still counts them (runs/mutants_pass3.rst): the
@@ -145,8 +198,9 @@ equivalence runners, tool versions and which tool runs each step) are in tools/.
 | tb/ | the testbench, its reference model, the scan-shift testbench, and simulation models of the macros and the clock-gate cell |
 | tests/cases/ | vectors generated by the model, with their generator |
 | constraints/ | one SDC a mode (func, shift) |
-| flow/ | the layout stages (floorplan, power grid, scan, placement, clock tree, local straps, routing, ECO), the GDS merge and the hand-off views |
-| scripts/ | the floorplan and scan check, the clock report, the view, GDS and manifest checks, the port timing of the models, the macro power views, the drop maps, the hot-spot list, and the mutant proofs with the block clauses they prove |
-| signoff/ | the sign-off configuration, the bump feed points (generated by flow/pdn.tcl), the locked limits and the pending list |
+| flow/ | the layout stages (floorplan, power grid, scan, placement, clock tree, local straps, routing, the hold ECO), the functional ECO of release 1.1, the GDS merge and the hand-off views |
+| scripts/ | the floorplan and scan check, the clock report, the view, GDS and manifest checks, the port timing of the models, the macro power views, the drop maps, the hot-spot list, the ECO patch writer, the patched copy's design description, the release view comparison, the wrap proof of PREDICTIONS, and the mutant proofs with the block clauses they prove |
+| eco/ | the patch of release 1.1 (RTL, model, testbench and interface) that make applies to a copy of the tree, and the faults of its new logic that the sign-off of chp-eco1 plants |
+| signoff/ | the sign-off configurations of both releases, the bump feed points (generated by flow/pdn.tcl), the locked limits and the pending list |
 | runs/ | the runs table, their records and runs/signoff.csv |
 | tools/ | everything that names the team's tools |
