@@ -349,3 +349,27 @@ before the clock tree. Area is cells, taps and macros.
      - 0 router, 0 DRC beyond stock rules
      - 47,725
      - release_1_1.rst
+   * - release-49b
+     - 4e86603 (49b39df with the recorded rows and the view comparison's change)
+     - the whole sign-off of release 1.0 again with --release on the build of chp-49b: SIGNOFF PASS, 30 passed,
+       record 19 of 19
+     - as chp-49b
+     - +15.5 at sign-off (func, SS)
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,691
+     - release_1_1.rst
+   * - release-eco1-49b
+     - 4e86603
+     - the whole sign-off of release 1.1 again with --release on the same build: SIGNOFF PASS, 32 passed (frozen 7 of
+       7, faults 5 of 5), record 19 of 19
+     - as chp-eco1-49b
+     - +15.2 at sign-off (func, SS)
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,725
+     - release_1_1.rst

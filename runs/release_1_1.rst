@@ -176,6 +176,14 @@ The first ``make signoff`` of 49b39df ended at ``make compare-views``, after bot
 passed, because the comparison then failed any change of a pin's capacitance (16 pins moved by at most 0.014 fF).
 The comparison now fails only a pin added, removed or turned, and passed on that build (4e86603).
 
+With the release bars, on the same build and at 4e86603, chp gave SIGNOFF PASS with 30 checks passed (35 minutes)
+and chp-eco1 with 32 (40 minutes), each with 19 of 19 recorded figures within their bars::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  faults       5 of 5 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS chp-eco1: 32 passed; not applicable: antenna, levels
+
 What was not checked: the hot spots of the virus run on the ECO database, the bench's timing of a count one edge off
 inside the lag window, and a bench run to 65,536 predictions (the wrap is proved on the egress by
 scripts/predictions_wrap.sh and tested in the model).

@@ -20,7 +20,7 @@ are estimates.
 | target | limit | release 1.0 | release 1.1 |
 |---|---|---|---|
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the 17 recorded figures unchanged (chp-49b); routed DEF byte-identical to release 1.0 (md5 e33285fb) | SIGNOFF PASS, 31 checks passed with the frozen table and 5 planted faults, 17 figures written to runs/signoff.csv (chp-eco1-49b) |
-| sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record 19 of 19 (release-49b, `--release` on the build of chp-49b, 35 min) | RELEASE11 |
+| sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record 19 of 19 (release-49b, `--release` on the build of chp-49b, 35 min) | SIGNOFF PASS, 32 checks passed (frozen and 5 faults included), record 19 of 19 (release-eco1-49b, `--release` on the same build, 40 min) |
 | snapshot period (virus run) | at most 48,000 cycles | 28,512 | 28,512 |
 | longest solve | at most 290 cycles | 190 | 190 |
 | bench runs on the RTL and the netlists | all pass | bench 14 of 14 items (ten runs), gate-level 20 of 20 | bench 15 of 15 items (eleven runs, PREDICTIONS judged in each), gate-level 22 of 22 |
@@ -96,7 +96,11 @@ no port, pin or outline change).
 
 Release 1.1 is commit 49b39df: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout gave SIGNOFF PASS for
 release 1.0 (run chp-49b) and release 1.1 (run chp-eco1-49b), the project's own checks passed on both databases, and
-the hand-off views of both releases were built, checked and compared. RELEASENOTE
+the hand-off views of both releases were built, checked and compared. The sign-off with the release bars on the same
+build gave SIGNOFF PASS for both (release-49b: 30 checks passed; release-eco1-49b: 32 passed), each with 19 of 19
+recorded figures within their bars. The views' manifests name 49b39df as modified, because `--record` wrote
+runs/signoff.csv before the views were built; those rows were committed afterwards (1d1fed5). The layout picture
+above is release 1.0's; release 1.1 adds 233 cells to it.
 
 ## Use
 
