@@ -748,7 +748,7 @@ Release comparison
 ------------------
 
 ``make compare-views`` compares the views of release 1.1 in build/handoff with those of release 1.0 in
-build/handoff-1.0 and writes its report to build/handoff/compare_1_0.txt. The target fails when a view that release
+build/handoff-1.0 and writes its report to build/compare_views.txt. The target fails when a view that release
 1.1 must keep differs, or when a file is missing or cannot be read.
 
 .. list-table::

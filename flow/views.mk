@@ -46,11 +46,11 @@ handoff: $(HANDOFF) $(SDC_READS)
 	set -o pipefail; python3 scripts/manifest.py check $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/check_manifest.log
 
 # what changed in the views since release 1.0, each release from its own folder
-# the report is not a view, so the manifest leaves it out.
+# the report is not a view, so it stays beside the hand-off folders rather than in one.
 COMPARE_TOLERANCE_PS := 0.5
 compare-views:
 	set -o pipefail; python3 scripts/compare_views.py build/handoff-1.0 build/handoff --tolerance-ps $(COMPARE_TOLERANCE_PS) \
-		| tee build/handoff/compare_1_0.txt
+		| tee build/compare_views.txt
 
 # the signed-off layout as it stands
 $(HANDOFF_DIR)/chp.gds: $(HANDOFF_FLOW)/6_final.gds

@@ -47,10 +47,9 @@ def checksum(path):
     return digest.hexdigest()
 
 
-# every file but the logs, the release comparison and the manifest is a view; the work folder stays out
+# every file but the logs and the manifest is a view; the work folder stays out
 views = sorted(path for path in folder.iterdir()
-               if path.is_file() and path.suffix != ".log" and not path.name.startswith("compare_")
-               and path.name != manifest.name)
+               if path.is_file() and path.suffix != ".log" and path.name != manifest.name)
 unknown = [path.name for path in views if describe(path.name) is None]
 
 if action == "write":
