@@ -8,7 +8,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TREE_DIRS := rtl model tb doc tests
 ECO_SOURCES := $(shell find $(ECO_TREE_DIRS) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*') design.json
 
-.PHONY: eco1 eco-tree eco-synth eco-patch eco-layout eco-gds eco-model-test eco-bench eco-goal-check \
+.PHONY: picture-routed-eco1 eco1 eco-tree eco-synth eco-patch eco-layout eco-gds eco-model-test eco-bench eco-goal-check \
 	check-routed-eco1 own-checks-eco1
 
 eco1: eco-layout eco-gds
@@ -98,3 +98,8 @@ eco-goal-check: $(ECO_DIR)/patch/difference.txt $(ECO_DIR)/patch/patch.txt $(ECO
 
 own-checks-eco1: scan-shift-eco1 reset-check-eco1 check-routed-eco1 route-check-eco1 clock-report-eco1 equivalence-eco1 \
 	wrap-proof eco-goal-check
+
+# the routed block of release 1.1, drawn by OpenROAD from the ECO's DEF (doc/chp_routed.png)
+picture-routed-eco1: $(ECO_FLOW_DIR)/6_final.odb
+	FLOW_BUILD=$(ECO_FLOW_DIR) PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+		> $(ECO_FLOW_DIR)/picture_routed.log 2>&1

@@ -100,7 +100,7 @@ the hand-off views of both releases were built, checked and compared. The sign-o
 build gave SIGNOFF PASS for both (release-49b: 30 checks passed; release-eco1-49b: 32 passed), each with 19 of 19
 recorded figures within their bars. The views' manifests name 49b39df as modified, because `--record` wrote
 runs/signoff.csv before the views were built; those rows were committed afterwards (1d1fed5). The layout picture
-above is release 1.0's; release 1.1 adds 233 cells to it.
+above is the routed ECO database of release 1.1 from that build (`make picture-routed-eco1`).
 
 ## Use
 
