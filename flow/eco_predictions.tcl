@@ -19,16 +19,18 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_master [$db findMaster $scan_flop]
 
-# each new register takes the clock leaf of a register of the same function (the plan, Release 1.1). None
-# takes a clock-gate output, which stops while a last beat waits, or a memory clock, which leads. The counter
-# takes the leaves of the egress output registers, not of the valid register alone: its 17 registers on that
-# one leaf raised the leaf's slew to 99 ps at TT, over the 60 ps limit.
+# each new register takes a clock leaf of its own clock that also clocks registers of its function (the plan, Release
+# 1.1.1), the nearest to the release registers it joins: the counter and the handover the leaves of the egress
+# output registers, the clk copy of the status word a leaf of the control unit near the release word, the hclk copy
+# and the select a leaf of the control unit's hclk registers, near the release copy and near hrdata. None
+# takes a leaf behind a clock gate, which stops while a last beat waits, or a memory's clock, which leads.
+# new registers, registers whose leaves they may take, their clock, registers they stand near
 set clock_sources {
-    {u_egress.predictions*} {u_egress.out_*}
-    {u_egress.last_taken*} {u_egress.out_*}
-    {u_control.u_status_xfer.word*} {u_control.u_status_xfer.word*}
-    {u_control.u_status_xfer.status_ahb*} {u_control.u_status_xfer.status_ahb*}
-    {u_control.u_ahb_regs.data_predictions*} {u_control.u_status_xfer.status_ahb*}
+    {u_egress.predictions*} {u_egress.out_*} clk {u_egress.out_*}
+    {u_egress.last_taken*} {u_egress.out_*} clk {u_egress.out_*}
+    {u_control.u_status_xfer.word*} {u_control.*} clk {u_control.u_status_xfer.word*}
+    {u_control.u_status_xfer.status_ahb*} {u_control.*} hclk {u_control.u_status_xfer.status_ahb*}
+    {u_control.u_ahb_regs.data_predictions*} {u_control.*} hclk {u_control.u_ahb_regs.hrdata*}
 }
 
 # names in the database escape the brackets of the netlist's escaped names
@@ -149,171 +151,500 @@ foreach rewire $rewires {
 }
 puts "eco: [llength $new_insts] cells added, [llength $new_flops] of them registers, [llength $rewires] registers rewired"
 
-# first places
-# each new cell starts at the mean of the placed cells and pins on its nets, and the cells that only new
-# cells reach follow their neighbours
-proc pin_place {iterm} {
-    set inst [$iterm getInst]
+# nothing of the release moves
+proc moved_release_cells {} {
+    global block start_places
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_places $name]} continue
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_places $name]} { lappend moved $name }
+    }
+    return $moved
+}
+set held {}
+proc legalize {} {
+    global block start_status start_places held
+    # the repair may shift a release cell to seat a buffer: the cell goes back, and the buffer is seated elsewhere
+    foreach name [moved_release_cells] {
+        set inst [$block findInst $name]
+        lassign [dict get $start_places $name] x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        puts "eco: $name put back where it stood"
+    }
+    foreach inst [$block getInsts] {
+        if {([dict exists $start_status [$inst getName]] || [dict exists $held [$inst getName]]) && [$inst isPlaced]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_status $name]} { $inst setPlacementStatus [dict get $start_status $name] }
+        if {[dict exists $held $name]} { $inst setPlacementStatus PLACED }
+    }
+    set moved [moved_release_cells]
+    if {[llength $moved] > 0} { error "eco: [llength $moved] release cells moved: [lrange $moved 0 9]" }
+}
+
+# places
+# a new register stands beside the sinks of the clock leaf that it joins, its fan-in gates between it and their
+# inputs, and a release net that feeds new cells does so through a buffer beside its own nearest pin, so that
+# long wires fall on new nets. Places are kept as centres until legalization.
+set dbu [$block getDbUnitsPerMicron]
+proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-
-set placed {}
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced]} { dict set placed [$inst getName] 1 }
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
-foreach inst $new_insts { dict unset placed [$inst getName] }
+set new_names {}
+foreach inst $new_insts { dict set new_names [$inst getName] 1 }
+proc is_new {inst} {
+    global new_names
+    return [dict exists $new_names [$inst getName]]
+}
+
+# where an instance stands: its centre if it is a release cell, its place so far if it is new
+set place {}
+proc where {inst} {
+    global place
+    if {[is_new $inst]} {
+        if {[dict exists $place [$inst getName]]} { return [dict get $place [$inst getName]] }
+        return ""
+    }
+    if {![$inst isPlaced]} { return "" }
+    return [centre $inst]
+}
+
+# the mean place of what an instance meets on its signal nets; a wide net counts its driver alone
+proc pull {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set others [$net getITerms]
+        if {[llength $others] > 40} { set others [lmap other $others { if {[$other isOutputSignal]} { set other } else continue }] }
+        foreach other $others {
+            if {[$other getInst] eq $inst} continue
+            set at [where [$other getInst]]
+            if {$at eq ""} continue
+            lappend xs [lindex $at 0]
+            lappend ys [lindex $at 1]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    if {[llength $xs] == 0} { return "" }
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+# first guesses, spreading out from the release cells, from which the gates settle later
 for {set round 0} {$round < 8} {incr round} {
     set found {}
     foreach inst $new_insts {
-        if {[dict exists $placed [$inst getName]]} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            if {[$net getITermCount] > 40} {
-                # a wide net places a cell by its driver alone
-                set others {}
-                foreach other [$net getITerms] { if {[$other isOutputSignal]} { lappend others $other } }
-            } else {
-                set others [$net getITerms]
-            }
-            foreach other $others {
-                if {[$other getInst] eq $inst || ![dict exists $placed [[$other getInst] getName]]} continue
-                lassign [pin_place $other] x y
-                lappend xs $x
-                lappend ys $y
-            }
-            foreach bterm [$net getBTerms] {
-                foreach bpin [$bterm getBPins] {
-                    set box [$bpin getBBox]
-                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-                    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-                }
-            }
-        }
-        if {[llength $xs] == 0} continue
-        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        lappend found [list $inst $x $y]
+        if {[dict exists $place [$inst getName]]} continue
+        set at [pull $inst]
+        if {$at ne ""} { lappend found [$inst getName] $at }
     }
-    foreach entry $found {
-        lassign $entry inst x y
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        dict set placed [$inst getName] 1
-    }
+    set place [dict merge $place $found]
 }
 foreach inst $new_insts {
-    if {![dict exists $placed [$inst getName]]} { error "eco: no place found for [$inst getName]" }
+    if {![dict exists $place [$inst getName]]} { error "eco: no place found for [$inst getName]" }
 }
 
-# clocks and scan
-# a new register takes the leaf of the nearest register that its entry names, and is stitched into the
-# scan chain right ahead of that register, so its shift path into that register stays on one leaf
-set chain_file [open $start_chains]
-set chain_lines [split [string trim [read $chain_file]] \n]
-close $chain_file
+# clock leaves
+# a leaf of a register of the same function, never a clock-gate output or a memory clock, with two new sinks at
+# most and an estimated gain within budget fF: 0.48 fF for each new clock pin and about 0.1 fF for each um from
+# the leaf's nearest release register, since a release net may gain 2 fF
+set leaf_new_sinks 2
+set leaf_budget 1.6
 
-proc distance {a b} {
-    lassign [pin_place [$a findITerm CLK]] ax ay
-    lassign [pin_place [$b findITerm CLK]] bx by
-    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+# the clock port at the root of a leaf, or nothing where a clock gate or a memory lies on the way
+proc leaf_root {net} {
+    for {set level 0} {$level < 40} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master getType] eq "BLOCK"} { return "" }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            set bterms [$net getBTerms]
+            if {[llength $bterms] == 1} { return [[lindex $bterms 0] getName] }
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return "" }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
 }
 
-# a leaf takes a few new sinks at most, so that its slew and delay stay near the release's
-set leaf_new_sinks 4
+set leaves {}
+set leaf_clock {}
+foreach inst [$block getInsts] {
+    if {[is_new $inst] || [$inst findITerm CLK] eq "NULL"} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL"} continue
+    if {![dict exists $leaf_clock [$leaf getName]]} { dict set leaf_clock [$leaf getName] [leaf_root $leaf] }
+    if {[dict get $leaf_clock [$leaf getName]] eq ""} continue
+    dict lappend leaves [$leaf getName] $inst
+}
+
+set release_registers [concat {*}[dict values $leaves]]
+set homes {}
+# free sites: the cells of each row, sorted, from which a register finds the nearest gap that fits it
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_cells {}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} { dict lappend row_cells $y [list [$box xMin] [$box xMax]] }
+}
+dict for {y cells} $row_cells { dict set row_cells $y [lsort -integer -index 0 $cells] }
+
+# the free place for a cell of this width nearest a point, within reach um; returns x, y and orientation
+proc free_site {at width reach} {
+    global row_spans row_cells row_height site_width dbu
+    lassign $at ax ay
+    set best ""
+    set range [expr {$reach * $dbu}]
+    dict for {y spans} $row_spans {
+        set dy [expr {abs($y + $row_height / 2 - $ay)}]
+        if {$dy > $range} continue
+        set cells [expr {[dict exists $row_cells $y] ? [dict get $row_cells $y] : {}}]
+        foreach span $spans {
+            lassign $span x0 x1 orient
+            if {$x1 < $ax - $range || $x0 > $ax + $range} continue
+            # gaps between the cells of this span
+            set edge $x0
+            set gaps {}
+            foreach cell $cells {
+                lassign $cell c0 c1
+                if {$c1 <= $x0 || $c0 >= $x1} continue
+                if {$c0 > $edge} { lappend gaps [list $edge $c0] }
+                set edge [expr {max($edge, $c1)}]
+            }
+            if {$x1 > $edge} { lappend gaps [list $edge $x1] }
+            foreach gap $gaps {
+                lassign $gap g0 g1
+                set g0 [expr {$x0 + (($g0 - $x0 + $site_width - 1) / $site_width) * $site_width}]
+                if {$g1 - $g0 < $width} continue
+                set x [expr {$x0 + (($ax - $width / 2 - $x0) / $site_width) * $site_width}]
+                set x [expr {min(max($x, $g0), $g1 - $width)}]
+                set d [expr {abs($x + $width / 2 - $ax) + $dy}]
+                if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $x $y $orient] }
+            }
+        }
+    }
+    return [lrange $best 1 end]
+}
+proc take_site {x y width} {
+    global row_cells
+    set cells [expr {[dict exists $row_cells $y] ? [dict get $row_cells $y] : {}}]
+    dict set row_cells $y [lsort -integer -index 0 [linsert $cells end [list $x [expr {$x + $width}]]]]
+}
+
+# each register goes into the free site nearest a release register of its leaf, the leaf chosen nearest the
+# release registers that the new one joins among those whose estimated gain stays within budget, so that
+# legalization does not push it away from its leaf
+set new_flops [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $new_flops]
 set leaf_added {}
-set leaders {}
+set first_leaf {}
+set sites {}
 foreach flop $new_flops {
     set name [$flop getName]
-    set pattern ""
-    foreach {new source} $clock_sources {
+    set home ""
+    foreach {new source clock home_pattern} $clock_sources {
         if {[string match $new $name]} {
-            set pattern $source
+            set home $home_pattern
             break
         }
     }
-    if {$pattern eq ""} { error "eco: no clock source is named for $name" }
-    set candidates {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $start_status [$inst getName]] || ![string match $pattern [$inst getName]]} continue
-        if {[$inst findITerm CLK] eq "NULL"} continue
-        lappend candidates [list [distance $inst $flop] $inst]
+    if {$home eq ""} { error "eco: no clock source is named for $name" }
+    if {![dict exists $homes $home]} {
+        set places [lmap inst $release_registers { if {[string match $home [$inst getName]]} { centre $inst } else continue }]
+        if {[llength $places] == 0} { error "eco: no release register matches $home" }
+        dict set homes $home [list [expr {[tcl::mathop::+ {*}[lmap at $places { lindex $at 0 }]] / [llength $places]}] \
+                                   [expr {[tcl::mathop::+ {*}[lmap at $places { lindex $at 1 }]] / [llength $places]}]]
     }
-    set source ""
-    foreach candidate [lsort -integer -index 0 $candidates] {
-        set leaf [[[lindex $candidate 1] findITerm CLK] getNet]
-        if {![dict exists $leaf_added [$leaf getName]] || [dict get $leaf_added [$leaf getName]] < $leaf_new_sinks} {
-            set source [lindex $candidate 1]
-            break
+    set at [dict get $homes $home]
+    set width [[$flop getMaster] getWidth]
+    set best ""
+    dict for {leaf_name sinks} $leaves {
+        if {[dict get $leaf_clock $leaf_name] ne $clock} continue
+        set added [expr {[dict exists $leaf_added $leaf_name] ? [dict get $leaf_added $leaf_name] : 0}]
+        if {$added >= 0.48 * $leaf_new_sinks} continue
+        if {[lsearch -glob [lmap sink $sinks { $sink getName }] $source] < 0} continue
+        set near ""
+        foreach sink $sinks {
+            if {$near eq "" || [distance $at [centre $sink]] < [distance $at [centre $near]]} { set near $sink }
         }
+        if {[distance $at [centre $near]] > 40 * $dbu} continue
+        set site [free_site [centre $near] $width 8]
+        if {$site eq ""} continue
+        lassign $site x y
+        set centre [list [expr {$x + $width / 2}] [expr {$y + $row_height / 2}]]
+        set gain [expr {$added + 0.48 + 0.1 * [distance $centre [centre $near]] / $dbu}]
+        if {$gain > $leaf_budget} continue
+        set d [distance $at $centre]
+        if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $leaf_name $site $gain] }
     }
-    if {$source eq ""} { error "eco: no register matching $pattern has a leaf free for $name" }
+    if {$best eq ""} { error "eco: no free site within budget beside a leaf for $name" }
+    lassign $best - leaf_name site gain
+    lassign $site x y orient
+    dict set leaf_added $leaf_name $gain
+    dict set first_leaf $name $leaf_name
+    take_site $x $y $width
+    dict set sites $name [list $x $y]
+    $flop setOrient $orient
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+}
+legalize
 
-    set leaf [[$source findITerm CLK] getNet]
-    dict incr leaf_added [$leaf getName]
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            error "eco: the leaf of [$source getName] is a clock-gate output"
-        }
-        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} { error "eco: the leaf of [$source getName] is a memory clock" }
+set leaf_of {}
+set clock_of {}
+set shifted 0
+foreach flop $new_flops {
+    set name [$flop getName]
+    dict set held $name 1
+    if {[$flop getLocation] ne [dict get $sites $name]} { incr shifted }
+    dict set place $name [centre $flop]
+    foreach {new source clock home} $clock_sources {
+        if {[string match $new $name]} break
     }
+    set leaf_name [dict get $first_leaf $name]
+    set leaf [$block findNet $leaf_name]
+    set near ""
+    foreach sink [dict get $leaves $leaf_name] {
+        if {$near eq "" || [distance [centre $flop] [centre $sink]] < [distance [centre $flop] [centre $near]]} { set near $sink }
+    }
+    dict set leaf_of $name $near
+    dict set clock_of $name $clock
     [$flop findITerm CLK] connect $leaf
-    [$flop findITerm SE] connect [[$source findITerm SE] getNet]
-    dict set changed_nets [$leaf getName] $leaf
-    dict lappend leaders [$source getName] $flop
+    dict set changed_nets $leaf_name $leaf
+}
+puts "eco: $shifted of [llength $new_flops] registers moved from their free sites by legalization"
+
+# scan
+# a new register enters a chain of its own clock between the two neighbours nearest to it, so that its scan
+# input comes from a register nearby and its output drives no long scan wire. A release register drives it through a buffer beside that register,
+# so that the release net gains one short branch and the new net behind it can take hold repair.
+set scan_reach {}
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set chain_file [open $start_chains]
+set chains {}
+foreach line [split [string trim [read $chain_file]] \n] {
+    lassign $line - chain clock length
+    set names [lrange $line 4 end]
+    if {[llength $names] != $length} { error "eco: chain $chain lists [llength $names] registers, not $length" }
+    set insts {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "eco: chain $chain names $name, which is not in the database" }
+        lappend insts $inst
+    }
+    dict set chains $chain [list $clock $insts [lmap inst $insts { centre $inst }]]
+}
+close $chain_file
+
+proc output_net {flop pin suffix} {
+    global block changed_nets
+    set iterm [$flop findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[string map {\\[ _ \\] _ $ _} [$flop getName]]_$suffix"]
+        $iterm connect $net
+    }
+    dict set changed_nets [$net getName] $net
+    return $net
 }
 
-set stitched 0
-set record [open $build_dir/5_scan_chains.txt w]
-foreach line $chain_lines {
-    lassign $line - chain clock length
-    set order {}
-    foreach name [lrange $line 4 end] {
-        if {[dict exists $leaders $name]} {
-            set source [$block findInst $name]
-            set input [$source findITerm SI]
-            set net [$input getNet]
-            dict set changed_nets [$net getName] $net
-            foreach flop [dict get $leaders $name] {
-                [$flop findITerm SI] connect $net
-                set net [[$flop findITerm QN] getNet]
-                if {$net eq "NULL"} {
-                    set net [odb::dbNet_create $block "[string map {\\[ _ \\] _ $ _} [$flop getName]]_scan"]
-                    [$flop findITerm QN] connect $net
-                }
-                dict set changed_nets [$net getName] $net
-                lappend order [$flop getName]
-                incr stitched
-            }
-            $input disconnect
-            $input connect $net
+set scan_buffers 0
+foreach flop [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $new_flops] {
+    set name [$flop getName]
+    set clock [dict get $clock_of $name]
+    set at [dict get $place $name]
+    set best ""
+    dict for {chain entry} $chains {
+        lassign $entry chain_clock order places
+        if {$chain_clock ne $clock} continue
+        for {set i 0} {$i < [llength $order] - 1} {incr i} {
+            set a [lindex $places $i]
+            set b [lindex $places $i+1]
+            set cost [expr {[distance $a $at] + [distance $at $b]}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $chain $i] }
         }
-        lappend order $name
     }
-    puts $record "chain $chain $clock [llength $order] $order"
+    if {$best eq ""} { error "eco: no chain of $clock for $name" }
+    lassign $best - chain i
+    lassign [dict get $chains $chain] chain_clock order places
+    set previous [lindex $order $i]
+    set next [lindex $order $i+1]
+
+    set input [$next findITerm SI]
+    set net [$input getNet]
+    dict set changed_nets [$net getName] $net
+    if {![is_new $previous]} {
+        set buffer [odb::dbInst_create $block $buffer_master "eco1_scan_buffer$scan_buffers"]
+        set buffered [odb::dbNet_create $block "eco1_scan_buffer${scan_buffers}_y"]
+        incr scan_buffers
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        lappend new_insts $buffer
+        dict set new_names [$buffer getName] 1
+        dict set place [$buffer getName] [where $previous]
+        dict set changed_nets [$buffered getName] $buffered
+        set net $buffered
+        lappend scan_reach [expr {[distance [where $previous] $at] / double($dbu)}]
+    }
+    [$flop findITerm SI] connect $net
+    $input disconnect
+    $input connect [output_net $flop QN scan]
+    set enable [[[expr {[is_new $previous] ? $next : $previous}] findITerm SE] getNet]
+    [$flop findITerm SE] connect $enable
+    dict set changed_nets [$enable getName] $enable
+    dict set chains $chain [list $chain_clock [linsert $order $i+1 $flop] [linsert $places $i+1 $at]]
+}
+
+set record [open $build_dir/5_scan_chains.txt w]
+set stitched 0
+dict for {chain entry} $chains {
+    lassign $entry clock order
+    set names [lmap inst $order { $inst getName }]
+    puts $record "chain $chain $clock [llength $names] $names"
+    incr stitched [llength [lmap inst $order { if {[is_new $inst]} { set inst } else continue }]]
 }
 close $record
 if {$stitched != [llength $new_flops]} { error "eco: $stitched of [llength $new_flops] new registers stitched" }
-puts "eco: $stitched registers on [dict size $leaf_added] clock leaves, stitched ahead of their clock sources"
+puts "eco: $stitched registers on [dict size $leaf_added] clock leaves, stitched between near neighbours"
+puts [format "eco: %d scan buffers beside release registers, reaching %.1f um at most" $scan_buffers [tcl::mathfunc::max 0 {*}$scan_reach]]
 
-# nothing of the release moves
-proc legalize {} {
-    global block start_status start_places
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_status [$inst getName]] && [$inst isPlaced]} { $inst setPlacementStatus LOCKED }
+# taps
+# every release net that feeds new cells, other than a clock leaf or a scan input, feeds them through one new buffer
+set swap_pins {}
+foreach record $records {
+    lassign $record kind name pin reference
+    if {$kind eq "pin" && [string match d:* $reference]} { dict set swap_pins $name/$pin 1 }
+}
+set taps {}
+dict for {net_name net} $changed_nets {
+    if {![dict exists $start_nets $net_name]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![is_new $inst] || [$iterm isOutputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {CLK SI} && [lsearch -exact $new_flops $inst] >= 0} continue
+        if {[dict exists $swap_pins [$inst getName]/$pin]} continue
+        if {[$inst getMaster] eq $buffer_master && [string match eco1_scan_buffer* [$inst getName]]} continue
+        lappend loads $iterm
     }
-    detailed_placement
-    set moved 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $start_status $name]} continue
-        $inst setPlacementStatus [dict get $start_status $name]
-        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_places $name]} { incr moved }
+    if {[llength $loads] == 0} continue
+    set tap [odb::dbInst_create $block $buffer_master "eco1_tap[dict size $taps]"]
+    set tapped [odb::dbNet_create $block "eco1_tap[dict size $taps]_y"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tapped
     }
-    if {$moved > 0} { error "eco: $moved release cells moved" }
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tapped
+    lappend new_insts $tap
+    dict set new_names [$tap getName] 1
+    dict set changed_nets [$tapped getName] $tapped
+    dict set taps [$tap getName] [list $tap $net]
+}
+puts "eco: [dict size $taps] release nets feed new cells through a buffer of their own"
+
+# the gate put ahead of a rewired register stands beside the release cell that drove that register, so that the
+# release net gets shorter and the wire to the register is new
+set fixed {}
+foreach flop $new_flops { dict set fixed [$flop getName] 1 }
+foreach rewire $rewires {
+    lassign $rewire name pin net
+    set gate ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq ""} { error "eco: no gate drives the new input of $name" }
+    set driver ""
+    foreach iterm [$gate getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isOutputSignal] || $input eq "NULL" || ![dict exists $start_nets [$input getName]]} continue
+        foreach other [$input getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+    }
+    if {$driver eq ""} { error "eco: the gate ahead of $name meets no release driver" }
+    dict set place [$gate getName] [centre $driver]
+    dict set fixed [$gate getName] 1
+}
+foreach buffer [lsearch -all -inline -glob [dict keys $new_names] eco1_scan_buffer*] { dict set fixed $buffer 1 }
+
+# a tap stands at the pin of its release net nearest its loads, and the gates settle between what they meet
+proc place_taps {} {
+    global taps place
+    dict for {name entry} $taps {
+        lassign $entry tap net
+        set loads [lmap iterm [[[$tap findITerm Y] getNet] getITerms] { if {[$iterm getInst] ne $tap} { where [$iterm getInst] } else continue }]
+        set loads [lsearch -all -inline -not -exact $loads ""]
+        if {[llength $loads] == 0} { error "eco: the loads of $name have no place" }
+        set mean [list [expr {[tcl::mathop::+ {*}[lmap at $loads { lindex $at 0 }]] / [llength $loads]}] \
+                       [expr {[tcl::mathop::+ {*}[lmap at $loads { lindex $at 1 }]] / [llength $loads]}]]
+        set best ""
+        foreach iterm [$net getITerms] {
+            if {[is_new [$iterm getInst]]} continue
+            set at [centre [$iterm getInst]]
+            if {$best eq "" || [distance $at $mean] < [distance $best $mean]} { set best $at }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                set at [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                if {$best eq "" || [distance $at $mean] < [distance $best $mean]} { set best $at }
+            }
+        }
+        dict set place $name $best
+    }
+}
+set movable [lmap inst $new_insts { if {![dict exists $fixed [$inst getName]] && ![dict exists $taps [$inst getName]]} { set inst } else continue }]
+for {set outer 0} {$outer < 3} {incr outer} {
+    place_taps
+    for {set round 0} {$round < 30} {incr round} {
+        set found {}
+        foreach inst $movable {
+            set at [pull $inst]
+            if {$at ne ""} { lappend found [$inst getName] $at }
+        }
+        set place [dict merge $place $found]
+    }
+}
+
+foreach inst $new_insts {
+    if {[lsearch -exact $new_flops $inst] >= 0} continue
+    if {![dict exists $place [$inst getName]]} { error "eco: no place for [$inst getName]" }
+    lassign [dict get $place [$inst getName]] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
 }
 
 # routing of the changed nets
@@ -334,6 +665,37 @@ proc route_changed {stage} {
 legalize
 route_changed first
 
+# a path through a new cell keeps a tenth of the period at SS, with some margin for the sign-off's extraction: the
+# new gates on a path short of it take the next faster Vt of the same cell, which keeps their footprint and wires
+set new_path_slack 90
+proc speed_up_new_paths {} {
+    global block start_status new_path_slack
+    for {set round 0} {$round < 6} {incr round} {
+        set swaps {}
+        set short 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $new_path_slack] {
+            set new_cells {}
+            foreach point [get_property $path_end points] {
+                set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
+                if {$inst eq "NULL" || [dict exists $start_status [$inst getName]]} continue
+                lappend new_cells $inst
+            }
+            if {[llength $new_cells] == 0} continue
+            incr short
+            foreach inst $new_cells {
+                set master [[$inst getMaster] getName]
+                if {[[$inst getMaster] isSequential]} continue
+                if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
+                    dict set swaps [$inst getName] $base[dict get {R L L SL} $vt]
+                }
+            }
+        }
+        puts "eco: round $round, $short paths through new cells under $new_path_slack ps, [dict size $swaps] cells to a faster Vt"
+        if {[dict size $swaps] == 0} break
+        dict for {name master} $swaps { [$block findInst $name] swapMaster [[ord::get_db] findMaster $master] }
+    }
+}
+
 # repair of the new nets on extracted wires
 # every release cell and net is held, so the repair buffers and sizes only what the patch added
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
@@ -346,6 +708,7 @@ foreach net [$block getNets] {
 }
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
+speed_up_new_paths
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
