@@ -13,7 +13,7 @@ include flow/views.mk
 
 # what CI runs, the patched copy of release 1.1 included
 test: model-test bench eco-model-test eco-bench place early check-floorplan route-check layout-check scan-shift equivalence \
-	wrap-proof eco-layout route-check-eco1 check-routed-eco1 scan-shift-eco1 equivalence-eco1 eco-goal-check
+	wrap-proof eco-layout eco-nets route-check-eco1 check-routed-eco1 scan-shift-eco1 equivalence-eco1 eco-goal-check
 
 model-test:
 	python3 -m pytest -q model

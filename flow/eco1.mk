@@ -9,9 +9,9 @@ ECO_TREE_DIRS := rtl model tb doc tests
 ECO_SOURCES := $(shell find $(ECO_TREE_DIRS) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*') design.json
 
 .PHONY: picture-routed-eco1 eco1 eco-tree eco-synth eco-patch eco-layout eco-gds eco-model-test eco-bench eco-goal-check \
-	check-routed-eco1 own-checks-eco1
+	check-routed-eco1 own-checks-eco1 eco-nets eco-registers eco-release-goals
 
-eco1: eco-layout eco-gds
+eco1: eco-layout eco-nets eco-registers eco-gds
 
 # the stamp of a step whose inputs include files of the patched copy, which exist only once it is made
 define tree_stamp
@@ -71,6 +71,27 @@ $(ECO_FLOW_DIR)/6_final.odb: $(ECO_FLOW_DIR)/6_final.sum
 	FLOW_BUILD=$(ECO_FLOW_DIR) ECO_START=$(FLOW_DIR)/6_final.odb ECO_PATCH=$(ECO_DIR)/patch/patch.txt \
 		ECO_CHAINS=$(FLOW_DIR)/5_scan_chains.txt $(RUN_ROUTER) flow/eco_predictions.tcl > $(ECO_FLOW_DIR)/6_final.log 2>&1
 
+# every release net that gained a pin, its capacitance and slew at SS before and after on extracted wires; fails
+# where one gained more than 2 fF
+NET_FIGURES = NET_FIGURES_DB=$(1) NET_FIGURES_OUT=$(2) $(RUN_ROUTER) scripts/net_figures.tcl > $(2:.tsv=.log) 2>&1
+$(FLOW_DIR)/nets_ss.sum: $(FLOW_DIR)/6_final.odb scripts/net_figures.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/nets_ss.tsv: $(FLOW_DIR)/nets_ss.sum
+	$(call NET_FIGURES,$(FLOW_DIR)/6_final.odb,$@)
+$(ECO_FLOW_DIR)/nets_ss.sum: $(ECO_FLOW_DIR)/6_final.odb scripts/net_figures.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(ECO_FLOW_DIR)/nets_ss.tsv: $(ECO_FLOW_DIR)/nets_ss.sum
+	$(call NET_FIGURES,$(ECO_FLOW_DIR)/6_final.odb,$@)
+eco-nets: $(FLOW_DIR)/nets_ss.tsv $(ECO_FLOW_DIR)/nets_ss.tsv scripts/eco_nets.py
+	set -o pipefail; python3 scripts/eco_nets.py $(FLOW_DIR)/nets_ss.tsv $(ECO_FLOW_DIR)/nets_ss.tsv | tee $(ECO_FLOW_DIR)/eco_nets.txt \
+		| sed -n '1,3p;$$p'
+
+# where the new registers stand: distance to their leaf's release registers and to their scan neighbours
+eco-registers: $(ECO_FLOW_DIR)/6_final.odb $(ECO_DIR)/patch/patch.txt scripts/eco_registers.tcl
+	set -o pipefail; ECO_DB=$(ECO_FLOW_DIR)/6_final.odb ECO_PATCH=$(ECO_DIR)/patch/patch.txt ECO_CHAINS=$(ECO_FLOW_DIR)/5_scan_chains.txt \
+		$(RUN_ROUTER) scripts/eco_registers.tcl 2>&1 | grep -v '^read ' > $(ECO_FLOW_DIR)/eco_registers.txt
+	@tail -1 $(ECO_FLOW_DIR)/eco_registers.txt
+
 eco-gds: $(ECO_FLOW_DIR)/6_final.gds
 $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb flow/gds.py
 	python3 flow/gds.py $(ECO_FLOW_DIR)/6_final.def $@ > $(ECO_FLOW_DIR)/6_gds.log 2>&1
@@ -96,8 +117,12 @@ eco-goal-check: $(ECO_DIR)/patch/difference.txt $(ECO_DIR)/patch/patch.txt $(ECO
 		$(ECO_CONFIG) $(ECO_DIR)/patch/patch.txt
 	@echo "eco-goal-check: PASS"
 
+# the goals that follow release 1.0's figures, against the sign-off run of release 1.0 in the same build
+eco-release-goals: $(ECO_CONFIG) scripts/eco_goals.py
+	python3 scripts/eco_goals.py $(ECO_CONFIG) build/signoff/chp/report.json
+
 own-checks-eco1: scan-shift-eco1 reset-check-eco1 check-routed-eco1 route-check-eco1 clock-report-eco1 equivalence-eco1 \
-	wrap-proof eco-goal-check
+	wrap-proof eco-goal-check eco-release-goals eco-nets eco-registers
 
 # the routed block of release 1.1, drawn by OpenROAD from the ECO's DEF (doc/chp_routed.png)
 picture-routed-eco1: $(ECO_FLOW_DIR)/6_final.odb

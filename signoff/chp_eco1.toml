@@ -164,6 +164,69 @@ max = 1946
 figure = "cells_moved"
 max = 0
 
+# release 1.0 (run chp of the same build) within the tolerances of the plan, Release 1.1.1: the worst path of each
+# mode and corner within 2 ps, the clock slew within 5 ps, the clock and port skew within 2 ps. The bounds are typed
+# in from that run, so make eco-release-goals holds them to the figures of build/signoff/chp.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.013494
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min = 0.120648
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.140386
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.544158
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min = 0.628938
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 0.674590
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.016689
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.008099
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.004415
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.016689
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.008099
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.004415
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 32.682001
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.033470
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.015069
+
 # the new logic of release 1.1, each fault planted in the patched copy, where the bench must catch it
 [[fault]]
 name = "predictions_not_cleared"
