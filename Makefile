@@ -36,14 +36,14 @@ build/views/%.lib: scripts/macro_power_views.py
 	python3 scripts/macro_power_views.py build/views $(PDK_LIB)/$*.lib
 
 # the whole sign-off of release 1.0 on its routed GDS after the project's own checks, then the same for the ECO
-# of release 1.1 on that database, then the hand-off views of both releases, each with its own drop run, and what
+# of release 1.1.1 on that database, then the hand-off views of both releases, each with its own drop run, and what
 # changed between them
 signoff: views gds own-checks
 	signoff run $(CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/chp
 	$(MAKE) eco1 own-checks-eco1
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/chp-eco1
 	$(MAKE) -j 3 handoff RELEASE=1.0 IR_RUN=build/signoff/chp
-	$(MAKE) -j 3 handoff RELEASE=1.1 IR_RUN=build/signoff/chp-eco1
+	$(MAKE) -j 3 handoff RELEASE=1.1.1 IR_RUN=build/signoff/chp-eco1
 	$(MAKE) compare-views
 
 # what the sign-off does not measure: scan shift, the four-state reset, the floorplan, Vt and scan targets

@@ -55,8 +55,8 @@ For the chip, the changes are these:
 
 The other chains keep their lengths (980 or 981). The longest chain loads in about 10.0 us at 100 MHz.
 
-``make signoff`` builds the views of release 1.1 into build/handoff, and those of release 1.0 into build/handoff-1.0
-(``make handoff RELEASE=1.0`` builds them alone).
+``make signoff`` builds the views of release 1.1.1, which replaces release 1.1, into build/handoff, and those of
+release 1.0 into build/handoff-1.0 (``make handoff RELEASE=1.0`` builds them alone).
 
 Release 1.1 views
 -----------------
@@ -747,9 +747,9 @@ missing file is reported. Logs, the release comparison and the work folder are l
 Release comparison
 ------------------
 
-``make compare-views`` compares the views of release 1.1 in build/handoff with those of release 1.0 in
+``make compare-views`` compares the views of release 1.1.1 in build/handoff with those of release 1.0 in
 build/handoff-1.0 and writes its report to build/compare_views.txt. The target fails when a view that release
-1.1 must keep differs, or when a file is missing or cannot be read.
+1.1.1 must keep differs, or when a file is missing or cannot be read.
 
 .. list-table::
    :header-rows: 1

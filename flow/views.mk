@@ -1,6 +1,6 @@
-# release 1.1 is the ECO database, release 1.0 the frozen one (make handoff RELEASE=1.0)
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.1)
+# release 1.1.1 is the ECO database, release 1.0 the frozen one (make handoff RELEASE=1.0)
+RELEASE ?= 1.1.1
+ifeq ($(RELEASE),1.1.1)
 HANDOFF_DIR := build/handoff
 HANDOFF_FLOW := $(ECO_FLOW_DIR)
 HANDOFF_SYNTH := $(ECO_SYNTH_DIR)
@@ -13,7 +13,7 @@ HANDOFF_SYNTH := $(SYNTH_DIR)
 HANDOFF_CONFIG := $(CONFIG)
 HANDOFF_VARS = $(SIGNOFF_VARS)
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0 or 1.1.1, not $(RELEASE))
 endif
 
 VIEW_CORNERS := ss tt ff

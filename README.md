@@ -119,8 +119,8 @@ four-state reset check, the floorplan, Vt and scan checks on the placed and rout
 the whole sign-off of release 1.0 (chp), then builds the ECO of release 1.1, runs the same own checks on it with
 its equivalence proof and the wrap proof, and runs the whole sign-off of release 1.1 (chp-eco1). It then writes the
 hand-off views of both releases, each with the drop map of its own sign-off run, into build/handoff-1.0 and
-build/handoff (release 1.1), and compares them (`make signoff SIGNOFF_FLAGS=--record` rewrites runs/signoff.csv for
-both runs). It is not part of CI. `make handoff` alone builds the views of release 1.1 with a power and drop run of
+build/handoff (release 1.1.1, which replaces 1.1 there), and compares them (`make signoff SIGNOFF_FLAGS=--record`
+rewrites runs/signoff.csv for both runs). It is not part of CI. `make handoff` alone builds the views of release 1.1.1 with a power and drop run of
 its own, and `make handoff RELEASE=1.0` those of release 1.0. build/ is a plain folder in a clone; it may be a link
 to a larger disk.
 
