@@ -631,6 +631,20 @@ The SRAMs are not on the chains.
 A synchronizer's stages stay together in one chain, so the chains on clk differ by a few flops. The exact length of
 each chain is written by the build and is not recorded in a run.
 
+The hand-off gives each chain in chp_scan_chains.txt, in the order in which the test patterns shift. Each chain
+starts with a header line, ``chain N SCAN_IN SCAN_OUT CLOCK LENGTH`` (for example ``chain 8 scan_in[8] scan_out[8]
+clk 984``), followed by its registers, one a line and indented by two spaces. The first register takes its scan
+input from SCAN_IN, and the last one drives SCAN_OUT. Register names are those of chp.v without the escape. Each
+register shifts out through QN, and the buffers and inverters between registers stand in chp.v only, so the
+polarity along a chain is taken from the netlist.
+
+The description is written from the chain file of the stage that stitched the chains last: the clock tree stage of
+release 1.0, or the ECO stage of release 1.1.1, which stitches its new registers into the release chains. The view
+checks then follow the netlist chp.v of the same release from each scan_in port to its scan_out port, through SI
+and QN and through buffers and inverters, and fail when the order, the length, a port or the clock of any chain
+differs from the description, or when a scan register is on no chain. The clock is traced from each register's
+clock pin through the tree and its clock gates to a port.
+
 scan_en is held at 1 while shifting and at 0 in functional operation. It is the scan enable of all flops and the
 test enable of all clock gates, so the gates are open while shifting. Both clocks shift at 100 MHz, and the tester
 has 3 ns of each 10 ns cycle outside the block at scan_in and at scan_out. Only shifting is timed as a mode. Capture
@@ -687,6 +701,9 @@ the routed block's die and against the routed block's timing, and writes the man
    * - clock_CORNER.txt
      - clock arrival and skew of each clock's registers, SRAM clock pins and their lead, and port registers
      - SS, FF
+   * - chp_scan_chains.txt
+     - scan chains in shift order with their ports, clock and length (Scan)
+     -
    * - model_timing.txt
      - the timing models against the routed block, port group by port group
      - func and shift, SS, TT, FF
@@ -700,9 +717,9 @@ the routed block's die and against the routed block's timing, and writes the man
      - every view with its corner, mode, size, sha256 and commit
      -
 
-Beside the views the folder holds the session logs and the three check logs (check.log, check_gds.log and
-check_manifest.log), and a work folder with the port timing of each view and each constraint file as the timer read
-it back. None of these is a view.
+Beside the views the folder holds the session logs and the four check logs (check.log, check_gds.log,
+check_scan.log and check_manifest.log), and a work folder with the port timing of each view and each constraint
+file as the timer read it back. None of these is a view.
 
 View checks
 -----------
@@ -728,6 +745,9 @@ View checks
      - each file reads alone as described under Integration constraints
    * - model against the routed block
      - within 2 ps in every port group, as described under Model against the routed block
+   * - scan chains
+     - chp_scan_chains.txt gives each chain of chp.v with its ports, clock, length and register order, as described
+       under Scan
    * - drop table, map and feed points
      - one readable row per rail, a PNG picture, and feed points for both rails
    * - manifest

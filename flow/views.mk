@@ -34,7 +34,7 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/,chp.gds chp.lef chp.v chp_lvs.v) \
 	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/chp_shift_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/chp_$(mode)_$(corner).sdc)) \
 	$(HANDOFF_DIR)/model_timing.txt $(HANDOFF_DIR)/ir_map.png $(HANDOFF_DIR)/ir_drop.csv $(HANDOFF_DIR)/bumps.toml \
-	$(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
+	$(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt) $(HANDOFF_DIR)/chp_scan_chains.txt
 
 .PHONY: handoff compare-views clock-report clock-report-eco1
 
@@ -42,6 +42,7 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/,chp.gds chp.lef chp.v chp_lvs.v) \
 handoff: $(HANDOFF) $(SDC_READS)
 	set -o pipefail; tclsh scripts/check_views.tcl $(HANDOFF_DIR) $(HANDOFF_FLOW)/6_final.def | tee $(HANDOFF_DIR)/check.log
 	set -o pipefail; python3 scripts/check_gds.py $(HANDOFF_DIR)/chp.gds $(HANDOFF_FLOW)/6_final.def $(HANDOFF_DIR)/chp.lef | tee $(HANDOFF_DIR)/check_gds.log
+	set -o pipefail; python3 scripts/scan_chains.py check $(HANDOFF_DIR)/chp_scan_chains.txt $(HANDOFF_DIR)/chp.v | tee $(HANDOFF_DIR)/check_scan.log
 	python3 scripts/manifest.py write $(HANDOFF_DIR)
 	set -o pipefail; python3 scripts/manifest.py check $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/check_manifest.log
 
@@ -51,6 +52,13 @@ COMPARE_TOLERANCE_PS := 0.5
 compare-views:
 	set -o pipefail; python3 scripts/compare_views.py build/handoff-1.0 build/handoff --tolerance-ps $(COMPARE_TOLERANCE_PS) \
 		| tee build/compare_views.txt
+
+# scan chains in shift order, from the stage that last stitched them
+# the ECO stage writes its chain file with its database.
+$(ECO_FLOW_DIR)/5_scan_chains.txt: $(ECO_FLOW_DIR)/6_final.odb
+$(HANDOFF_DIR)/chp_scan_chains.txt: $(HANDOFF_FLOW)/5_scan_chains.txt scripts/scan_chains.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/scan_chains.py write $< $@
 
 # the signed-off layout as it stands
 $(HANDOFF_DIR)/chp.gds: $(HANDOFF_FLOW)/6_final.gds

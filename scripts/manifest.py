@@ -21,6 +21,7 @@ kinds = [
     (r"chp_(?P<mode>shift)_(?P<corner>ss|tt|ff)\.lib", "timing model"),
     (r"chp_(?P<mode>func|shift)_(?P<corner>ss|tt|ff)\.sdc", "integration constraints"),
     (r"clock_(?P<corner>ss|tt|ff)\.txt", "clock tree report"),
+    (r"chp_scan_chains\.txt", "scan chain description"),
     (r"model_timing\.txt", "timing model against the routed block"),
     (r"ir_map\.png", "static drop map"),
     (r"ir_drop\.csv", "static drop table"),
