@@ -44,6 +44,7 @@ signoff: views gds own-checks
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/chp-eco1
 	$(MAKE) -j 3 handoff RELEASE=1.0 IR_RUN=build/signoff/chp
 	$(MAKE) -j 3 handoff RELEASE=1.1.1 IR_RUN=build/signoff/chp-eco1
+	$(MAKE) chain-changes
 	$(MAKE) compare-views
 
 # what the sign-off does not measure: scan shift, the four-state reset, the floorplan, Vt and scan targets

@@ -55,6 +55,12 @@ For the chip, the changes are these:
 
 The other chains keep their lengths (980 or 981). The longest chain loads in about 10.0 us at 100 MHz.
 
+Each new register is stitched in right ahead of a release register on its clock leaf, so the release registers keep
+their order and the new ones stand in short runs between them. ``make chain-changes`` lists these runs chain by
+chain, with their positions in shift order and the registers on either side, from the chp_scan_chains.txt of both
+hand-offs into build/chain_changes.txt. The chip's test patterns must be generated again for chains 8, 9, 11 and
+15.
+
 ``make signoff`` builds the views of release 1.1.1, which replaces release 1.1, into build/handoff, and those of
 release 1.0 into build/handoff-1.0 (``make handoff RELEASE=1.0`` builds them alone).
 

@@ -36,7 +36,7 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/,chp.gds chp.lef chp.v chp_lvs.v) \
 	$(HANDOFF_DIR)/model_timing.txt $(HANDOFF_DIR)/ir_map.png $(HANDOFF_DIR)/ir_drop.csv $(HANDOFF_DIR)/bumps.toml \
 	$(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt) $(HANDOFF_DIR)/chp_scan_chains.txt
 
-.PHONY: handoff compare-views clock-report clock-report-eco1
+.PHONY: handoff compare-views chain-changes clock-report clock-report-eco1
 
 # views for chip integration, checked against each other and against the die
 handoff: $(HANDOFF) $(SDC_READS)
@@ -52,6 +52,11 @@ COMPARE_TOLERANCE_PS := 0.5
 compare-views:
 	set -o pipefail; python3 scripts/compare_views.py build/handoff-1.0 build/handoff --tolerance-ps $(COMPARE_TOLERANCE_PS) \
 		| tee build/compare_views.txt
+
+# scan chain changes since release 1.0, for the integration notes
+chain-changes:
+	set -o pipefail; python3 scripts/chain_changes.py build/handoff-1.0/chp_scan_chains.txt build/handoff/chp_scan_chains.txt \
+		| tee build/chain_changes.txt
 
 # scan chains in shift order, from the stage that last stitched them
 # the ECO stage writes its chain file with its database.
