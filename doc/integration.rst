@@ -80,28 +80,39 @@ at most, and the drop table by 0.01 mV at most.
    * - port group, func SS
      - release 1.0 slack (ps)
      - release 1.1 slack (ps)
-     - worst path, where traced
+     - worst path of release 1.1, and what the ECO changed on it
    * - egress_out setup
      - 23.9
      - 12.2
-     - m_axis_tdata[22], whose register's output now also drives a longer scan wire to a new register
-       (the README, Open points)
+     - rst_n to m_axis_tvalid (core_reset alike). The AND that sets the new handover register u_egress.last_taken
+       reads m_axis_tvalid, and loads its gate with 8.5 fF instead of 1.8 fF.
    * - egress_ready setup
      - 54.1
      - 32.3
-     - not traced
+     - m_axis_tready to u_egress.count[1]. The same AND reads m_axis_tready behind its input buffer, whose load
+       grew from 0.6 fF to 8.1 fF.
    * - register_reset setup
      - 857.4
      - 820.8
-     - not traced
+     - hresetn to hrdata[8], through the OR ahead of that register (42 ps). The input buffer of hresetn drives
+       seven loads instead of four.
    * - register_out setup
      - 998.6
      - 968.6
-     - not traced
+     - hreadyout's register to hreadyout. The read select of the OR term reads that register, whose output slew
+       grew from 37 ps to 62 ps.
+   * - register_in setup
+     - 877.1
+     - 871.8
+     - hwdata[15] to mu[2], the same path with no new cell or load on it. The path is referred to the mean clock
+       arrival of hclk, which the new registers on its leaves moved by 1.6 ps, and its input buffer gained 0.5 fF
+       of wire.
    * - scan_out setup
      - 149.2
      - 138.8
-     - not traced
+     - u_history.capture[833] to scan_out[1], the same path. The constraints take the register nearest the mean
+       clock arrival of clk as the reference, and the register chosen changed, which cut the clock reconvergence
+       credit from 23.5 ps to 14.4 ps. The model, which takes no such credit, moved by 0.7 ps.
 
 Each group still meets its budget, and the models match the routed block within 2 ps in all 120 compared groups for
 both releases.
@@ -775,7 +786,8 @@ Release comparison
 
 ``make compare-views`` compares the views of release 1.1.1 in build/handoff with those of release 1.0 in
 build/handoff-1.0 and writes its report to build/compare_views.txt. The target fails when a view that release
-1.1.1 must keep differs, or when a file is missing or cannot be read.
+1.1.1 must keep differs, when a port group's slack moves beyond its limit, or when a file is missing or cannot be
+read.
 
 .. list-table::
    :header-rows: 1
@@ -796,6 +808,10 @@ build/handoff-1.0 and writes its report to build/compare_views.txt. The target f
      - each timing group, matched by pin, related pin, timing type, timing sense and sdf_cond, and the largest
        change of any of its table entries in ps
      - lists added and removed groups, and those that changed by more than 0.5 ps
+   * - model_timing.txt
+     - the model's worst setup and hold slack of each port group, in both modes and at each corner
+     - fails on a move of more than 2 ps, unless the group is listed, and gives the worst path of the routed block
+       beside each move
    * - chp_MODE_CORNER.sdc
      - every line but comments and blank lines
      - lists the changed lines
@@ -805,6 +821,16 @@ build/handoff-1.0 and writes its report to build/compare_views.txt. The target f
    * - clock_CORNER.txt
      - mean and largest insertion delay and skew of each clock, SRAM, lead and port line
      - lists both figures
+
+A port group may be listed only for logic of the ECO that its worst paths pass or load, and each listed group
+carries its reason in scripts/compare_views.py. The report prints that reason beside the group's moves, so a listed
+loss stays in view. The groups listed for release 1.1.1 are those whose paths in release 1.1 pass or load the
+handover register's AND (egress_ready, egress_out, core_reset) or the OR term ahead of the hrdata registers with its
+read select (register_reset, register_out), as traced under Release 1.1 views. register_in is not listed, since its
+worst paths pass no new cell and no new load, and on the views of release 1.1 it fails by up to 5.3 ps (setup at SS).
+Only the model's slack is judged. The sign-off's slack of a port group also follows the register that the
+constraints take as the clock's mean arrival, and the clock reconvergence credit shared with it, so it can move with
+no change on the path (scan_out setup).
 
 The sdf_cond is part of the match because each model holds an early and a late group for one arc that differ only
 in it. Tables are compared entry by entry, and a table whose breakpoints moved is marked beside its change, since

@@ -48,10 +48,12 @@ handoff: $(HANDOFF) $(SDC_READS)
 
 # what changed in the views since release 1.0, each release from its own folder
 # the report is not a view, so it stays beside the hand-off folders rather than in one.
+# a port group of the models whose slack moves by more than COMPARE_SLACK_PS fails, unless the script lists it
 COMPARE_TOLERANCE_PS := 0.5
+COMPARE_SLACK_PS := 2
 compare-views:
 	set -o pipefail; python3 scripts/compare_views.py build/handoff-1.0 build/handoff --tolerance-ps $(COMPARE_TOLERANCE_PS) \
-		| tee build/compare_views.txt
+		--slack-limit-ps $(COMPARE_SLACK_PS) | tee build/compare_views.txt
 
 # scan chain changes since release 1.0, for the integration notes
 chain-changes:

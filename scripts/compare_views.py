@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Compare the hand-off views of two releases of chp.
 
-usage: compare_views.py OLD_DIR NEW_DIR [--tolerance-ps 0.5]
+usage: compare_views.py OLD_DIR NEW_DIR [--tolerance-ps 0.5] [--slack-limit-ps 2]
 """
 
 import argparse
@@ -503,6 +503,75 @@ def compare_drop(old_dir, new_dir):
     return True, table(rows, indent="")
 
 
+# port group slack of the timing models
+
+# groups whose slack may move between the releases, each for the ECO logic that its worst paths pass or load
+LISTED_GROUPS = {
+    "egress_ready": "The new handover register u_egress.last_taken is set through an AND of m_axis_tvalid, m_axis_tlast "
+                    "and m_axis_tready, which loads the input buffer of m_axis_tready ahead of every path of the group.",
+    "egress_out": "The handover AND also reads m_axis_tvalid and m_axis_tlast on the nets that feed their output "
+                  "buffers, so the worst path, rst_n to m_axis_tvalid, drives one more load.",
+    "core_reset": "rst_n leaves through the m_axis_tvalid gate that the handover AND now loads, as in egress_out.",
+    "register_reset": "hresetn enters the read select of the OR term ahead of the hrdata registers and the reset of "
+                      "the new status copies, so the worst setup path (hresetn to hrdata[8]) passes the OR and the "
+                      "port's input buffer carries three more loads.",
+    "register_out": "The read select of the OR term ahead of the hrdata registers reads the hreadyout register, whose "
+                    "output on the worst path, to hreadyout, drives one more load.",
+}
+
+
+def read_port_slack(folder):
+    slacks = {}
+    for line in read_text(folder / "model_timing.txt").splitlines():
+        words = line.split()
+        if len(words) < 7 or words[0] not in MODES:
+            continue
+        mode, corner, group, check = words[:4]
+        # the crossing rows carry no difference column, so the model's slack is the last number of three
+        slacks[(mode, corner, group, check)] = words[6]
+    if not slacks:
+        raise ViewError(f"{folder / 'model_timing.txt'}: no port group rows")
+    return slacks
+
+
+def worst_path(folder, mode, corner, group, check):
+    path = folder / "work" / f"ports_block_{mode}_{corner}.txt"
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words[:2] == [group, check] and len(words) == 5:
+                return f"{words[3]} -> {words[4]}"
+    return "-"
+
+
+def compare_port_slack(old_dir, new_dir, limit):
+    old, new = read_port_slack(old_dir), read_port_slack(new_dir)
+    rows = [("mode", "cnr", "group", "check", "old ps", "new ps", "change", "status", "worst path, new release")]
+    moved_groups = set()
+    failed = 0
+    for key in list(old) + [key for key in new if key not in old]:
+        old_value, new_value = old.get(key, "absent"), new.get(key, "absent")
+        try:
+            moved = abs(float(new_value) - float(old_value))
+            difference = f"{float(new_value) - float(old_value):+.2f}"
+        except ValueError:
+            moved, difference = (0.0, "") if old_value == new_value else (float("inf"), "")
+        if moved <= limit:
+            continue
+        group = key[2]
+        status = "listed" if group in LISTED_GROUPS else "FAIL"
+        failed += status == "FAIL"
+        if status == "listed":
+            moved_groups.add(group)
+        rows.append(key + (old_value, new_value, difference, status, worst_path(new_dir, *key)))
+    lines = [f"{len(set(old) | set(new))} port checks, {len(rows) - 1} moved by more than {limit:g} ps, "
+             f"{failed} of them outside the listed groups"]
+    if len(rows) > 1:
+        lines += table(rows, indent="  ")
+    lines += [f"listed {group}: {LISTED_GROUPS[group]}" for group in sorted(moved_groups)]
+    return not failed, lines
+
+
 # clock reports
 
 def read_clock(path):
@@ -556,6 +625,7 @@ def main():
     parser.add_argument("old_dir", type=Path)
     parser.add_argument("new_dir", type=Path)
     parser.add_argument("--tolerance-ps", type=float, default=0.5)
+    parser.add_argument("--slack-limit-ps", type=float, default=2.0)
     options = parser.parse_args()
     old_dir, new_dir, tolerance = options.old_dir, options.new_dir, options.tolerance_ps
     print(f"old {old_dir}\nnew {new_dir}\n")
@@ -566,6 +636,7 @@ def main():
         results.append(run(f"timing model {name}", compare_liberty_file, name, old_dir, new_dir, tolerance))
     for name in SDC_FILES:
         results.append(run(f"constraints {name}", compare_sdc_file, name, old_dir, new_dir))
+    results.append(run("port group slack model_timing.txt", compare_port_slack, old_dir, new_dir, options.slack_limit_ps))
     results.append(run("static drop ir_drop.csv", compare_drop, old_dir, new_dir))
 
     # a clock report that only one release has is missing from the other, so both lists are walked
