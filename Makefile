@@ -9,7 +9,7 @@ include flow/flow.mk
 include flow/eco1.mk
 include flow/views.mk
 
-.PHONY: test model-test bench early views signoff own-checks check-routed route-check route-check-eco1 layout-check wrap-proof
+.PHONY: test model-test bench early views signoff python-packages own-checks check-routed route-check route-check-eco1 layout-check wrap-proof
 
 # what CI runs, the patched copy of release 1.1 included
 test: model-test bench eco-model-test eco-bench place early check-floorplan route-check layout-check scan-shift equivalence \
@@ -38,7 +38,8 @@ build/views/%.lib: scripts/macro_power_views.py
 # the whole sign-off of release 1.0 on its routed GDS after the project's own checks, then the same for the ECO
 # of release 1.1.1 on that database, then the hand-off views of both releases, each with its own drop run, and what
 # changed between them
-signoff: views gds own-checks
+signoff: python-packages
+	$(MAKE) views gds own-checks
 	signoff run $(CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/chp
 	$(MAKE) eco1 own-checks-eco1
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/chp-eco1
@@ -46,6 +47,12 @@ signoff: views gds own-checks
 	$(MAKE) -j 3 handoff RELEASE=1.1.1 IR_RUN=build/signoff/chp-eco1
 	$(MAKE) chain-changes
 	$(MAKE) compare-views
+
+# the Python packages that the scripts of make signoff import: numpy and matplotlib for the drop maps, klayout for
+# the GDS merge and its check
+SIGNOFF_PACKAGES := numpy matplotlib klayout
+python-packages:
+	python3 scripts/python_packages.py $(SIGNOFF_PACKAGES)
 
 # what the sign-off does not measure: scan shift, the four-state reset, the floorplan, Vt and scan targets
 # placed and routed, and the clock tree's insertion delay and skew

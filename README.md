@@ -124,10 +124,12 @@ rewrites runs/signoff.csv for both runs). It is not part of CI. `make handoff` a
 its own, and `make handoff RELEASE=1.0` those of release 1.0. build/ is a plain folder in a clone; it may be a link
 to a larger disk.
 
-Needed on the machine: the ASAP7 kit and OpenROAD flow scripts ($FLOW_HOME), OpenROAD, KLayout's Python module,
-Verilator, Python 3 with pytest, numpy and matplotlib (for the drop maps), and the sign-off command `signoff`, which
-is the project's sign-off. The tool-specific parts (synthesis script, make include, router hooks, simulation and
-equivalence runners, tool versions and which tool runs each step) are in tools/.
+Needed on the machine: the ASAP7 kit and OpenROAD flow scripts ($FLOW_HOME), OpenROAD, Verilator, Python 3 with
+pytest (for `make test`), numpy, matplotlib and klayout, KLayout's Python module (for the drop maps and the GDS), and
+the sign-off command `signoff`, which is the project's sign-off. `make signoff` first checks that python3 imports
+numpy, matplotlib and klayout, and stops at once, naming the missing package, where one does not. The tool-specific
+parts (synthesis script, make include, router hooks, simulation and equivalence runners, tool versions and which tool
+runs each step) are in tools/.
 
 ## Open points
 
