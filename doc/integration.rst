@@ -810,8 +810,8 @@ read.
      - lists added and removed groups, and those that changed by more than 0.5 ps
    * - model_timing.txt
      - the model's worst setup and hold slack of each port group, in both modes and at each corner
-     - fails on a move of more than 2 ps, unless the group is listed, and gives the worst path of the routed block
-       beside each move
+     - fails on a move of more than 2 ps, unless the group and its worst path are listed, and gives the worst path
+       of the routed block beside each move
    * - chp_MODE_CORNER.sdc
      - every line but comments and blank lines
      - lists the changed lines
@@ -822,9 +822,10 @@ read.
      - mean and largest insertion delay and skew of each clock, SRAM, lead and port line
      - lists both figures
 
-A port group may be listed only for logic of the ECO that its worst paths pass or load, and each listed group
-carries its reason in scripts/compare_views.py. The report prints that reason beside the group's moves, so a listed
-loss stays in view. The groups listed for release 1.1.1 are those whose paths in release 1.1 pass or load the
+A port group may be listed only for logic of the ECO that its worst paths pass or load. Each listed group carries
+its reason and the worst paths that the reason covers (as start -> end patterns) in scripts/compare_views.py, and a
+move is excused only while the group's worst path in the routed block matches one of them. The report prints the
+reason beside the group's moves, so a listed loss stays in view. The groups listed for release 1.1.1 are those whose paths in release 1.1 pass or load the
 handover register's AND (egress_ready, egress_out, core_reset) or the OR term ahead of the hrdata registers with its
 read select (register_reset, register_out), as traced under Release 1.1 views. register_in is not listed, since its
 worst paths pass no new cell and no new load, and on the views of release 1.1 it fails by up to 5.3 ps (setup at SS).

@@ -7,6 +7,7 @@ usage: compare_views.py OLD_DIR NEW_DIR [--tolerance-ps 0.5] [--slack-limit-ps 2
 import argparse
 import csv
 import difflib
+import fnmatch
 import re
 import sys
 from collections import Counter
@@ -505,18 +506,26 @@ def compare_drop(old_dir, new_dir):
 
 # port group slack of the timing models
 
-# groups whose slack may move between the releases, each for the ECO logic that its worst paths pass or load
+# groups whose slack may move between the releases, each for the ECO logic on the worst paths that its patterns name
+# a move is excused only while the group's worst path matches one of its patterns, so a listed group whose worst path
+# turns to another port still fails.
 LISTED_GROUPS = {
-    "egress_ready": "The new handover register u_egress.last_taken is set through an AND of m_axis_tvalid, m_axis_tlast "
-                    "and m_axis_tready, which loads the input buffer of m_axis_tready ahead of every path of the group.",
-    "egress_out": "The handover AND also reads m_axis_tvalid and m_axis_tlast on the nets that feed their output "
-                  "buffers, so the worst path, rst_n to m_axis_tvalid, drives one more load.",
-    "core_reset": "rst_n leaves through the m_axis_tvalid gate that the handover AND now loads, as in egress_out.",
-    "register_reset": "hresetn enters the read select of the OR term ahead of the hrdata registers and the reset of "
-                      "the new status copies, so the worst setup path (hresetn to hrdata[8]) passes the OR and the "
-                      "port's input buffer carries three more loads.",
-    "register_out": "The read select of the OR term ahead of the hrdata registers reads the hreadyout register, whose "
-                    "output on the worst path, to hreadyout, drives one more load.",
+    "egress_ready": (["m_axis_tready -> *"],
+                     "The new handover register u_egress.last_taken is set through an AND of m_axis_tvalid, "
+                     "m_axis_tlast and m_axis_tready, which loads the input buffer of m_axis_tready ahead of every "
+                     "path of the group."),
+    "egress_out": (["* -> m_axis_tvalid", "* -> m_axis_tlast"],
+                   "The handover AND also reads m_axis_tvalid and m_axis_tlast on the nets that feed their output "
+                   "buffers, so a path to either port drives one more load."),
+    "core_reset": (["rst_n -> m_axis_tvalid", "rst_n -> m_axis_tlast"],
+                   "rst_n leaves through the m_axis_tvalid gate that the handover AND now loads, as in egress_out."),
+    "register_reset": (["hresetn -> *"],
+                       "hresetn enters the read select of the OR term ahead of the hrdata registers and the reset of "
+                       "the new status copies, so its input buffer carries three more loads on every path of the "
+                       "group, and the worst setup path (to hrdata[8]) passes the OR."),
+    "register_out": (["u_control.u_ahb_regs.hreadyout* -> hreadyout"],
+                     "The read select of the OR term ahead of the hrdata registers reads the hreadyout register, "
+                     "whose output drives one more load on the way to hreadyout."),
 }
 
 
@@ -558,17 +567,18 @@ def compare_port_slack(old_dir, new_dir, limit):
             moved, difference = (0.0, "") if old_value == new_value else (float("inf"), "")
         if moved <= limit:
             continue
-        group = key[2]
-        status = "listed" if group in LISTED_GROUPS else "FAIL"
+        group, path = key[2], worst_path(new_dir, *key)
+        patterns = LISTED_GROUPS.get(group, ([], ""))[0]
+        status = "listed" if any(fnmatch.fnmatchcase(path, pattern) for pattern in patterns) else "FAIL"
         failed += status == "FAIL"
         if status == "listed":
             moved_groups.add(group)
-        rows.append(key + (old_value, new_value, difference, status, worst_path(new_dir, *key)))
+        rows.append(key + (old_value, new_value, difference, status, path))
     lines = [f"{len(set(old) | set(new))} port checks, {len(rows) - 1} moved by more than {limit:g} ps, "
-             f"{failed} of them outside the listed groups"]
+             f"{failed} of them outside the listed groups and paths"]
     if len(rows) > 1:
         lines += table(rows, indent="  ")
-    lines += [f"listed {group}: {LISTED_GROUPS[group]}" for group in sorted(moved_groups)]
+    lines += [f"listed {group}: {LISTED_GROUPS[group][1]}" for group in sorted(moved_groups)]
     return not failed, lines
 
 

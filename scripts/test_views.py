@@ -49,25 +49,32 @@ def test_wrong_clock_and_length_fail(tmp_path, capsys):
 HEADER = "mode   cnr group           check            sign-off      block      model   differ  status\n"
 
 
-def write_model_timing(folder, egress_ready, register_in):
-    folder.mkdir()
+def write_views(folder, egress_ready, register_in, ready_path="m_axis_tready u_egress.count[1]$_SDFF_PP0_/D"):
+    (folder / "work").mkdir(parents=True)
     (folder / "model_timing.txt").write_text(
         HEADER
         + f"func   ss  egress_ready    setup               32.34      38.04 {egress_ready:10.2f}     0.05  within\n"
         + f"func   ss  register_in     setup              871.79     877.84 {register_in:10.2f}    -0.10  within\n"
         + "func   ss  register_reset  setup_crossing     536.04     573.00      923.9           listed\n")
+    (folder / "work" / "ports_block_func_ss.txt").write_text(
+        f"egress_ready setup 38.04 {ready_path}\n"
+        "register_in setup 877.84 hwdata[15] u_control.u_ahb_regs.mu[2]$_SDFFE_PP1P_/D\n")
 
 
-def test_port_slack_fails_only_outside_listed_groups(tmp_path):
-    write_model_timing(tmp_path / "old", 59.19, 882.99)
-    write_model_timing(tmp_path / "new", 38.09, 881.5)
+def test_port_slack_fails_only_outside_listed_groups_and_paths(tmp_path):
+    write_views(tmp_path / "old", 59.19, 882.99)
+    write_views(tmp_path / "new", 38.09, 881.5)
     ok, lines = compare_views.compare_port_slack(tmp_path / "old", tmp_path / "new", 2.0)
     assert ok and any("listed egress_ready:" in line for line in lines)
 
-    write_model_timing(tmp_path / "newer", 38.09, 877.74)
+    write_views(tmp_path / "newer", 38.09, 877.74)
     ok, lines = compare_views.compare_port_slack(tmp_path / "old", tmp_path / "newer", 2.0)
     assert not ok
     assert any("register_in" in line and "-5.25" in line and "FAIL" in line for line in lines)
+
+    write_views(tmp_path / "elsewhere", 38.09, 882.99, ready_path="rst_n u_egress.count[1]$_SDFF_PP0_/D")
+    ok, lines = compare_views.compare_port_slack(tmp_path / "old", tmp_path / "elsewhere", 2.0)
+    assert not ok
 
 
 def test_chain_changes_name_added_runs_and_neighbours(tmp_path, capsys, monkeypatch):
