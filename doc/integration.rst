@@ -55,8 +55,14 @@ For the chip, the changes are these:
 
 The other chains keep their lengths (980 or 981). The longest chain loads in about 10.0 us at 100 MHz.
 
-``make signoff`` builds the views of release 1.1 into build/handoff, and those of release 1.0 into build/handoff-1.0
-(``make handoff RELEASE=1.0`` builds them alone).
+Each new register is stitched in right ahead of a release register on its clock leaf, so the release registers keep
+their order and the new ones stand in short runs between them. ``make chain-changes`` lists these runs chain by
+chain, with their positions in shift order and the registers on either side, from the chp_scan_chains.txt of both
+hand-offs into build/chain_changes.txt. The chip's test patterns must be generated again for chains 8, 9, 11 and
+15.
+
+``make signoff`` builds the views of release 1.1.1, which replaces release 1.1, into build/handoff, and those of
+release 1.0 into build/handoff-1.0 (``make handoff RELEASE=1.0`` builds them alone).
 
 Release 1.1 views
 -----------------
@@ -74,28 +80,39 @@ at most, and the drop table by 0.01 mV at most.
    * - port group, func SS
      - release 1.0 slack (ps)
      - release 1.1 slack (ps)
-     - worst path, where traced
+     - worst path of release 1.1, and what the ECO changed on it
    * - egress_out setup
      - 23.9
      - 12.2
-     - m_axis_tdata[22], whose register's output now also drives a longer scan wire to a new register
-       (the README, Open points)
+     - rst_n to m_axis_tvalid (core_reset alike). The AND that sets the new handover register u_egress.last_taken
+       reads m_axis_tvalid, and loads its gate with 8.5 fF instead of 1.8 fF.
    * - egress_ready setup
      - 54.1
      - 32.3
-     - not traced
+     - m_axis_tready to u_egress.count[1]. The same AND reads m_axis_tready behind its input buffer, whose load
+       grew from 0.6 fF to 8.1 fF.
    * - register_reset setup
      - 857.4
      - 820.8
-     - not traced
+     - hresetn to hrdata[8], through the OR ahead of that register (42 ps). The input buffer of hresetn drives
+       seven loads instead of four.
    * - register_out setup
      - 998.6
      - 968.6
-     - not traced
+     - hreadyout's register to hreadyout. The read select of the OR term reads that register, whose output slew
+       grew from 37 ps to 62 ps.
+   * - register_in setup
+     - 877.1
+     - 871.8
+     - hwdata[15] to mu[2], the same path with no new cell or load on it. The path is referred to the mean clock
+       arrival of hclk, which the new registers on its leaves moved by 1.6 ps, and its input buffer gained 0.5 fF
+       of wire.
    * - scan_out setup
      - 149.2
      - 138.8
-     - not traced
+     - u_history.capture[833] to scan_out[1], the same path. The constraints take the register nearest the mean
+       clock arrival of clk as the reference, and the register chosen changed, which cut the clock reconvergence
+       credit from 23.5 ps to 14.4 ps. The model, which takes no such credit, moved by 0.7 ps.
 
 Each group still meets its budget, and the models match the routed block within 2 ps in all 120 compared groups for
 both releases.
@@ -631,6 +648,20 @@ The SRAMs are not on the chains.
 A synchronizer's stages stay together in one chain, so the chains on clk differ by a few flops. The exact length of
 each chain is written by the build and is not recorded in a run.
 
+The hand-off gives each chain in chp_scan_chains.txt, in the order in which the test patterns shift. Each chain
+starts with a header line, ``chain N SCAN_IN SCAN_OUT CLOCK LENGTH`` (for example ``chain 8 scan_in[8] scan_out[8]
+clk 984``), followed by its registers, one a line and indented by two spaces. The first register takes its scan
+input from SCAN_IN, and the last one drives SCAN_OUT. Register names are those of chp.v without the escape. Each
+register shifts out through QN, and the buffers and inverters between registers stand in chp.v only, so the
+polarity along a chain is taken from the netlist.
+
+The description is written from the chain file of the stage that stitched the chains last: the clock tree stage of
+release 1.0, or the ECO stage of release 1.1.1, which stitches its new registers into the release chains. The view
+checks then follow the netlist chp.v of the same release from each scan_in port to its scan_out port, through SI
+and QN and through buffers and inverters, and fail when the order, the length, a port or the clock of any chain
+differs from the description, or when a scan register is on no chain. The clock is traced from each register's
+clock pin through the tree and its clock gates to a port.
+
 scan_en is held at 1 while shifting and at 0 in functional operation. It is the scan enable of all flops and the
 test enable of all clock gates, so the gates are open while shifting. Both clocks shift at 100 MHz, and the tester
 has 3 ns of each 10 ns cycle outside the block at scan_in and at scan_out. Only shifting is timed as a mode. Capture
@@ -687,6 +718,9 @@ the routed block's die and against the routed block's timing, and writes the man
    * - clock_CORNER.txt
      - clock arrival and skew of each clock's registers, SRAM clock pins and their lead, and port registers
      - SS, FF
+   * - chp_scan_chains.txt
+     - scan chains in shift order with their ports, clock and length (Scan)
+     -
    * - model_timing.txt
      - the timing models against the routed block, port group by port group
      - func and shift, SS, TT, FF
@@ -700,9 +734,9 @@ the routed block's die and against the routed block's timing, and writes the man
      - every view with its corner, mode, size, sha256 and commit
      -
 
-Beside the views the folder holds the session logs and the three check logs (check.log, check_gds.log and
-check_manifest.log), and a work folder with the port timing of each view and each constraint file as the timer read
-it back. None of these is a view.
+Beside the views the folder holds the session logs and the four check logs (check.log, check_gds.log,
+check_scan.log and check_manifest.log), and a work folder with the port timing of each view and each constraint
+file as the timer read it back. None of these is a view.
 
 View checks
 -----------
@@ -728,6 +762,9 @@ View checks
      - each file reads alone as described under Integration constraints
    * - model against the routed block
      - within 2 ps in every port group, as described under Model against the routed block
+   * - scan chains
+     - chp_scan_chains.txt gives each chain of chp.v with its ports, clock, length and register order, as described
+       under Scan
    * - drop table, map and feed points
      - one readable row per rail, a PNG picture, and feed points for both rails
    * - manifest
@@ -747,9 +784,10 @@ missing file is reported. Logs, the release comparison and the work folder are l
 Release comparison
 ------------------
 
-``make compare-views`` compares the views of release 1.1 in build/handoff with those of release 1.0 in
+``make compare-views`` compares the views of release 1.1.1 in build/handoff with those of release 1.0 in
 build/handoff-1.0 and writes its report to build/compare_views.txt. The target fails when a view that release
-1.1 must keep differs, or when a file is missing or cannot be read.
+1.1.1 must keep differs, when a port group's slack moves beyond its limit, or when a file is missing or cannot be
+read.
 
 .. list-table::
    :header-rows: 1
@@ -770,6 +808,10 @@ build/handoff-1.0 and writes its report to build/compare_views.txt. The target f
      - each timing group, matched by pin, related pin, timing type, timing sense and sdf_cond, and the largest
        change of any of its table entries in ps
      - lists added and removed groups, and those that changed by more than 0.5 ps
+   * - model_timing.txt
+     - the model's worst setup and hold slack of each port group, in both modes and at each corner
+     - fails on a move of more than 2 ps, unless the group and its worst path are listed, and gives the worst path
+       of the routed block beside each move
    * - chp_MODE_CORNER.sdc
      - every line but comments and blank lines
      - lists the changed lines
@@ -779,6 +821,17 @@ build/handoff-1.0 and writes its report to build/compare_views.txt. The target f
    * - clock_CORNER.txt
      - mean and largest insertion delay and skew of each clock, SRAM, lead and port line
      - lists both figures
+
+A port group may be listed only for logic of the ECO that its worst paths pass or load. Each listed group carries
+its reason and the worst paths that the reason covers (as start -> end patterns) in scripts/compare_views.py, and a
+move is excused only while the group's worst path in the routed block matches one of them. The report prints the
+reason beside the group's moves, so a listed loss stays in view. The groups listed for release 1.1.1 are those whose paths in release 1.1 pass or load the
+handover register's AND (egress_ready, egress_out, core_reset) or the OR term ahead of the hrdata registers with its
+read select (register_reset, register_out), as traced under Release 1.1 views. register_in is not listed, since its
+worst paths pass no new cell and no new load, and on the views of release 1.1 it fails by up to 5.3 ps (setup at SS).
+Only the model's slack is judged. The sign-off's slack of a port group also follows the register that the
+constraints take as the clock's mean arrival, and the clock reconvergence credit shared with it, so it can move with
+no change on the path (scan_out setup).
 
 The sdf_cond is part of the match because each model holds an early and a late group for one arc that differ only
 in it. Tables are compared entry by entry, and a table whose breakpoints moved is marked beside its change, since

@@ -1,6 +1,6 @@
-# release 1.1 is the ECO database, release 1.0 the frozen one (make handoff RELEASE=1.0)
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.1)
+# release 1.1.1 is the ECO database, release 1.0 the frozen one (make handoff RELEASE=1.0)
+RELEASE ?= 1.1.1
+ifeq ($(RELEASE),1.1.1)
 HANDOFF_DIR := build/handoff
 HANDOFF_FLOW := $(ECO_FLOW_DIR)
 HANDOFF_SYNTH := $(ECO_SYNTH_DIR)
@@ -13,7 +13,7 @@ HANDOFF_SYNTH := $(SYNTH_DIR)
 HANDOFF_CONFIG := $(CONFIG)
 HANDOFF_VARS = $(SIGNOFF_VARS)
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0 or 1.1.1, not $(RELEASE))
 endif
 
 VIEW_CORNERS := ss tt ff
@@ -34,23 +34,38 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/,chp.gds chp.lef chp.v chp_lvs.v) \
 	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/chp_shift_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/chp_$(mode)_$(corner).sdc)) \
 	$(HANDOFF_DIR)/model_timing.txt $(HANDOFF_DIR)/ir_map.png $(HANDOFF_DIR)/ir_drop.csv $(HANDOFF_DIR)/bumps.toml \
-	$(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt)
+	$(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt) $(HANDOFF_DIR)/chp_scan_chains.txt
 
-.PHONY: handoff compare-views clock-report clock-report-eco1
+.PHONY: handoff compare-views chain-changes clock-report clock-report-eco1
 
 # views for chip integration, checked against each other and against the die
 handoff: $(HANDOFF) $(SDC_READS)
 	set -o pipefail; tclsh scripts/check_views.tcl $(HANDOFF_DIR) $(HANDOFF_FLOW)/6_final.def | tee $(HANDOFF_DIR)/check.log
 	set -o pipefail; python3 scripts/check_gds.py $(HANDOFF_DIR)/chp.gds $(HANDOFF_FLOW)/6_final.def $(HANDOFF_DIR)/chp.lef | tee $(HANDOFF_DIR)/check_gds.log
+	set -o pipefail; python3 scripts/scan_chains.py check $(HANDOFF_DIR)/chp_scan_chains.txt $(HANDOFF_DIR)/chp.v | tee $(HANDOFF_DIR)/check_scan.log
 	python3 scripts/manifest.py write $(HANDOFF_DIR)
 	set -o pipefail; python3 scripts/manifest.py check $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/check_manifest.log
 
 # what changed in the views since release 1.0, each release from its own folder
 # the report is not a view, so it stays beside the hand-off folders rather than in one.
+# a port group of the models whose slack moves by more than COMPARE_SLACK_PS fails, unless the script lists it
 COMPARE_TOLERANCE_PS := 0.5
+COMPARE_SLACK_PS := 2
 compare-views:
 	set -o pipefail; python3 scripts/compare_views.py build/handoff-1.0 build/handoff --tolerance-ps $(COMPARE_TOLERANCE_PS) \
-		| tee build/compare_views.txt
+		--slack-limit-ps $(COMPARE_SLACK_PS) | tee build/compare_views.txt
+
+# scan chain changes since release 1.0, for the integration notes
+chain-changes:
+	set -o pipefail; python3 scripts/chain_changes.py build/handoff-1.0/chp_scan_chains.txt build/handoff/chp_scan_chains.txt \
+		| tee build/chain_changes.txt
+
+# scan chains in shift order, from the stage that last stitched them
+# the ECO stage writes its chain file with its database.
+$(ECO_FLOW_DIR)/5_scan_chains.txt: $(ECO_FLOW_DIR)/6_final.odb
+$(HANDOFF_DIR)/chp_scan_chains.txt: $(HANDOFF_FLOW)/5_scan_chains.txt scripts/scan_chains.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/scan_chains.py write $< $@
 
 # the signed-off layout as it stands
 $(HANDOFF_DIR)/chp.gds: $(HANDOFF_FLOW)/6_final.gds

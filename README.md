@@ -104,7 +104,7 @@ above is the routed ECO database of release 1.1 from that build (`make picture-r
 
 ## Use
 
-The test command, which CI runs, is `make test`: the model's tests, the sign-off's lock, design, bench, mutant and
+The test command, which CI runs, is `make test`: the model's tests, the hand-off scripts' tests, the sign-off's lock, design, bench, mutant and
 coverage checks, synthesis and the layout at full size through placement, the early sign-off on the placed DEF, the
 floorplan check, then the clock tree, the local straps, routing and the ECO stage, the route check (router violations, setup, hold and
 electrical limits on extracted wires), the sign-off's placement, macro, grid and routing checks on the routed
@@ -119,15 +119,17 @@ four-state reset check, the floorplan, Vt and scan checks on the placed and rout
 the whole sign-off of release 1.0 (chp), then builds the ECO of release 1.1, runs the same own checks on it with
 its equivalence proof and the wrap proof, and runs the whole sign-off of release 1.1 (chp-eco1). It then writes the
 hand-off views of both releases, each with the drop map of its own sign-off run, into build/handoff-1.0 and
-build/handoff (release 1.1), and compares them (`make signoff SIGNOFF_FLAGS=--record` rewrites runs/signoff.csv for
-both runs). It is not part of CI. `make handoff` alone builds the views of release 1.1 with a power and drop run of
+build/handoff (release 1.1.1, which replaces 1.1 there), and compares them (`make signoff SIGNOFF_FLAGS=--record`
+rewrites runs/signoff.csv for both runs). It is not part of CI. `make handoff` alone builds the views of release 1.1.1 with a power and drop run of
 its own, and `make handoff RELEASE=1.0` those of release 1.0. build/ is a plain folder in a clone; it may be a link
 to a larger disk.
 
-Needed on the machine: the ASAP7 kit and OpenROAD flow scripts ($FLOW_HOME), OpenROAD, KLayout's Python module,
-Verilator, Python 3 with pytest, numpy and matplotlib (for the drop maps), and the sign-off command `signoff`, which
-is the project's sign-off. The tool-specific parts (synthesis script, make include, router hooks, simulation and
-equivalence runners, tool versions and which tool runs each step) are in tools/.
+Needed on the machine: the ASAP7 kit and OpenROAD flow scripts ($FLOW_HOME), OpenROAD, Verilator, Python 3 with
+pytest (for `make test`), numpy, matplotlib and klayout, KLayout's Python module (for the drop maps and the GDS), and
+the sign-off command `signoff`, which is the project's sign-off. `make signoff` first checks that python3 imports
+numpy, matplotlib and klayout, and stops at once, naming the missing package, where one does not. The tool-specific
+parts (synthesis script, make include, router hooks, simulation and equivalence runners, tool versions and which tool
+runs each step) are in tools/.
 
 ## Open points
 
