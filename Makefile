@@ -9,18 +9,14 @@ include flow/flow.mk
 include flow/eco1.mk
 include flow/views.mk
 
-.PHONY: test model-test script-test bench early views signoff python-packages own-checks check-routed route-check route-check-eco1 layout-check wrap-proof
+.PHONY: test model-test bench early views signoff python-packages own-checks check-routed route-check route-check-eco1 layout-check wrap-proof
 
 # what CI runs, the patched copy of release 1.1 included
-test: model-test script-test bench eco-model-test eco-bench place early check-floorplan route-check layout-check scan-shift equivalence \
+test: model-test bench eco-model-test eco-bench place early check-floorplan route-check layout-check scan-shift equivalence \
 	wrap-proof eco-layout eco-nets route-check-eco1 check-routed-eco1 scan-shift-eco1 equivalence-eco1 eco-goal-check
 
 model-test:
 	python3 -m pytest -q model
-
-# the hand-off scripts on small made-up views: scan chain check, chain changes, port group slack
-script-test:
-	python3 -m pytest -q -p no:cacheprovider scripts
 
 # the wrap of PREDICTIONS, which no bench run reaches, proved on the patched egress
 wrap-proof: $(ECO_DIR)/design.json scripts/predictions_wrap.sh

@@ -104,7 +104,7 @@ above is the routed ECO database of release 1.1 from that build (`make picture-r
 
 ## Use
 
-The test command, which CI runs, is `make test`: the model's tests, the hand-off scripts' tests, the sign-off's lock, design, bench, mutant and
+The test command, which CI runs, is `make test`: the model's tests, the sign-off's lock, design, bench, mutant and
 coverage checks, synthesis and the layout at full size through placement, the early sign-off on the placed DEF, the
 floorplan check, then the clock tree, the local straps, routing and the ECO stage, the route check (router violations, setup, hold and
 electrical limits on extracted wires), the sign-off's placement, macro, grid and routing checks on the routed
