@@ -9,7 +9,7 @@ ECO_TREE_DIRS := rtl model tb doc tests
 ECO_SOURCES := $(shell find $(ECO_TREE_DIRS) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*') design.json
 
 .PHONY: picture-routed-eco1 eco1 eco-tree eco-synth eco-patch eco-layout eco-gds eco-model-test eco-bench eco-goal-check \
-	check-routed-eco1 own-checks-eco1 eco-nets eco-registers eco-release-goals
+	check-routed-eco1 own-checks-eco1 eco-nets eco-registers eco-release-goals eco-slack
 
 eco1: eco-layout eco-nets eco-registers eco-gds
 
@@ -116,6 +116,12 @@ eco-goal-check: $(ECO_DIR)/patch/difference.txt $(ECO_DIR)/patch/patch.txt $(ECO
 		sys.exit(0 if listed == added and added else "eco-goal-check: FAIL, the except list is not the registers of the patch")' \
 		$(ECO_CONFIG) $(ECO_DIR)/patch/patch.txt
 	@echo "eco-goal-check: PASS"
+
+# slack of the ECO against release 1.0 from both sign-off runs: paths through new cells, the worst release path of
+# each mode and corner, the status crossing in shift mode, m_axis_tdata[22]
+eco-slack: $(ECO_DIR)/patch/patch.txt scripts/eco_slack.py
+	set -o pipefail; python3 scripts/eco_slack.py build/signoff/chp build/signoff/chp-eco1 $(ECO_DIR)/patch/patch.txt \
+		$(ECO_FLOW_DIR)/5_scan_chains.txt | tee build/eco_slack.txt
 
 # the goals that follow release 1.0's figures, against the sign-off run of release 1.0 in the same build
 eco-release-goals: $(ECO_CONFIG) scripts/eco_goals.py
