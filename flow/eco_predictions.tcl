@@ -24,13 +24,15 @@ set scan_master [$db findMaster $scan_flop]
 # output registers, the clk copy of the status word a leaf of the control unit near the release word, the hclk copy
 # and the select a leaf of the control unit's hclk registers, near the release copy and near hrdata. None
 # takes a leaf behind a clock gate, which stops while a last beat waits, or a memory's clock, which leads.
-# new registers, registers whose leaves they may take, their clock, registers they stand near
+# new registers, registers whose leaves they may take, their clock, registers they stand near, and the new bus whose
+# bit of the same index they stand beside (the hclk copy of the status word beside its clk copy, so that the
+# crossing between them stays as short as the release bits')
 set clock_sources {
-    {u_egress.predictions*} {u_egress.out_*} clk {u_egress.out_*}
-    {u_egress.last_taken*} {u_egress.out_*} clk {u_egress.out_*}
-    {u_control.u_status_xfer.word*} {u_control.*} clk {u_control.u_status_xfer.word*}
-    {u_control.u_status_xfer.status_ahb*} {u_control.*} hclk {u_control.u_status_xfer.status_ahb*}
-    {u_control.u_ahb_regs.data_predictions*} {u_control.*} hclk {u_control.u_ahb_regs.hrdata*}
+    {u_egress.predictions*} {u_egress.out_*} clk {u_egress.out_*} {}
+    {u_egress.last_taken*} {u_egress.out_*} clk {u_egress.out_*} {}
+    {u_control.u_status_xfer.word*} {u_control.*} clk {u_control.u_status_xfer.word*} {}
+    {u_control.u_status_xfer.status_ahb*} {u_control.*} hclk {u_control.u_status_xfer.status_ahb*} {u_control.u_status_xfer.word}
+    {u_control.u_ahb_regs.data_predictions*} {u_control.*} hclk {u_control.u_ahb_regs.hrdata*} {}
 }
 
 # names in the database escape the brackets of the netlist's escaped names
@@ -365,14 +367,26 @@ proc take_site {x y width} {
 # each register goes into the free site nearest a release register of its leaf, the leaf chosen nearest the
 # release registers that the new one joins among those whose estimated gain stays within budget, so that
 # legalization does not push it away from its leaf
-set new_flops [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $new_flops]
+proc source_rank {name} {
+    global clock_sources
+    set rank 0
+    foreach {new source clock home partner} $clock_sources {
+        if {[string match $new $name]} { return $rank }
+        incr rank
+    }
+    return $rank
+}
+set new_flops [lsort -command {apply {{a b} {
+    set order [expr {[source_rank [$a getName]] - [source_rank [$b getName]]}]
+    expr {$order != 0 ? $order : [string compare [$a getName] [$b getName]]}
+}}} $new_flops]
 set leaf_added {}
 set first_leaf {}
 set sites {}
 foreach flop $new_flops {
     set name [$flop getName]
     set home ""
-    foreach {new source clock home_pattern} $clock_sources {
+    foreach {new source clock home_pattern partner} $clock_sources {
         if {[string match $new $name]} {
             set home $home_pattern
             break
@@ -386,6 +400,15 @@ foreach flop $new_flops {
                                    [expr {[tcl::mathop::+ {*}[lmap at $places { lindex $at 1 }]] / [llength $places]}]]
     }
     set at [dict get $homes $home]
+    if {$partner ne "" && [regexp {\\\[(\d+)\\\]} $name -> index]} {
+        foreach other [dict keys $sites] {
+            if {[string first "$partner\\\[$index\\\]" $other] == 0} {
+                lassign [dict get $sites $other] x y
+                set at [list [expr {$x + [[$flop getMaster] getWidth] / 2}] [expr {$y + $row_height / 2}]]
+            }
+        }
+        if {$at eq [dict get $homes $home]} { error "eco: $name stands beside a bit of $partner that is not placed yet" }
+    }
     set width [[$flop getMaster] getWidth]
     set best ""
     dict for {leaf_name sinks} $leaves {
@@ -428,7 +451,7 @@ foreach flop $new_flops {
     dict set held $name 1
     if {[$flop getLocation] ne [dict get $sites $name]} { incr shifted }
     dict set place $name [centre $flop]
-    foreach {new source clock home} $clock_sources {
+    foreach {new source clock home partner} $clock_sources {
         if {[string match $new $name]} break
     }
     set leaf_name [dict get $first_leaf $name]
@@ -665,34 +688,87 @@ proc route_changed {stage} {
 legalize
 route_changed first
 
-# a path through a new cell keeps a tenth of the period at SS, with some margin for the sign-off's extraction: the
-# new gates on a path short of it take the next faster Vt of the same cell, which keeps their footprint and wires
+# a path through new cells keeps a tenth of the period at SS, with some margin for the sign-off's extraction, and a
+# new bit of a release bus keeps no less slack than the release bits of that bus: the new gates on a path short of
+# its aim take the next faster Vt, and those whose output slew is over new_gate_slew ps grow a size first; a new
+# register keeps its size and place and may take a faster Vt
 set new_path_slack 90
+set new_gate_slew 60
+proc faster_master {master grow} {
+    global layout_dont_use
+    if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> base size suffix vt]} { return "" }
+    for {set bigger [expr {$size + 1}]} {$grow && $bigger <= $size + 3} {incr bigger} {
+        set name ${base}x$bigger${suffix}_ASAP7_75t_$vt
+        if {[[ord::get_db] findMaster $name] eq "NULL"} continue
+        set banned 0
+        foreach pattern $layout_dont_use { if {[string match $pattern $name]} { set banned 1 } }
+        if {!$banned} { return $name }
+    }
+    if {$vt eq "SL"} { return "" }
+    return ${base}x$size${suffix}_ASAP7_75t_[dict get {R L L SL} $vt]
+}
+# the new gates on a path, each with the slew at its output
+proc new_cells_on {path_end} {
+    global block start_status
+    set cells {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_property $pin instance]]]]
+        if {$inst eq "NULL" || [dict exists $start_status [$inst getName]]} continue
+        lappend cells [list $inst [get_property $pin slew_max]]
+    }
+    return $cells
+}
 proc speed_up_new_paths {} {
-    global block start_status new_path_slack
-    for {set round 0} {$round < 6} {incr round} {
-        set swaps {}
-        set short 0
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $new_path_slack] {
-            set new_cells {}
-            foreach point [get_property $path_end points] {
-                set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
-                if {$inst eq "NULL" || [dict exists $start_status [$inst getName]]} continue
-                lappend new_cells $inst
-            }
-            if {[llength $new_cells] == 0} continue
-            incr short
-            foreach inst $new_cells {
-                set master [[$inst getMaster] getName]
-                if {[[$inst getMaster] isSequential]} continue
-                if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
-                    dict set swaps [$inst getName] $base[dict get {R L L SL} $vt]
+    global block start_status new_path_slack new_flops new_gate_slew
+    set pins {}
+    foreach pin [get_pins *] { dict set pins [get_full_name $pin] $pin }
+    set aims {}
+    set bus_aims {}
+    foreach flop $new_flops {
+        set name [string map {\\ {}} [$flop getName]]
+        set aim $new_path_slack
+        if {[regexp {^(.*)\[\d+\]} $name -> bus]} {
+            if {![dict exists $bus_aims $bus]} {
+                set slacks {}
+                dict for {pin_name pin} $pins {
+                    if {[string first $bus\[ $pin_name] != 0 || ![string match */D $pin_name]} continue
+                    set inst [string range $pin_name 0 [string last / $pin_name]-1]
+                    if {[dict exists $start_status [string map {[ \\[ ] \\]} $inst]]} { lappend slacks [get_property $pin slack_max] }
                 }
+                dict set bus_aims $bus [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : $new_path_slack}]
+                puts [format "eco: %d release bits of %s, worst slack %.1f ps" [llength $slacks] $bus [dict get $bus_aims $bus]]
+            }
+            set aim [expr {max($new_path_slack, [dict get $bus_aims $bus])}]
+        }
+        dict set aims [dict get $pins $name/D] $aim
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        set changes {}
+        set short 0
+        set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $new_path_slack]
+        dict for {pin aim} $aims {
+            if {[get_property $pin slack_max] < $aim} { lappend ends {*}[find_timing_paths -to $pin -path_delay max] }
+        }
+        foreach path_end $ends {
+            set cells [new_cells_on $path_end]
+            if {[llength $cells] == 0} continue
+            incr short
+            foreach cell $cells {
+                lassign $cell inst slew
+                set grow [expr {$slew > $new_gate_slew && ![[$inst getMaster] isSequential]}]
+                set master [faster_master [[$inst getMaster] getName] $grow]
+                if {$master ne ""} { dict set changes [$inst getName] $master }
             }
         }
-        puts "eco: round $round, $short paths through new cells under $new_path_slack ps, [dict size $swaps] cells to a faster Vt"
-        if {[dict size $swaps] == 0} break
-        dict for {name master} $swaps { [$block findInst $name] swapMaster [[ord::get_db] findMaster $master] }
+        puts "eco: round $round, $short paths through new cells short of their aim, [dict size $changes] cells sized or to a faster Vt"
+        if {[dict size $changes] == 0} break
+        dict for {name master} $changes { [$block findInst $name] swapMaster [[ord::get_db] findMaster $master] }
+    }
+    dict for {pin aim} $aims {
+        set slack [get_property $pin slack_max]
+        if {$slack < $aim} { puts [format "eco: %s keeps %.1f ps, short of %.1f" [get_full_name $pin] $slack $aim] }
     }
 }
 
