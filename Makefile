@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco1.mk
 include flow/views.mk
+include flow/hotspots.mk
 
 .PHONY: test model-test bench early views signoff own-checks check-routed route-check route-check-eco1 layout-check wrap-proof
 
