@@ -72,7 +72,7 @@ def run(command, log, timeout=None):
                               cwd=os.path.dirname(log)).returncode
 
 
-def prepare(files, name, out, cut, signals, top="chp"):
+def prepare(files, names, out, cut, signals, top="chp"):
     blackboxed = " ".join(f"--blackboxed-module {module}" for module in cut)
     everted = " ".join(f"t:{module}" for module in MACROS + cut)
     exposed = " ".join(f"w:{signal}" for signal in signals)
@@ -91,13 +91,13 @@ clk2fflogic
 setundef -zero
 setundef -zero -init
 opt -fast
-rename {top} {name}
-write_rtlil {out}/{name}.il
 """
-    path = f"{out}/{name}.ys"
+    for previous, name in zip([top] + names, names):
+        script += f"rename {previous} {name}\nwrite_rtlil {out}/{name}.il\n"
+    path = f"{out}/{names[0]}.ys"
     open(path, "w").write(script)
-    if run(["yosys", "-q", "-l", f"{out}/{name}.log", path], f"{out}/{name}.out") != 0:
-        sys.exit(f"mutant_proof: FAIL, yosys could not read the {name} design, see {out}/{name}.log")
+    if run(["yosys", "-q", "-l", f"{out}/{names[0]}.log", path], f"{out}/{names[0]}.out") != 0:
+        sys.exit(f"mutant_proof: FAIL, yosys could not read the {names[0]} design, see {out}/{names[0]}.log")
 
 
 def ports(rtlil, module):
@@ -285,11 +285,14 @@ def main():
     # the invariant, on the whole golden block
     prefix = args.instance + "." if args.instance else ""
     wires = [prefix + signal for signal in args.signal]
+    shared = False
     if args.invariant and not args.assume_unproved:
         block_wires, definitions, lemmas = wires, [], []
         if args.strengthen:
             block_wires, definitions, lemmas = strengthening(args.strengthen, wires)
-        prepare(golden, "design", out, args.cut + args.design_cut, block_wires)
+        # the miter's golden block is written from the same read where it has the same top, cuts and wires
+        shared = args.top == "chp" and not args.design_cut and not args.strengthen
+        prepare(golden, ["design", "gold"] if shared else ["design"], out, args.cut + args.design_cut, block_wires)
         design_ports = ports(f"{out}/design.il", "design")
         require_wires(design_ports, block_wires, "chp")
         open(f"{out}/invariant.v", "w").write(harness(design_ports, [], block_wires, args.invariant + lemmas, False,
@@ -315,8 +318,9 @@ def main():
 
     # the equivalence miter, of the block or of the module that holds the mutation
     signals = args.signal if args.top != "chp" else wires if args.invariant else []
-    prepare(golden, "gold", out, args.cut, signals, args.top)
-    prepare(mutated, "mut", out, args.cut, [], args.top)
+    if not shared:
+        prepare(golden, ["gold"], out, args.cut, signals, args.top)
+    prepare(mutated, ["mut"], out, args.cut, [], args.top)
     gold_ports = ports(f"{out}/gold.il", "gold")
     mut_ports = ports(f"{out}/mut.il", "mut")
     require_wires(gold_ports, signals, args.top)
