@@ -22,10 +22,12 @@ fail where the designs are equal at the ports, never pass where they differ.
 in every reachable state of the whole golden block, where the wires are looked up under --instance and the
 --design-cut modules are cut as well. Induction over one step is tried first (the clauses hold with all registers
 at zero, and every step from a state where they hold keeps them), then property directed reachability. Only then is
-it taken as a constraint on the golden copy in the equivalence proof. --assume-unproved skips that proof and runs
-the equivalence proof under the invariant alone, which never passes: it shows whether the invariant is all that the
-proof lacks. With --top this is an assume-guarantee split: the module's copies agree in every run of their inputs
-in which the invariant holds, and the block gives its module only such runs.
+it taken as a constraint on the golden copy in the equivalence proof. Each prover keeps its own log in OUT_DIR
+(invariant_induction.log, invariant_pdr.log, miter_abc.log), and the output names the log of each.
+--assume-unproved skips the invariant's proof and runs the equivalence proof under the invariant alone, which never
+passes: it shows whether the invariant is all that the proof lacks. With --top this is an assume-guarantee split:
+the module's copies agree in every run of their inputs in which the invariant holds, and the block gives its module
+only such runs.
 
 --strengthen names a file of further clauses, one a line, over wires of the whole block written with their
 hierarchical names (u_control.u_sequencer.solve_run). A line that begins with "wire" declares a helper net in
@@ -230,9 +232,9 @@ write_aiger -zinit -map {out}/{tag}.map {out}/{tag}.aig
     return order
 
 
-def prove(out, tag, commands, budget):
-    """runs the prover; returns 'proved', 'differs' or 'undecided'"""
-    log = f"{out}/{tag}_abc.log"
+def prove(out, tag, commands, budget, prover="abc"):
+    """runs the prover with its own log, TAG_PROVER.log; returns 'proved', 'differs' or 'undecided'"""
+    log = f"{out}/{tag}_{prover}.log"
     start = time.time()
     try:
         run(["yosys-abc", "-c", f"read {out}/{tag}.aig; strash; " + commands], log, timeout=budget)
@@ -298,22 +300,33 @@ def main():
         open(f"{out}/invariant.v", "w").write(harness(design_ports, [], block_wires, args.invariant + lemmas, False,
                                                       "design", definitions))
         build_aig(out, "invariant", ["design"])
-        verdict, seconds = prove(out, "invariant", "&get; &scl; &put; bmc3 -F 2; ind -F 2", args.budget + 60)
+        provers = {"induction": "induction over one step", "pdr": "property directed reachability"}
+        logs = {prover: f"{out}/invariant_{prover}.log" for prover in provers}
+        # the logs of an earlier run in the same folder would read as this run's
+        for log in logs.values():
+            if os.path.exists(log):
+                os.remove(log)
+        verdict, seconds = prove(out, "invariant", "&get; &scl; &put; bmc3 -F 2; ind -F 2", args.budget + 60,
+                                 "induction")
         if verdict == "undecided":
-            verdict, more = prove(out, "invariant", "&get; &scl; &put; pdr -T %d" % args.budget, args.budget + 60)
+            verdict, more = prove(out, "invariant", "&get; &scl; &put; pdr -T %d" % args.budget, args.budget + 60,
+                                  "pdr")
             seconds += more
         verdict = "failed" if verdict == "differs" else verdict
         print(f"mutant_proof: invariant of the golden design {verdict} in {seconds:.0f} s, "
               f"cut at the pins of {', '.join(MACROS + args.cut + args.design_cut)}")
-        for line in open(f"{out}/invariant_abc.log"):
-            if re.match(r"(Output +\d+ .*was asserted|Property proved|Property UNDECIDED|Networks are)", line):
-                print("  " + line.strip())
+        ran = [prover for prover in provers if os.path.exists(logs[prover])]
+        for prover in ran:
+            print(f"  {provers[prover]}, {logs[prover]}:")
+            for line in open(logs[prover]):
+                if re.match(r"(Output +\d+ .*was asserted|Property proved|Property UNDECIDED|Networks are)", line):
+                    print("    " + line.strip())
         for index, clause in enumerate(args.invariant):
             print(f"  clause {index}: {clause}")
         if lemmas:
             print(f"  and the {len(lemmas)} clauses of {args.strengthen}")
         if verdict != "proved":
-            print(f"mutant_proof: {args.name} NOT PROVED, see {out}/invariant_abc.log")
+            print(f"mutant_proof: {args.name} NOT PROVED, see {' and '.join(logs[prover] for prover in ran)}")
             return 1
 
     # the equivalence miter, of the block or of the module that holds the mutation
@@ -334,6 +347,7 @@ def main():
     verdict, seconds = prove(out, "miter", commands, args.budget + 60)
     print(f"mutant_proof: {args.name} {verdict} in {seconds:.0f} s, {args.top} compared, "
           f"cut at the pins of {', '.join(MACROS + args.cut)}")
+    print(f"  sequential sweep and dprove, {out}/miter_abc.log")
     if args.assume_unproved:
         print(f"mutant_proof: {args.name} NOT PROVED, the invariant was assumed and not proved on the block")
         return 1
