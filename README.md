@@ -121,8 +121,10 @@ its equivalence proof and the wrap proof, and runs the whole sign-off of release
 hand-off views of both releases, each with the drop map of its own sign-off run, into build/handoff-1.0 and
 build/handoff (release 1.1), and compares them (`make signoff SIGNOFF_FLAGS=--record` rewrites runs/signoff.csv for
 both runs). It is not part of CI. `make handoff` alone builds the views of release 1.1 with a power and drop run of
-its own, and `make handoff RELEASE=1.0` those of release 1.0. build/ is a plain folder in a clone; it may be a link
-to a larger disk.
+its own, and `make handoff RELEASE=1.0` those of release 1.0. `make hotspots IR_RUN=build/signoff/chp-eco1` lists
+the drop hot spots of a sign-off run by the rule of runs/hotspots.rst, on the DEF that the run solved, into
+build/hotspots-chp-eco1.txt with a CSV and a table beside it (HOTSPOTS names another file). build/ is a plain folder
+in a clone; it may be a link to a larger disk.
 
 Needed on the machine: the ASAP7 kit and OpenROAD flow scripts ($FLOW_HOME), OpenROAD, KLayout's Python module,
 Verilator, Python 3 with pytest, numpy and matplotlib (for the drop maps), and the sign-off command `signoff`, which
