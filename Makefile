@@ -45,6 +45,8 @@ signoff: python-packages
 	$(MAKE) eco1 own-checks-eco1
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/chp-eco1
 	$(MAKE) eco-slack
+	$(MAKE) hotspots IR_RUN=build/signoff/chp HOTSPOTS=build/hotspots-1.0.txt
+	$(MAKE) hotspots IR_RUN=build/signoff/chp-eco1 HOTSPOTS=build/hotspots-1.1.1.txt
 	$(MAKE) -j 3 handoff RELEASE=1.0 IR_RUN=build/signoff/chp
 	$(MAKE) -j 3 handoff RELEASE=1.1.1 IR_RUN=build/signoff/chp-eco1
 	$(MAKE) chain-changes

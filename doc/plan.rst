@@ -715,3 +715,40 @@ all 17 counter registers on the valid register's leaf raised its slew to 99 ps a
 flop, stitched into the chain of its clock source right ahead of it, so the chain lengths change and the scan ports
 do not. Hold and slew are repaired on the new nets alone, and only the new and changed nets are routed again, in a
 second pass on extracted wires after the repair.
+
+Release 1.1.1
+=============
+
+Release 1.1.1 is release 1.1 with its ECO stage redone, so that the change stays where the new logic is. The
+function, the patch, the frozen RTL and flow, and release 1.0's routed database are those of release 1.1. In release
+1.1 each new register stood where its fan-in gates pulled it, up to 118 um from its clock leaf and its scan
+neighbours: the leaves and the release nets that fed the new cells carried the long wires, a release output lost
+160 ps of its budget, and the port groups and the clock slew moved.
+
+The stage now works from the clock tree outwards:
+
+- Each new register goes into the free site nearest a release register of the leaf that it joins. The leaf clocks
+  registers of the same function and lies nearest the release registers that the new one joins: the egress output
+  registers for the counter and the handover, the control unit's clk registers near the release status word for its
+  clk copy, and the control unit's hclk registers for the hclk copy and the select. Each hclk status bit stands
+  beside its clk copy, so the crossing between them is as short as the release bits'. A leaf takes two new sinks at
+  most, and only while its estimated gain (0.48 fF a clock pin, about 0.1 fF a um) stays under 1.6 fF.
+- Each new register enters a chain of its clock between the two registers nearest to it. Where the register before
+  it is a release register, a buffer beside that register drives the new scan input, so that the release net gains
+  one short branch and the new net behind the buffer can take hold repair.
+- A release net that feeds new cells does so through one buffer beside its pin nearest those cells. The OR ahead of
+  each hrdata register stands beside the release gate that drove the register, so the release net gets shorter and
+  the wire to the register is new. The other new gates settle between what they meet.
+- After a first routing pass, the paths through new cells are repaired on extracted wires to an aim: a tenth of the
+  period, and for a new bit of a release bus no less slack than the release bits of that bus. Cells on a short path
+  take a faster Vt, and gates with an output slew over 60 ps grow a size first. Release cells and nets are held;
+  a release cell that the repair shifts to seat a buffer goes back.
+
+The stage then reports every release net that gained a pin, with its capacitance and slew at SS before and after on
+extracted wires, and fails where one gained more than 2 fF. The sign-off of the ECO holds cells_added and
+cells_moved as before, and also each mode and corner's worst slack within 2 ps of release 1.0, the clock slew within
+5 ps, and the clock and port skew within 2 ps (goals typed from release 1.0's run of the same build and held to it by
+make). The project's own reports add what the sign-off does not give: every path through new cells keeps a tenth of
+the period at func SS, the new status bits' crossing is no tighter than the release bits', m_axis_tdata[22] is within
+5 ps, and every port group of the timing models within 2 ps of release 1.0 except the groups whose paths now pass
+new logic.
