@@ -10,7 +10,7 @@ include flow/eco1.mk
 include flow/views.mk
 include flow/hotspots.mk
 
-.PHONY: test model-test bench early views signoff python-packages own-checks check-routed route-check route-check-eco1 layout-check wrap-proof
+.PHONY: test model-test bench early views signoff release-hotspots python-packages own-checks check-routed route-check route-check-eco1 layout-check wrap-proof
 
 # what CI runs, the patched copy of release 1.1 included
 test: model-test bench eco-model-test eco-bench place early check-floorplan route-check layout-check scan-shift equivalence \
@@ -38,19 +38,21 @@ build/views/%.lib: scripts/macro_power_views.py
 
 # the whole sign-off of release 1.0 on its routed GDS after the project's own checks, then the same for the ECO
 # of release 1.1.1 on that database, then the hand-off views of both releases, each with its own drop run, and what
-# changed between them
+# changed between them: scan chains, drop hot spots, the ECO's slack figures and the views, each judged even where
+# another fails
 signoff: python-packages
 	$(MAKE) views gds own-checks
 	signoff run $(CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/chp
 	$(MAKE) eco1 own-checks-eco1
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/chp-eco1
-	$(MAKE) eco-slack
-	$(MAKE) hotspots IR_RUN=build/signoff/chp HOTSPOTS=build/hotspots-1.0.txt
-	$(MAKE) hotspots IR_RUN=build/signoff/chp-eco1 HOTSPOTS=build/hotspots-1.1.1.txt
 	$(MAKE) -j 3 handoff RELEASE=1.0 IR_RUN=build/signoff/chp
 	$(MAKE) -j 3 handoff RELEASE=1.1.1 IR_RUN=build/signoff/chp-eco1
-	$(MAKE) chain-changes
-	$(MAKE) compare-views
+	$(MAKE) -k chain-changes release-hotspots eco-slack compare-views
+
+# the drop hot spots of both releases' sign-off runs
+release-hotspots:
+	$(MAKE) hotspots IR_RUN=build/signoff/chp HOTSPOTS=build/hotspots-1.0.txt
+	$(MAKE) hotspots IR_RUN=build/signoff/chp-eco1 HOTSPOTS=build/hotspots-1.1.1.txt
 
 # the Python packages that the scripts of make signoff import: numpy and matplotlib for the drop maps, klayout for
 # the GDS merge and its check
