@@ -57,8 +57,10 @@ if action == "write":
     if unknown:
         sys.exit(f"manifest: {', '.join(unknown)} in {folder} is no known view")
     commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    if subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True,
-                      check=True).stdout.strip():
+    # runs/signoff.csv is the record that make signoff SIGNOFF_FLAGS=--record writes before the views are built,
+    # so a change there alone does not make the sources dirty
+    if subprocess.run(["git", "status", "--porcelain", "--", ".", ":(exclude)runs/signoff.csv"], capture_output=True,
+                      text=True, check=True).stdout.strip():
         commit += "-dirty"
     lines = ["\t".join(columns)]
     for path in views:
