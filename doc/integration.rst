@@ -16,8 +16,64 @@ sign-off of release 1.0, made by ``make signoff`` on a clean checkout of commit 
 the hand-off figures come from the views that the same ``make signoff`` wrote from that run. Figures that rest on the SRAMs' typical-only timing views or on their specified power are estimates
 and are marked so.
 
+Release 1.1.1
+=============
+
+Release 1.1.1 replaces release 1.1. It has the same function, registers and ports as release 1.1, and is made by the
+same ECO on release 1.0's routed database with the new registers placed beside their clock leaves (the plan, Release
+1.1.1). For the chip, it differs from release 1.1 in two ways:
+
+- The timing at the block's edge is back to release 1.0's: the port groups of the timing models and the clock and
+  port skew are within 2 ps of release 1.0, except where the ECO's logic lies on a group's paths (listed under
+  Release 1.1.1 views).
+- The new registers stand elsewhere in the scan chains, so the chip's test patterns for chains 8 to 11 and 15 follow
+  release 1.1.1's chain description, not release 1.1's.
+
+Each hand-off now holds chp_scan_chains.txt: for each chain its scan_in, scan_out, shift clock and length, then its
+registers in shift order from scan_in. ``make handoff`` checks it against the release's netlist by following SI and
+QN from each scan_in to its scan_out, and the manifest lists it. ``make chain-changes`` writes the differences between
+two descriptions into build/chain_changes.txt, with each added or removed run's shift positions and neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.0
+     - release 1.1
+     - release 1.1.1
+   * - 8
+     - 984
+     - 996
+     - 984
+   * - 9
+     - 981
+     - 985
+     - 994
+   * - 10
+     - 980
+     - 980
+     - 988
+   * - 11
+     - 981
+     - 998
+     - 993
+   * - 15 (hclk)
+     - 225
+     - 242
+     - 242
+
+The other chains keep release 1.0's lengths (980 or 981). From release 1.0, release 1.1.1 adds the 50 registers in
+44 runs of one to four on chains 9, 10, 11 and 15; every release register keeps its order. Each new register stands
+between the two registers of its clock nearest to it, 3.1 um away at most. From release 1.1, the 16 clk status bits
+left chain 8 (which is release 1.0's again) for chains 9 (13) and 10 (3), 5 of the counter's 16 registers moved from
+chain 11 to chain 10 and the other 11 and the handover register stand elsewhere in chain 11, and the 17 hclk registers
+stand elsewhere in chain 15 (228 positions differ there). The longest
+chain, 994 flops, loads in about 9.9 us at 100 MHz.
+
 Release 1.1
 ===========
+
+This section describes release 1.1 as it was released; release 1.1.1 replaces it.
 
 Release 1.1 adds one read-only register, PREDICTIONS at 0x020, which counts the predictions whose last beat was
 handed over to the precoder (the interface, Registers). It is made as an ECO on the routed database of release 1.0,

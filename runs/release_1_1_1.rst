@@ -1,0 +1,136 @@
+Release 1.1.1
+=============
+
+Release 1.1.1 is release 1.1 with its ECO stage redone (the plan, Release 1.1.1). The function, eco/predictions.patch,
+the frozen RTL and flow, and release 1.0's routed database (DEF md5 e33285fb) are those of release 1.1; only
+flow/eco_predictions.tcl changed, and the checks around it.
+
+Cause
+-----
+
+Release 1.1 passed every check, but its ECO was not local. The stage placed each new register where its fan-in gates
+pulled it, and only then gave it the clock leaf of the nearest register of its function and a place in that
+register's chain. The counter registers stood between the egress and the status crossing, up to 117 um from their
+leaf and 118 um from their scan neighbours, so the long wires fell on release nets:
+
+- Each leaf that took counter registers gained 12 to 16 fF of wire; the counter's leaf reached 55.8 ps of clock slew
+  at TT (27.7 in release 1.0), the clk skew at SS rose from 29.1 to 35.9 ps and the port skew from 13.1 to 18.7 ps.
+- u_egress.predictions[9] took its scan input from out_data[22]'s QN, whose net went from 1.5 to 16.9 fF and from
+  40.6 to 270.7 ps of slew at SS; m_axis_tdata[22] lost 160.6 ps of its output budget.
+- The scan enable nets, the core reset register's output and the ports' buffers fed the new cells directly, up to
+  19.7 fF more on one net.
+
+The release nets that gained a pin, measured by scripts/net_figures.tcl and scripts/eco_nets.py (``make eco-nets``)
+on release 1.1's database (commit 49b39df's stage, the build of runs chp-49b and chp-eco1-49b) against release 1.0's,
+at SS on extracted wires::
+
+    release nets that gained a pin: 90 (capacitance and slew at SS on extracted wires)
+     gain fF          cap fF         slew ps lost  net: pins gained
+      19.743  17.214> 36.957     7.1>   46.5    0  net12587: u_egress.last_taken$_SDFF_PP0_/SE u_egress.predictions[0]$_SDFFE_PP0P_/SE ...  OVER
+      16.740  17.342> 34.082   104.7>  194.9    0  _014821_: eco1_cell108/B eco1_cell111/A1 ...  OVER
+      16.470  15.804> 32.274    27.4>   67.4    0  clknet_leaf_211_clk: u_egress.predictions[9]$_SDFFE_PP0P_/CLK  OVER
+      15.420   1.486> 16.906    40.6>  270.7    1  _000361_: u_egress.predictions[9]$_SDFFE_PP0P_/SI  OVER
+    ...
+    eco_nets: FAIL, 36 release nets gained more than 2.0 fF, 0 removed
+
+By kind (release 1.1 against release 1.1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release nets that gained a pin
+     - release 1.1: nets, largest gain, over 2 fF
+     - release 1.1.1: nets, largest gain, over 2 fF
+   * - clock leaves
+     - 15, 16.47 fF, 13
+     - 32, 1.71 fF, 0
+   * - scan sources
+     - 21 (a new register's scan input), 15.42 fF, 8
+     - 44 (a buffer beside the source), 1.19 fF, 0
+   * - scan enables
+     - 13, 19.74 fF, 10
+     - (through the buffers below)
+   * - other nets feeding new cells
+     - 25, 16.74 fF, 5
+     - 52 (one buffer each beside the net's nearest pin), 1.17 fF, 0
+   * - hrdata drivers (the OR ahead of each hrdata register)
+     - 16, -0.01 fF, 0
+     - 16, -0.11 fF, 0
+
+Fix
+---
+
+The stage now works from the clock tree outwards (flow/eco_predictions.tcl):
+
+- Each new register goes into the free site nearest a release register of the leaf that it joins. Free sites come
+  from the rows and the placed cells, so legalization moves no register (0 of 50). The leaf clocks registers of the
+  same function and lies nearest the release registers that the new one joins; each hclk status bit stands beside
+  its clk copy. A leaf takes at most two new sinks, within an estimated gain of 1.6 fF.
+- Each new register enters a chain of its clock between the two registers nearest to it, behind a buffer beside the
+  release register before it.
+- Each release net that feeds new cells does so through one buffer beside its pin nearest those cells; the OR ahead
+  of each hrdata register stands beside the release gate that drove the register.
+- After the first routing pass, the paths through new cells are repaired to a tenth of the period at SS (90 ps in
+  the stage) and, for a new bit of a release bus, to the release bits' worst slack: cells take a faster Vt, and
+  gates with an output slew over 60 ps grow a size first. In the build below it took two rounds.
+
+Distances from ``make eco-registers`` (scripts/eco_registers.tcl): the distance of each new register from the
+nearest release register on its clock leaf, and from the registers before and after it in its chain, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - new registers
+     - release 1.1: leaf (max, mean), previous, next
+     - release 1.1.1: leaf (max, mean), previous, next
+   * - u_egress.predictions (16)
+     - 117.2, 88.7; 117.6; 117.5
+     - 1.1, 0.7; 1.5; 1.5
+   * - u_egress.last_taken
+     - 51.0; 55.6; 31.3
+     - 0.6; 0.6; 0.8
+   * - u_control.u_status_xfer.word (16)
+     - 62.6, 37.9; 58.9; 52.2
+     - 2.8, 1.4; 3.1; 2.6
+   * - u_control.u_status_xfer.status_ahb (16)
+     - 9.8, 4.6; 10.3; 10.3
+     - 2.5, 1.5; 2.5; 3.1
+   * - u_control.u_ahb_regs.data_predictions
+     - 6.8; 7.3; 8.3
+     - 0.6; 0.7; 0.6
+
+Development runs
+----------------
+
+Each stage run below took 20 to 35 seconds on the release database of the development build (DEF md5 e33285fb),
+and each decided a change; the figures are the stage's own on extracted wires at SS, and eco_nets' on the result.
+
+- With each register at the nearest register of its leaf but legalized with the gates, the counter path into
+  predictions[15] kept 4.2 ps at SS (72 ps of skew between the leaves of predictions[0] and [15]), and a new scan
+  input fed straight from a release register missed hold by 11.4 ps, which the repair could not mend on a held
+  release net. The counter now takes the egress output registers' leaves, a buffer stands between every release
+  source and a new scan input, and paths through new cells short of 90 ps take a faster Vt.
+- Inserting a new register where it lengthened its chain least put some 50 to 85 um ahead of their successor, since
+  a chain's long hop costs nothing extra; it now goes between the two registers nearest to it (3.1 um at most).
+- With the OR ahead of hrdata[3] beside that register, the release net from its driver gained 1.99 fF; beside the
+  driver, every such net got shorter (-0.11 fF at most).
+- Legalized with the gates, registers landed 5 to 9 um from their leaf in the crowded control area, and two leaves
+  gained 2.10 and 2.31 fF. A leaf chosen again from where the register landed, with no budget, took registers 28 to
+  42 um away (up to 6.2 fF). Registers now go into free sites that the stage finds itself, within the leaf's budget.
+- The new status bits' crossing kept 494.8 to 524.2 ps against the release bits' 547.7 ps. Sizing up every gate on
+  those paths made an INVx13 that loaded the new register's output (286 ps of slew); only gates with a slow output
+  now grow, and the new registers may take a faster Vt. The crossing then met its aim in two rounds.
+
+The stage gave the same DEF (md5 303de095) in two runs at eight threads, in make and by hand.
+
+Sign-off of the development build
+---------------------------------
+
+On the development build (release DEF e33285fb, ECO DEF 303de095), run chp-eco1 at commit 97611a6 with its goals
+gave::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        20 of 20 items passed
+    PASS  faults       5 of 5 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS chp-eco1: 32 passed; not applicable: antenna, levels
