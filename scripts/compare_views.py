@@ -511,21 +511,14 @@ def compare_drop(old_dir, new_dir):
 # turns to another port still fails.
 LISTED_GROUPS = {
     "egress_ready": (["m_axis_tready -> *"],
-                     "The new handover register u_egress.last_taken is set through an AND of m_axis_tvalid, "
-                     "m_axis_tlast and m_axis_tready, which loads the input buffer of m_axis_tready ahead of every "
-                     "path of the group."),
-    "egress_out": (["* -> m_axis_tvalid", "* -> m_axis_tlast"],
-                   "The handover AND also reads m_axis_tvalid and m_axis_tlast on the nets that feed their output "
-                   "buffers, so a path to either port drives one more load."),
-    "core_reset": (["rst_n -> m_axis_tvalid", "rst_n -> m_axis_tlast"],
-                   "rst_n leaves through the m_axis_tvalid gate that the handover AND now loads, as in egress_out."),
+                     "m_axis_tready now also reaches the new handover register u_egress.last_taken, through a buffer "
+                     "on the net behind its input buffer and the AND of tvalid, tlast and tready."),
     "register_reset": (["hresetn -> *"],
-                       "hresetn enters the read select of the OR term ahead of the hrdata registers and the reset of "
-                       "the new status copies, so its input buffer carries three more loads on every path of the "
-                       "group, and the worst setup path (to hrdata[8]) passes the OR."),
-    "register_out": (["u_control.u_ahb_regs.hreadyout* -> hreadyout"],
-                     "The read select of the OR term ahead of the hrdata registers reads the hreadyout register, "
-                     "whose output drives one more load on the way to hreadyout."),
+                       "hresetn now also reaches the read select of the OR terms ahead of the hrdata registers and "
+                       "the resets of the new registers, and the worst setup path to hrdata passes an OR term."),
+    "register_in": (["haddr* -> *", "hsel -> *", "htrans* -> *", "hwrite -> *", "hready -> *"],
+                    "The address-phase inputs now also reach the new select register "
+                    "u_control.u_ahb_regs.data_predictions through the decode of 0x020."),
 }
 
 
