@@ -20,16 +20,16 @@ chp-eco1,bench_snapshot_cycles,28512
 chp-eco1,bench_solve_cycles,190
 chp-eco1,bench_virus_from_ns,209351
 chp-eco1,bench_virus_to_ns,212679
-chp-eco1,cell_area_um2,14132.3
+chp-eco1,cell_area_um2,14140.2
 chp-eco1,core_area_um2,81323.3
 chp-eco1,die_area_um2,83876.3
 chp-eco1,excepted_endpoints,610
 chp-eco1,exceptions,12
-chp-eco1,hold_slack_ns,0.006415
+chp-eco1,hold_slack_ns,0.006414
 chp-eco1,max_delays_ns,6.6914
 chp-eco1,period_ns,0.8138
-chp-eco1,power_mw,163.56
-chp-eco1,setup_slack_ns,0.015205
+chp-eco1,power_mw,163.507
+chp-eco1,setup_slack_ns,0.015031
 chp-eco1,synth_cells,81674
 chp-eco1,timed_endpoints,67752
-chp-eco1,wire_length_um,934200
+chp-eco1,wire_length_um,934758
