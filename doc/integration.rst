@@ -70,6 +70,54 @@ chain 11 to chain 10 and the other 11 and the handover register stand elsewhere 
 stand elsewhere in chain 15 (228 positions differ there). The longest
 chain, 994 flops, loads in about 9.9 us at 100 MHz.
 
+Release 1.1.1 views
+-------------------
+
+``make compare-views`` compared the views of release 1.1.1 with those of release 1.0 from one ``make signoff``
+(runs chp-4d8 and chp-eco1-4d8 of commit 4d88725, build/handoff-1.0 against build/handoff; the port groups
+judged as at d85062f). The abstract (387 pins, their shapes, the obstructions and SIZE) and the netlist's 25 ports are
+equal. In every timing model the pins and their directions are equal and the 748 arcs are the same arcs; 26 input
+and output capacitances moved by at most 0.008 fF. The drop table moved by 0.01 mV at most, and the clock reports by
+1.2 ps at most in a mean arrival (the egress port registers at SS; hclk, which gained 17 sinks, by 1.1 ps).
+
+The port groups of the models are judged within 2 ps of release 1.0, except the groups whose paths now pass the
+ECO's logic. At func SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - release 1.0 slack (ps)
+     - release 1.1.1 slack (ps)
+     - worst path of release 1.1.1, and what the ECO changed on it
+   * - egress_ready setup (passes new logic)
+     - 59.2
+     - 57.0
+     - m_axis_tready to u_egress.count[1], a release path; the net behind m_axis_tready's input buffer also feeds
+       the buffer of the new handover register. At FF the group's worst hold path is the new one, m_axis_tready to
+       u_egress.last_taken, 35.2 ps (45.0 before, on a release path).
+   * - register_reset setup (passes new logic)
+     - 863.5
+     - 843.6
+     - hresetn to hrdata[11], through the OR term ahead of that register.
+   * - register_out setup (a miss)
+     - 994.3
+     - 985.6
+     - the hreadyout register to hreadyout, a release path. The read select of the OR terms reads that register
+       through a new buffer, whose 0.5 fF on the register's 1.2 fF output costs 5.7 ps at SS; the register's leaf
+       took one new sink (1.1 ps). 4.9 ps at TT, 3.7 ps at FF.
+   * - core_reset hold at TT (a miss)
+     - 50.5
+     - 52.7
+     - rst_n to m_axis_tvalid, a release path, 2.2 ps later: the gate that feeds m_axis_tvalid's output buffer also
+       drives the buffer of the new handover register.
+
+The other groups moved by 2 ps or less. The setup arcs of the address-phase inputs (haddr, hsel, htrans[1], hwrite,
+hready), which now also reach the new select register through the decode of 0x020, grew at the slow end of their
+tables (up to 172 ps at the largest slew and load for hwrite) while their groups' slack at the budgeted slew and
+load moved by less than 2 ps. The models match the routed block within 2 ps in every compared group for both
+releases.
+
 Release 1.1
 ===========
 

@@ -373,3 +373,16 @@ before the clock tree. Area is cells, taps and macros.
      - 0 router, 0 DRC beyond stock rules
      - 47,725
      - release_1_1.rst
+   * - chp-eco1 1.1.1 development
+     - 6a5e5cf's ECO stage on the development build (release DEF e33285fb, ECO DEF 303de095)
+     - whole sign-off of release 1.1.1: SIGNOFF PASS, 32 checks passed, goals 20 of 20 (the release 1.0 goals
+       included), frozen 7 of 7, faults 5 of 5, record 19 of 19; an earlier run on fe4d0a6's stage was stopped once
+       the crossing repair changed the stage
+     - 81,674 synthesized, 329 added by the ECO
+     - +15.0 at sign-off
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,732
+     - release_1_1_1.rst

@@ -126,7 +126,7 @@ The stage gave the same DEF (md5 303de095) in two runs at eight threads, in make
 Sign-off of the development build
 ---------------------------------
 
-On the development build (release DEF e33285fb, ECO DEF 303de095), run chp-eco1 at commit 97611a6 with its goals
+On the development build (release DEF e33285fb, ECO DEF 303de095 from the stage of commit 6a5e5cf), run chp-eco1 with its goals
 gave::
 
     PASS  frozen       7 of 7 items passed
@@ -134,3 +134,178 @@ gave::
     PASS  faults       5 of 5 items passed
     PASS  record       19 of 19 items passed
     SIGNOFF PASS chp-eco1: 32 passed; not applicable: antenna, levels
+
+The release build
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 4d88725 with an empty build/ (runs chp-4d8 and
+chp-eco1-4d8) rebuilt release 1.0's routed DEF byte for byte (md5 e33285fb) and the ECO's (md5 303de095, as in the
+development build)::
+
+    SIGNOFF PASS chp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    eco_nets: PASS, no release net gained more than 2.0 fF
+    eco_registers: 50 registers, at most 2.8 um from a release register of their leaf, 3.1 um from the previous and 3.1 um from the next in their chain
+    eqcheck: PASS
+    eco-release-goals: PASS, 15 goals follow release 1.0
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        20 of 20 items passed
+    PASS  faults       5 of 5 items passed
+    SIGNOFF PASS chp-eco1: 31 passed; not applicable: antenna, levels, record
+
+The ECO added 329 cells: 226 of the patch, 46 buffers ahead of new scan inputs, 53 buffers through which release
+nets feed new cells, and 4 of the repair (3 of them hold buffers); it moved, removed and resized none, and 523 nets
+were routed again.
+
+Setup and hold, worst path of each mode and corner, extracted, 5% OCV (runs chp-49b and chp-eco1-49b for release
+1.1, chp-4d8 and chp-eco1-4d8 for 1.0 and 1.1.1). Release 1.1's losses were on release paths (rst_n to m_axis_tvalid
+at TT and FF, hresetn into its synchronizer in shift) and on the new status crossing (+419.0 ps in shift SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup 1.0 (ps)
+     - setup 1.1
+     - setup 1.1.1
+     - hold 1.0 (ps)
+     - hold 1.1
+     - hold 1.1.1
+   * - func SS
+     - +15.5
+     - +15.2
+     - +15.0
+     - +18.7
+     - +18.7
+     - +18.7
+   * - func TT
+     - +122.6
+     - +115.2
+     - +121.9
+     - +10.1
+     - +10.1
+     - +10.1
+   * - func FF
+     - +142.4
+     - +136.8
+     - +141.8
+     - +6.4
+     - +6.4
+     - +6.4
+   * - shift SS
+     - +546.2
+     - +419.0
+     - +544.7
+     - +18.7
+     - +18.7
+     - +18.7
+   * - shift TT
+     - +630.9
+     - +558.5
+     - +629.8
+     - +10.1
+     - +10.1
+     - +10.1
+   * - shift FF
+     - +676.6
+     - +634.7
+     - +675.7
+     - +6.4
+     - +6.4
+     - +6.4
+
+``make eco-slack`` reads the endpoint tables of both runs. Every mode and corner's worst release path of 1.1.1 lies
+within 1.5 ps of release 1.0's (shift SS: hresetn into the AHB reset synchronizer, -1.5 ps). The paths that start or
+end at a new cell, or end where new cells feed, keep at least 138.6 ps at func SS (160 endpoints; m_axis_tready to
+u_egress.last_taken), against 81.4 ps asked and 60.6 ps in release 1.1. The new status bits' crossing keeps 562.3 ps
+in shift SS, the release bits 551.6 ps (release 1.1: 419.0). m_axis_tdata[22] keeps 257.2 ps at func SS (release 1.0:
+260.3, release 1.1: 99.7). On release 1.1's runs the same script fails on 8 figures.
+
+Clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - release 1.1.1
+   * - clock slew at TT (sign-off)
+     - 27.7 ps
+     - 55.8 ps
+     - 27.7 ps
+   * - clock skew (sign-off)
+     - 31.5 ps
+     - 36.2 ps
+     - 30.8 ps
+   * - port skew (sign-off)
+     - 13.1 ps
+     - 18.7 ps
+     - 12.8 ps
+   * - clk skew over all registers at SS (own report)
+     - 29.1 ps
+     - 35.9 ps
+     - 28.5 ps
+   * - hclk mean arrival and skew at SS (own report)
+     - 109.2, 3.3 ps
+     - 110.9, 5.1 ps
+     - 110.3, 4.0 ps
+   * - memory clock lead at SS, min to max (own report)
+     - 22.6 to 80.2 ps
+     - 22.5 to 80.2 ps
+     - 22.3 to 80.0 ps
+   * - memory clock lead at FF, min to max (own report)
+     - 8.4 to 43.2 ps
+     - 8.4 to 43.2 ps
+     - 8.4 to 43.2 ps
+
+Port groups of the timing models (``make compare-views``, release 1.1.1 against 1.0 from the same build): 126 port
+checks, 18 moved by more than 2 ps. Ten of them are in groups whose paths pass the ECO's logic: egress_ready
+(m_axis_tready into the handover register; its worst setup path, to u_egress.count[1], lost 2.2 ps at SS, and its
+worst hold path at FF is now the new one, 35.2 ps against 45.0) and register_reset (hresetn to hrdata through an OR
+term, -19.9 ps at SS). Eight are misses, the same check in func and shift mode:
+
+- register_out, the hreadyout register to hreadyout: -8.7 ps at SS, -4.9 at TT, -3.7 at FF. The read select of the
+  OR terms reads that register; the buffer that feeds it adds 0.5 fF to the register's 1.2 fF output (5.7 ps at SS),
+  and the register's leaf took one new sink (1.1 ps). The select's term could come from data_predictions alone, since
+  that register is set only with the wait state, but the equivalence of such an ECO with the patched RTL was left
+  undecided after 513 s (eqcheck INCONCLUSIVE, no relation found between the registers), so the patch keeps the term.
+- core_reset hold at TT, rst_n to m_axis_tvalid: +2.2 ps (later, so better for hold). The gate that feeds
+  m_axis_tvalid's output buffer also drives the buffer of the new handover register.
+
+On release 1.1's views, the same check fails on register_in (hwdata to mu[2], -5.3 ps at SS) besides the groups it
+excuses; release 1.1's egress_out lost 10.4 ps, register_out 30.1 ps, egress_ready 21.1 ps and register_reset
+36.6 ps.
+
+Hot spots of the virus run (``make hotspots``, the rule of runs/hotspots.rst: 5 um bins above the rail's mean plus
+0.8 of the way to its worst; thresholds 8.79 mV on VDD and 8.91 mV on VSS in all three). Every figure is an estimate,
+since it rests on the memories' specified power and typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - hot spots
+     - VDD worst, mean
+     - VSS worst, mean
+   * - 1.0 (chp-49b)
+     - 10 VDD, 4 VSS
+     - 9.74 mV (1.39%), 4.99 mV
+     - 10.03 mV (1.43%), 4.45 mV
+   * - 1.1 (chp-eco1-49b)
+     - 11 VDD, 4 VSS: a new one at 265 to 275 um by 170 to 185 um, the egress output registers' four leaf buffers,
+       each 8 to 10 uW more since they drove the counter's long leaf wires (9.01 mV)
+     - 9.74 mV (1.39%), 5.00 mV
+     - 10.03 mV (1.43%), 4.46 mV
+   * - 1.1.1 (chp-eco1-4d8)
+     - 10 VDD, 4 VSS, the boxes of release 1.0, each peak within 0.03 mV
+     - 9.74 mV (1.39%), 4.99 mV
+     - 10.03 mV (1.43%), 4.45 mV
+
+What failed or went unchecked
+-----------------------------
+
+- The port-group check of ``make compare-views`` fails on release 1.1.1 on register_out and core_reset (above).
+- The repair aims use the stage's own timing on its extraction; the sign-off's figures were read after, not aimed at.
+- The bench's limits of release 1.1 stand: a count one edge off inside the ~26-cycle lag window is not caught, a
+  handover register not cleared by a core reset cannot be told apart, and no run reaches 65,536 predictions.
+- The chain order of the hand-off is checked against the netlist; the chip's test patterns were not generated.
