@@ -301,6 +301,29 @@ since it rests on the memories' specified power and typical-only views.
      - 9.74 mV (1.39%), 4.99 mV
      - 10.03 mV (1.43%), 4.45 mV
 
+New checks seen to fail
+-----------------------
+
+- ``make eco-nets`` on release 1.1's database: 36 release nets over 2 fF (above).
+- ``make eco-slack`` on release 1.1's runs: 8 figures (above).
+- ``make eco-release-goals`` with one bound changed in a copy of the configuration, and with a missing report of
+  release 1.0.
+- ``make compare-views`` on release 1.1's views (49b39df's build), with the groups it then excused: ``18 views
+  compared, 1 failed`` on register_in (hwdata[15] to mu[2], -5.25 ps at SS).
+- The chain description check (scripts/scan_chains.py) on a copy with registers 750 and 751 of chain 11 swapped::
+
+      FAIL chain 11: register 750 is u_egress.last_taken$_SDFF_PP0_ in the description and u_egress.entry_data[0][12]$_DFFE_PP_ in the netlist
+      scan chains fail: 1 faults
+
+- ``make signoff`` from a fresh clone with a Python environment without matplotlib first on PATH and an empty HOME
+  stopped after 0.27 s::
+
+      python packages: matplotlib does not import: No module named 'matplotlib'
+      python packages: FAIL, .../venv/bin/python3 lacks matplotlib; install with .../venv/bin/python3 -m pip install matplotlib
+
+- ``make hotspots`` on a copy of a run with one unreadable VSS value, on a missing run folder and on a missing table:
+  each stopped and left no list.
+
 What failed or went unchecked
 -----------------------------
 
