@@ -23,9 +23,9 @@ Release 1.1.1 replaces release 1.1. It has the same function, registers and port
 same ECO on release 1.0's routed database with the new registers placed beside their clock leaves (the plan, Release
 1.1.1). For the chip, it differs from release 1.1 in two ways:
 
-- The timing at the block's edge is back to release 1.0's: the port groups of the timing models and the clock and
-  port skew are within 2 ps of release 1.0, except where the ECO's logic lies on a group's paths (listed under
-  Release 1.1.1 views).
+- The timing at the block's edge is nearly back to release 1.0's: the clock and port skew are within 2 ps of
+  release 1.0, and so are the port groups of the timing models, except two groups whose paths pass the ECO's logic
+  and two that miss by a few ps, register_out and core_reset (all four under Release 1.1.1 views).
 - The new registers stand elsewhere in the scan chains, so the chip's test patterns for chains 8 to 11 and 15 follow
   release 1.1.1's chain description, not release 1.1's.
 

@@ -386,3 +386,43 @@ before the clock tree. Area is cells, taps and macros.
      - 0 router, 0 DRC beyond stock rules
      - 47,732
      - release_1_1_1.rst
+   * - chp-4d8
+     - 4d88725, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+     - whole sign-off of release 1.0 in the first half of ``make signoff``: SIGNOFF PASS, 29 checks passed; routed DEF
+       byte-identical to release 1.0 (md5 e33285fb); own checks and the 1.0 hand-off views, with their scan chain
+       description, passed; make signoff ended rc=0 after 81 minutes
+     - 80,701 synthesized
+     - +15.5 at sign-off
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,691
+     - release_1_1_1.rst
+   * - chp-eco1-4d8
+     - 4d88725, the same ``make signoff``
+     - the ECO of release 1.1.1 and its whole sign-off: SIGNOFF PASS, 31 checks passed (frozen 7 of 7, goals 20 of
+       20 with those typed from release 1.0, faults 5 of 5, gate-level 22 of 22); eco-nets (144 nets, at most 1.71
+       fF), eco-release-goals, equivalence and the other own checks, eco-slack, the 1.1.1 hand-off views and their
+       checks passed; the view comparison passed with the groups it then excused and fails at d85062f on
+       register_out and core_reset; ECO DEF md5 303de095
+     - 81,674 synthesized, 329 added by the ECO
+     - +15.0 at sign-off
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,732
+     - release_1_1_1.rst
+   * - release-4d8
+     - 4d88725
+     - the whole sign-off of release 1.0 again with --release on the same build: SIGNOFF PASS, 30 passed, record 19
+       of 19, 32 minutes
+     - as chp-4d8
+     - +15.5 at sign-off (func, SS)
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,691
+     - release_1_1_1.rst

@@ -11,16 +11,16 @@ ports; a 32-bit AHB-Lite port carries the configuration and status. The block is
 
 ## Targets
 
-Both releases were built by one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 49b39df with an
-empty build/: release 1.0 from the frozen RTL and flow (whole sign-off run `chp-49b`), and release 1.1 by the ECO on
-that routed database (run `chp-eco1-49b`, signoff/chp_eco1.toml). A figure comes from those runs and that build
-unless its cell names another. Figures that rest on the SRAMs' typical-only timing views or on their specified power
-are estimates.
+Both releases were built by one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 4d88725 with an
+empty build/: release 1.0 from the frozen RTL and flow (whole sign-off run `chp-4d8`), and release 1.1.1 by the ECO on
+that routed database (run `chp-eco1-4d8`, signoff/chp_eco1.toml). A figure comes from those runs and that build
+unless its cell names another; release 1.1's figures are in runs/release_1_1.rst. Figures that rest on the SRAMs'
+typical-only timing views or on their specified power are estimates.
 
-| target | limit | release 1.0 | release 1.1 |
+| target | limit | release 1.0 | release 1.1.1 |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the 17 recorded figures unchanged (chp-49b); routed DEF byte-identical to release 1.0 (md5 e33285fb) | SIGNOFF PASS, 31 checks passed with the frozen table and 5 planted faults, 17 figures written to runs/signoff.csv (chp-eco1-49b) |
-| sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record 19 of 19 (release-49b, `--release` on the build of chp-49b, 35 min) | SIGNOFF PASS, 32 checks passed (frozen and 5 faults included), record 19 of 19 (release-eco1-49b, `--release` on the same build, 40 min) |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (chp-4d8); routed DEF byte-identical to release 1.0 (md5 e33285fb) | SIGNOFF PASS, 32 checks passed with the frozen table, 20 goals and 5 planted faults (chp-eco1-4d8); ECO DEF md5 303de095, the same in two runs |
+| sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record 19 of 19 (release-4d8, `--release` on the build of chp-4d8, 32 min) | RELEASE_ECO |
 | snapshot period (virus run) | at most 48,000 cycles | 28,512 | 28,512 |
 | longest solve | at most 290 cycles | 190 | 190 |
 | bench runs on the RTL and the netlists | all pass | bench 14 of 14 items (ten runs), gate-level 20 of 20 | bench 15 of 15 items (eleven runs, PREDICTIONS judged in each), gate-level 22 of 22 |
@@ -28,27 +28,34 @@ are estimates.
 | mutants caught | at least 85%, control 70% | 30 of 30, control 18 of 20 (survivors 98 and 107, proved equivalent with the open prover, runs/mutants_pass3.rst) | 30 of 30, control 18 of 20 (the same survivors); 5 of 5 planted faults of the new logic caught |
 | cells at synthesis | about 80,000 (size check ceiling 160,000) | 80,701 | 81,674 |
 | outline | at most 83,877 um2 (bounding box) | 83,876 um2, 366.336 x 228.96 um with the notch | the same, unchanged (frozen outline, pins, pin order, ports) |
-| cells added and moved by the ECO | added at most 1,946 (twice the synthesized difference of 973), moved 0 | | 233 added, 0 moved, 0 removed or resized, 365 nets routed again (frozen) |
-| setup, both modes, SS/TT/FF, extracted | not negative | +15.5 ps (func SS), +122.6 (TT), +142.4 (FF); shift +546.2 (SS), +676.6 (FF) | +15.2 ps (func SS), +115.2 (TT), +136.8 (FF); shift +419.0 (SS), +634.7 (FF) |
-| hold, both modes, SS/TT/FF, extracted | not negative | +6.4 ps at FF, +10.1 at TT, +18.7 at SS | +6.4 ps at FF, +10.1 at TT, +18.7 at SS |
-| clock skew and slew | port registers within 40.7 ps of the mean, slew at most 60 ps | 13.1 ps, 27.7 ps | 18.7 ps (u_egress.last_taken), 55.8 ps (a counter leaf) |
-| insertion delay and skew over all registers | reported | clk 393.5 ps mean, 29.1 ps skew at SS (217.3 and 20.8 at FF); hclk 109.2 and 3.3 at SS | clk 393.7 ps mean, 35.9 ps skew at SS (217.4 and 25.7 at FF); hclk 110.9 and 5.1 at SS (`make clock-report-eco1`) |
-| memory clock lead over feeding registers | about 30 ps (the plan) | 8.4 to 43.2 ps at FF, mean 29.7 (22.6 to 80.2 at SS) | unchanged: 8.4 to 43.2 ps at FF, mean 29.7 (22.5 to 80.2 at SS) |
-| static IR drop at virus power (estimate) | at most 2.4% a rail | VDD 1.39% (9.74 mV), VSS 1.43% (10.03 mV), at 163.4 mW | VDD 1.39% (9.74 mV), VSS 1.43% (10.03 mV), at 163.6 mW |
+| cells added and moved by the ECO | added at most 1,946 (twice the synthesized difference of 973), moved 0 | | 329 added (226 of the patch, 46 scan buffers, 53 buffers feeding new cells from release nets, 4 of the repair), 0 moved, removed or resized, 523 nets routed again (frozen) |
+| release nets that gained a pin | at most 2 fF more each, at SS on extracted wires | | 144 nets, at most 1.71 fF (a clock leaf with two new sinks); release 1.1: 36 nets over, up to 19.7 fF (`make eco-nets`) |
+| new registers beside their leaf and scan neighbours | | | at most 2.8 um from a release register of their leaf and 3.1 um from their scan neighbours; release 1.1: 117 and 118 um (`make eco-registers`) |
+| setup, both modes, SS/TT/FF, extracted | not negative; release 1.1.1's worst release path within 2 ps of release 1.0 | +15.5 ps (func SS), +122.6 (TT), +142.4 (FF); shift +546.2 (SS), +630.9 (TT), +676.6 (FF) | +15.0 ps (func SS), +121.9 (TT), +141.8 (FF); shift +544.7 (SS), +629.8 (TT), +675.7 (FF); each within 1.5 ps of release 1.0 (goals, `make eco-slack`) |
+| hold, both modes, SS/TT/FF, extracted | not negative; within 2 ps of release 1.0 | +6.4 ps at FF, +10.1 at TT, +18.7 at SS | +6.4 ps at FF, +10.1 at TT, +18.7 at SS |
+| paths through new cells | at least a tenth of the period (81.4 ps) at func SS | | +138.6 ps (m_axis_tready to u_egress.last_taken); release 1.1: +60.6 ps (`make eco-slack`) |
+| new status bits' crossing in shift mode | no tighter than the release bits' | +551.6 ps (release bits) | +562.3 ps (new bits), +551.6 (release bits); release 1.1: +419.0 (`make eco-slack`) |
+| m_axis_tdata[22] output setup at func SS | within 5 ps of release 1.0 | +260.3 ps | +257.2 ps; release 1.1: +99.7 (`make eco-slack`) |
+| port groups of the timing models | within 2 ps of release 1.0, except groups whose paths pass new logic | | within 2 ps but two misses: register_out -8.7 ps at SS and core_reset hold +2.2 ps at TT, each a release path that drives one new buffer input (`make compare-views` fails on them); egress_ready -2.2 ps and register_reset -19.9 ps pass new logic (the integration notes) |
+| clock skew and slew | port registers within 40.7 ps of the mean, slew at most 60 ps; release 1.1.1 within 2 ps and 5 ps of release 1.0 | 13.1 ps, 27.7 ps | 12.8 ps, 27.7 ps (goals); release 1.1: 18.7 ps, 55.8 ps |
+| insertion delay and skew over all registers | reported; release 1.1.1's skew within 2 ps of release 1.0 | clk 393.5 ps mean, 29.1 ps skew at SS (217.3 and 20.8 at FF); hclk 109.2 and 3.3 at SS; sign-off's clock skew 31.5 ps | clk 393.7 ps mean, 28.5 ps skew at SS (217.4 and 20.5 at FF); hclk 110.3 and 4.0 at SS (`make clock-report-eco1`); sign-off's clock skew 30.8 ps (goal) |
+| memory clock lead over feeding registers | about 30 ps (the plan); release 1.1.1 unchanged | 8.4 to 43.2 ps at FF, mean 29.7 (22.6 to 80.2 at SS) | 8.4 to 43.2 ps at FF, mean 29.6 (22.3 to 80.0 at SS) |
+| static IR drop at virus power (estimate) | at most 2.4% a rail | VDD 1.39% (9.74 mV), VSS 1.43% (10.03 mV), at 163.4 mW | VDD 1.39% (9.74 mV), VSS 1.43% (10.03 mV), at 163.5 mW |
 | static IR drop at 1.25 times virus power (estimate) | at most 3% a rail | VDD 1.74%, VSS 1.79% | VDD 1.74%, VSS 1.79% |
-| hot spots of the virus run (estimate) | cleared by local straps, vias and spread clock buffers | 11 of 12 below their threshold (9ebb2bf, runs ir-base and ir-pd3, runs/hotspots.rst) | not measured again; the ECO adds 233 cells to the same grid |
+| hot spots of the virus run (estimate) | cleared by local straps, vias and spread clock buffers; release 1.1.1 measured with the same thresholds | 11 of 12 below their threshold (9ebb2bf, runs ir-base and ir-pd3, runs/hotspots.rst); 14 by the rule of that record (10 VDD, 4 VSS) | the same 14 boxes, each peak within 0.03 mV; release 1.1 had a 15th at the egress leaves (`make hotspots`, runs/release_1_1_1.rst) |
 | DRC and LVS on the GDS | no marker beyond the stock rules, no open or short | 0 violations, LVS clean | 0 violations, LVS clean |
 | router violations and overflow | 0 | 0 violations, no global overflow | 0 violations after both ECO routing passes |
-| utilization of the notched outline | from 63% (placed) to 72% | 63.4% placed, 64.1% routed | 64.1% routed (`make check-routed-eco1`) |
+| utilization of the notched outline | from 63% (placed) to 72% | 63.4% placed, 64.1% routed | 64.2% routed (`make check-routed-eco1`) |
 | SLVT share | at most 25% of cells | 5.1% placed, 6.6% routed | 6.6% routed |
-| hold buffers on macro inputs | up to 3,900 | 107 (3,707 in all, 983 on shift paths) | 107 (3,712 in all, 983 on shift paths) |
+| hold buffers on macro inputs | up to 3,900 | 107 (3,707 in all, 983 on shift paths) | 107 (3,710 in all, 984 on shift paths) |
 | clock buffers apart | at most 1% of pairs closer than 5.4 um in x and 1.08 um in y | 1 pair of 776 buffers | 1 pair of 776 buffers |
 | scan shift through all 16 chains of the routed netlist | every bit out as shifted in | pass, 14,940 flops | pass, 14,990 flops (`make scan-shift-eco1`) |
+| scan chain description in the hand-off | checked against the release's netlist | 16 chains, 14,940 registers | 16 chains, 14,990 registers; changes from 1.0 and 1.1 in the integration notes (`make chain-changes`) |
 | routed netlist equal to the RTL | proved | equivalent (scan_en held at 0) | equivalent to the patched RTL (`make equivalence-eco1`) |
 | PREDICTIONS wraps at 16 bits | proved, as no bench run reaches it | | proved on the patched egress, a wrong value refuted (`make wrap-proof`) |
 | four-state reset check | no control output unknown after reset | pass | pass on the patched bench (`make reset-check-eco1`) |
 | hand-off views | built and consistent | built into build/handoff-1.0, checks pass | built into build/handoff, checks pass; compared with 1.0 by `make compare-views` |
-| timing models against the routed block | within 2 ps in every port group | within 2 ps in all 120 compared groups (the hresetn crossing listed, not compared) | within 2 ps in all 120 compared groups; the port groups' slacks against 1.0 are in the integration notes |
+| timing models against the routed block | within 2 ps in every port group | within 2 ps in all 120 compared groups (the hresetn crossing listed, not compared) | within 2 ps in all 120 compared groups |
 
 ## Release 1.0
 
@@ -79,28 +86,32 @@ checked, the hand-off views with derated timing models, integration constraints 
 and the integration notes. What is open is listed below.
 
 The RTL is frozen at commit d5459c0. A later RTL change needs a reason from a sign-off report, a design review
-finding or a failing test. The RTL of release 1.1 is the frozen RTL with the patch in eco/.
+finding or a failing test. The RTL of releases 1.1 and 1.1.1 is the frozen RTL with the patch in eco/.
 
-## Release 1.1
+## Release 1.1.1
 
-Release 1.1 adds PREDICTIONS at 0x020, the count of predictions whose last beat was handed over, as a functional ECO
-on the routed database of release 1.0 (the plan, Release 1.1; the interface, Registers). The frozen RTL, constraints
-and flow are unchanged and still rebuild release 1.0's routed DEF byte for byte (md5 e33285fb). The RTL, model,
-testbench and interface changes are eco/predictions.patch, which make applies to a copy of the tree in
-build/eco1/tree. The ECO stage flow/eco_predictions.tcl adds 226 cells (50 scan flops and the gates copied from the
-patched synthesis, with one OR a bit ahead of hrdata[15:0]) and 7 repair buffers to that database, moves no release
-cell, and routes 365 nets again. Its sign-off configuration is signoff/chp_eco1.toml, with the locked limits, a
-frozen table against the release DEF and its own bounds on added and moved cells. The record is
-runs/release_1_1.rst, and the integration notes give what changes for the chip (one register and longer scan chains;
-no port, pin or outline change).
+Release 1.1.1 replaces release 1.1. It has the same function (PREDICTIONS at 0x020, the count of predictions whose
+last beat was handed over; the plan, Release 1.1; the interface, Registers), the same patch eco/predictions.patch,
+and the same frozen RTL, constraints and flow, which still rebuild release 1.0's routed DEF byte for byte (md5
+e33285fb). Only the ECO stage flow/eco_predictions.tcl is new (the plan, Release 1.1.1). In release 1.1 the new
+registers stood up to 118 um from their clock leaves and scan neighbours, so release nets carried the long wires: a
+clock leaf reached 55.8 ps of slew, m_axis_tdata[22] lost 160 ps of its output budget and five port groups of the
+timing models moved by 10 to 37 ps. The new stage puts each register into a free site beside a release register of
+its leaf, stitches it between its two nearest scan neighbours behind a buffer, feeds new cells from release nets
+through one buffer each, and repairs the paths through new cells to a tenth of the period, and a new status bit to
+the release bits' slack. It fails where a release net gains more than 2 fF (`make eco-nets`), which release 1.1's
+database does on 36 nets. The record is runs/release_1_1_1.rst; release 1.1's is runs/release_1_1.rst. The
+integration notes give what changes for the chip: no port, pin or outline, the timing at the edge (within 2 ps of
+release 1.0 but in four port groups, two of them misses), and the scan chain order, which each hand-off now
+describes in chp_scan_chains.txt.
 
-Release 1.1 is commit 49b39df: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout gave SIGNOFF PASS for
-release 1.0 (run chp-49b) and release 1.1 (run chp-eco1-49b), the project's own checks passed on both databases, and
-the hand-off views of both releases were built, checked and compared. The sign-off with the release bars on the same
-build gave SIGNOFF PASS for both (release-49b: 30 checks passed; release-eco1-49b: 32 passed), each with 19 of 19
-recorded figures within their bars. The views' manifests name 49b39df as modified, because `--record` wrote
-runs/signoff.csv before the views were built; those rows were committed afterwards (1d1fed5). The layout picture
-above is the routed ECO database of release 1.1 from that build (`make picture-routed-eco1`).
+Release 1.1.1 is commit 4d88725: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout with an empty build/ rebuilt
+release 1.0's routed DEF (md5 e33285fb) and gave SIGNOFF PASS for release 1.0 (run chp-4d8, 29 checks passed) and
+release 1.1.1 (run chp-eco1-4d8, 31 passed with --record, goals 20 of 20 with those that hold it to release 1.0), the
+project's own checks passed on both databases (the ECO's release nets, register distances, equivalence, scan shift,
+wrap proof), `make eco-slack` passed, and the hand-off views of both releases were built and checked. RELEASE_RESULT
+The layout picture above is the routed ECO database of release 1.1.1 (`make picture-routed-eco1`, ECO DEF md5
+303de095).
 
 ## Use
 
@@ -108,11 +119,11 @@ The test command, which CI runs, is `make test`: the model's tests, the sign-off
 coverage checks, synthesis and the layout at full size through placement, the early sign-off on the placed DEF, the
 floorplan check, then the clock tree, the local straps, routing and the ECO stage, the route check (router violations, setup, hold and
 electrical limits on extracted wires), the sign-off's placement, macro, grid and routing checks on the routed
-database, the scan shift of the routed netlist and its equivalence with the RTL. For release 1.1 it then applies
+database, the scan shift of the routed netlist and its equivalence with the RTL. For release 1.1.1 it then applies
 the patch in eco/ to a copy of the tree, runs the copy's model tests and the lock, design and bench checks of
-chp-eco1, proves the wrap of PREDICTIONS, synthesizes the copy, runs the release 1.1 ECO on the routed database, and
-checks the ECO database: the router's figures, the floorplan and routed checks, the scan shift, the equivalence
-with the patched RTL, and the typed bound and except list of chp-eco1.
+chp-eco1, proves the wrap of PREDICTIONS, synthesizes the copy, runs the ECO on the routed database, and checks the
+ECO database: the release nets that gained a pin (`make eco-nets`), the router's figures, the floorplan and routed
+checks, the scan shift, the equivalence with the patched RTL, and the typed bound and except list of chp-eco1.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the project's own checks (scan shift, the
 four-state reset check, the floorplan, Vt and scan checks on the placed and routed block, the clock report), runs
@@ -135,29 +146,31 @@ runs each step) are in tools/.
 
 ## Open points
 
-Release 1.1:
+Release 1.1.1:
 
-- The counter registers are placed beside the counter's logic, not beside their clock sources. u_egress.predictions[9]
-  sits 118 um (x plus y) from its source out_data[24] and from out_data[22], after which it is stitched, so the
-  release net from out_data[22]'s QN now carries 16.9 fF instead of 1.5 fF and a 268 ps slew at SS, and the long
-  leaf wire gives the 55.8 ps clock slew below. The release net is held during the ECO's repair, so it got no buffer. The output path to
-  m_axis_tdata[22] lost 160 ps of its 260 ps (signoff, func SS, 100 ps left), and the egress_out port group went
-  from 23.9 to 12.2 ps at SS in the models. The fix is to place each new register beside its clock source, or to
-  take its scan input through a new buffer beside the chain's previous register; it is not made yet.
-- The counter's clock leaves carry four new sinks at most. The slowest of them reaches 55.8 ps of clock slew at TT
-  against the 60 ps limit (27.7 ps in release 1.0), and the clk skew over all registers grew from 29.1 to 35.9 ps at
-  SS. All 17 counter registers on the egress valid register's leaf alone, as the plan first had it, gave 99 ps and
-  failed, so the counter takes the leaves of the egress output registers (runs/release_1_1.rst).
-- The new status bits add the tightest shift-mode setup path, word to status copy under the crossing's maximum
-  delay: +419.0 ps at SS, against +546.2 ps in release 1.0.
+- Two port groups of the timing models moved by more than 2 ps on release paths that pass no new logic, and `make
+  compare-views` fails on them: register_out (the hreadyout register to hreadyout) lost 8.7 ps at SS (4.9 at TT, 3.7
+  at FF), because the read select of the OR terms reads that register through a buffer whose 0.5 fF loads the
+  register's 1.2 fF output, and core_reset's hold at TT (rst_n to m_axis_tvalid) grew by 2.2 ps, because the gate
+  ahead of m_axis_tvalid's output buffer also drives the handover's buffer. The select could do without the
+  hreadyout term, since data_predictions is set only with the wait state, but equivalence with the patched RTL was
+  then left undecided (eqcheck inconclusive after 513 s), so the patch keeps it.
 - The bench judges PREDICTIONS within the status lag window, which is about 26 clk cycles wide, so a count one edge
   early or late inside that window is not caught (the count at the handover edge itself passes). A handover register
   that a core reset does not clear cannot be told apart, since its input already holds rst_n. No bench run reaches
   65,536 predictions; the wrap rests on the proof on the egress and the model's tests.
 - Of the sign-off's drawn mutants one lands in the new logic (status_ahb[90], caught). The counter, the select and
   the OR are covered by the five faults that chp-eco1 plants, each caught by a bench run.
-- The hot spots of the virus run were not measured again on the ECO database; the drop figures of both releases are
-  the sign-off's.
+- A release net may gain 2 fF; the largest gain is 1.71 fF, on a clock leaf with two new sinks. The stage budgets
+  a leaf by an estimate (0.48 fF a clock pin, 0.1 fF a um), and a leaf's whole wire is routed again, so the measured
+  gain can stray from the estimate by a few tenths of a fF.
+- The goals that hold chp-eco1 to release 1.0 are typed from release 1.0's run; `make eco-release-goals` fails when
+  they no longer match that run, so a change of release 1.0's figures needs them typed again.
+- The drop run behind a hand-off is remade by file dates: in a build whose sources are newer than its sign-off runs
+  (a checkout made after the build), `make handoff` runs power and drop again into the sign-off run's folder, which
+  empties the rest of that run. A clean `make signoff` builds in order and does not meet this.
+- The listed port groups of `make compare-views` are excused by their reason and worst path; a group that moves for
+  another cause while its worst path still matches would pass.
 
 Release 1.0 and both:
 
@@ -192,9 +205,6 @@ Release 1.0 and both:
   running through a core reset.
 - The scan-shift simulation has zero delays, so it shows connectivity, not shift timing (which the shift mode's
   sign-off covers). DRC runs on 171 of the die's 851 windows of 10 um.
-- `--record` rewrites runs/signoff.csv before the hand-off views are written, so a build whose figures differ from
-  the committed ones gets a manifest that marks its commit as modified (release 1.0). At 8065e3f the figures were
-  equal and the manifest names the clean commit.
 
 ## Layout of the repository
 
@@ -206,9 +216,9 @@ Release 1.0 and both:
 | tb/ | the testbench, its reference model, the scan-shift testbench, and simulation models of the macros and the clock-gate cell |
 | tests/cases/ | vectors generated by the model, with their generator |
 | constraints/ | one SDC a mode (func, shift) |
-| flow/ | the layout stages (floorplan, power grid, scan, placement, clock tree, local straps, routing, the hold ECO), the functional ECO of release 1.1, the GDS merge and the hand-off views |
-| scripts/ | the floorplan and scan check, the clock report, the view, GDS and manifest checks, the port timing of the models, the macro power views, the drop maps, the hot-spot list, the ECO patch writer, the patched copy's design description, the release view comparison, the wrap proof of PREDICTIONS, and the mutant proofs with the block clauses they prove |
-| eco/ | the patch of release 1.1 (RTL, model, testbench and interface) that make applies to a copy of the tree, and the faults of its new logic that the sign-off of chp-eco1 plants |
+| flow/ | the layout stages (floorplan, power grid, scan, placement, clock tree, local straps, routing, the hold ECO), the functional ECO of release 1.1.1, the GDS merge and the hand-off views |
+| scripts/ | the floorplan and scan check, the clock report, the view, GDS and manifest checks, the port timing of the models, the macro power views, the drop maps, the hot-spot list, the ECO patch writer, the patched copy's design description, the ECO's release-net figures, register distances, slack figures against release 1.0 and typed goals, the scan chain descriptions and their changes, the package check of make signoff, the release view comparison, the wrap proof of PREDICTIONS, and the mutant proofs with the block clauses they prove |
+| eco/ | the patch of releases 1.1 and 1.1.1 (RTL, model, testbench and interface) that make applies to a copy of the tree, and the faults of its new logic that the sign-off of chp-eco1 plants |
 | signoff/ | the sign-off configurations of both releases, the bump feed points (generated by flow/pdn.tcl), the locked limits and the pending list |
 | runs/ | the runs table, their records and runs/signoff.csv |
 | tools/ | everything that names the team's tools |
