@@ -145,12 +145,14 @@ development build)::
     SIGNOFF PASS chp: 29 passed; not applicable: frozen, antenna, levels, faults, record
     eco_nets: PASS, no release net gained more than 2.0 fF
     eco_registers: 50 registers, at most 2.8 um from a release register of their leaf, 3.1 um from the previous and 3.1 um from the next in their chain
-    eqcheck: PASS
     eco-release-goals: PASS, 15 goals follow release 1.0
     PASS  frozen       7 of 7 items passed
     PASS  goals        20 of 20 items passed
     PASS  faults       5 of 5 items passed
     SIGNOFF PASS chp-eco1: 31 passed; not applicable: antenna, levels, record
+
+The equivalence of the ECO's netlist with the patched RTL (``make equivalence-eco1``), the scan shift of its 16
+chains and the four-state reset check passed in the same run.
 
 The ECO added 329 cells: 226 of the patch, 46 buffers ahead of new scan inputs, 53 buffers through which release
 nets feed new cells, and 4 of the repair (3 of them hold buffers); it moved, removed and resized none, and 523 nets
@@ -268,7 +270,8 @@ term, -19.9 ps at SS). Eight are misses, the same check in func and shift mode:
   OR terms reads that register; the buffer that feeds it adds 0.5 fF to the register's 1.2 fF output (5.7 ps at SS),
   and the register's leaf took one new sink (1.1 ps). The select's term could come from data_predictions alone, since
   that register is set only with the wait state, but the equivalence of such an ECO with the patched RTL was left
-  undecided after 513 s (eqcheck INCONCLUSIVE, no relation found between the registers), so the patch keeps the term.
+  undecided after 513 s (the equivalence check found no relation between the registers and gave no answer), so the
+  patch keeps the term.
 - core_reset hold at TT, rst_n to m_axis_tvalid: +2.2 ps (later, so better for hold). The gate that feeds
   m_axis_tvalid's output buffer also drives the buffer of the new handover register.
 

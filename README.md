@@ -154,7 +154,7 @@ Release 1.1.1:
   register's 1.2 fF output, and core_reset's hold at TT (rst_n to m_axis_tvalid) grew by 2.2 ps, because the gate
   ahead of m_axis_tvalid's output buffer also drives the handover's buffer. The select could do without the
   hreadyout term, since data_predictions is set only with the wait state, but equivalence with the patched RTL was
-  then left undecided (eqcheck inconclusive after 513 s), so the patch keeps it.
+  then left undecided (the equivalence check gave no answer after 513 s), so the patch keeps it.
 - The bench judges PREDICTIONS within the status lag window, which is about 26 clk cycles wide, so a count one edge
   early or late inside that window is not caught (the count at the handover edge itself passes). A handover register
   that a core reset does not clear cannot be told apart, since its input already holds rst_n. No bench run reaches
