@@ -426,3 +426,15 @@ before the clock tree. Area is cells, taps and macros.
      - 0 router, 0 DRC beyond stock rules
      - 47,691
      - release_1_1_1.rst
+   * - release-eco1-4d8
+     - 4d88725
+     - the whole sign-off of release 1.1.1 again with --release on the same build: SIGNOFF PASS, 32 passed (frozen 7
+       of 7, goals 20 of 20, faults 5 of 5), record 19 of 19, 33 minutes
+     - as chp-eco1-4d8
+     - +15.0 at sign-off (func, SS)
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,732
+     - release_1_1_1.rst

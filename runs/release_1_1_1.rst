@@ -154,6 +154,16 @@ development build)::
 The equivalence of the ECO's netlist with the patched RTL (``make equivalence-eco1``), the scan shift of its 16
 chains and the four-state reset check passed in the same run.
 
+With the release bars on the same build (``--release``), chp gave SIGNOFF PASS with 30 checks passed (release-4d8,
+32 minutes) and chp-eco1 with 32 (release-eco1-4d8, 33 minutes), each with 19 of 19 recorded figures within their
+bars::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        20 of 20 items passed
+    PASS  faults       5 of 5 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS chp-eco1: 32 passed; not applicable: antenna, levels
+
 The ECO added 329 cells: 226 of the patch, 46 buffers ahead of new scan inputs, 53 buffers through which release
 nets feed new cells, and 4 of the repair (3 of them hold buffers); it moved, removed and resized none, and 523 nets
 were routed again.

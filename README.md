@@ -20,7 +20,7 @@ typical-only timing views or on their specified power are estimates.
 | target | limit | release 1.0 | release 1.1.1 |
 |---|---|---|---|
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (chp-4d8); routed DEF byte-identical to release 1.0 (md5 e33285fb) | SIGNOFF PASS, 32 checks passed with the frozen table, 20 goals and 5 planted faults (chp-eco1-4d8); ECO DEF md5 303de095, the same in two runs |
-| sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record 19 of 19 (release-4d8, `--release` on the build of chp-4d8, 32 min) | RELEASE_ECO |
+| sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record 19 of 19 (release-4d8, `--release` on the build of chp-4d8, 32 min) | SIGNOFF PASS, 32 checks passed (frozen, 20 goals and 5 faults included), record 19 of 19 (release-eco1-4d8, `--release` on the same build, 33 min) |
 | snapshot period (virus run) | at most 48,000 cycles | 28,512 | 28,512 |
 | longest solve | at most 290 cycles | 190 | 190 |
 | bench runs on the RTL and the netlists | all pass | bench 14 of 14 items (ten runs), gate-level 20 of 20 | bench 15 of 15 items (eleven runs, PREDICTIONS judged in each), gate-level 22 of 22 |
@@ -109,7 +109,11 @@ Release 1.1.1 is commit 4d88725: `make signoff SIGNOFF_FLAGS=--record` on a clea
 release 1.0's routed DEF (md5 e33285fb) and gave SIGNOFF PASS for release 1.0 (run chp-4d8, 29 checks passed) and
 release 1.1.1 (run chp-eco1-4d8, 31 passed with --record, goals 20 of 20 with those that hold it to release 1.0), the
 project's own checks passed on both databases (the ECO's release nets, register distances, equivalence, scan shift,
-wrap proof), `make eco-slack` passed, and the hand-off views of both releases were built and checked. RELEASE_RESULT
+wrap proof), `make eco-slack` passed, and the hand-off views of both releases were built and checked. The view comparison passed with the groups it
+then excused; at d85062f, which excuses only the groups whose paths pass new logic, it fails on register_out and
+core_reset, the two misses under Open points. The sign-off with the release bars on the same build gave SIGNOFF PASS
+for both (release-4d8: 30 checks passed; release-eco1-4d8: 32 passed), each with 19 of 19 recorded figures within
+their bars, and the views' manifests name 4d88725 unmodified.
 The layout picture above is the routed ECO database of release 1.1.1 (`make picture-routed-eco1`, ECO DEF md5
 303de095).
 
