@@ -166,7 +166,8 @@ bars::
 
 The ECO added 329 cells: 226 of the patch, 46 buffers ahead of new scan inputs, 53 buffers through which release
 nets feed new cells, and 4 of the repair (3 of them hold buffers); it moved, removed and resized none, and 523 nets
-were routed again.
+were routed again. The repair shifted 16 release cells to seat its buffers; the stage put each back before
+legalizing the new cells, and the frozen check found no release cell moved.
 
 Setup and hold, worst path of each mode and corner, extracted, 5% OCV (runs chp-49b and chp-eco1-49b for release
 1.1, chp-4d8 and chp-eco1-4d8 for 1.0 and 1.1.1). Release 1.1's losses were on release paths (rst_n to m_axis_tvalid
