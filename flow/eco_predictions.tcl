@@ -367,6 +367,13 @@ proc take_site {x y width} {
 # each register goes into the free site nearest a release register of its leaf, the leaf chosen nearest the
 # release registers that the new one joins among those whose estimated gain stays within budget, so that
 # legalization does not push it away from its leaf
+proc source_entry {name} {
+    global clock_sources
+    foreach {new source clock home partner} $clock_sources {
+        if {[string match $new $name]} { return [list $source $clock $home $partner] }
+    }
+    error "eco: no clock source is named for $name"
+}
 proc source_rank {name} {
     global clock_sources
     set rank 0
@@ -383,16 +390,11 @@ set new_flops [lsort -command {apply {{a b} {
 set leaf_added {}
 set first_leaf {}
 set sites {}
+set clock_of {}
 foreach flop $new_flops {
     set name [$flop getName]
-    set home ""
-    foreach {new source clock home_pattern partner} $clock_sources {
-        if {[string match $new $name]} {
-            set home $home_pattern
-            break
-        }
-    }
-    if {$home eq ""} { error "eco: no clock source is named for $name" }
+    lassign [source_entry $name] source clock home partner
+    dict set clock_of $name $clock
     if {![dict exists $homes $home]} {
         set places [lmap inst $release_registers { if {[string match $home [$inst getName]]} { centre $inst } else continue }]
         if {[llength $places] == 0} { error "eco: no release register matches $home" }
@@ -443,25 +445,14 @@ foreach flop $new_flops {
 }
 legalize
 
-set leaf_of {}
-set clock_of {}
 set shifted 0
 foreach flop $new_flops {
     set name [$flop getName]
     dict set held $name 1
     if {[$flop getLocation] ne [dict get $sites $name]} { incr shifted }
     dict set place $name [centre $flop]
-    foreach {new source clock home partner} $clock_sources {
-        if {[string match $new $name]} break
-    }
     set leaf_name [dict get $first_leaf $name]
     set leaf [$block findNet $leaf_name]
-    set near ""
-    foreach sink [dict get $leaves $leaf_name] {
-        if {$near eq "" || [distance [centre $flop] [centre $sink]] < [distance [centre $flop] [centre $near]]} { set near $sink }
-    }
-    dict set leaf_of $name $near
-    dict set clock_of $name $clock
     [$flop findITerm CLK] connect $leaf
     dict set changed_nets $leaf_name $leaf
 }
@@ -714,7 +705,7 @@ proc new_cells_on {path_end} {
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} continue
-        set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_property $pin instance]]]]
+        set inst [$block findInst [db_name [get_full_name [get_property $pin instance]]]]
         if {$inst eq "NULL" || [dict exists $start_status [$inst getName]]} continue
         lappend cells [list $inst [get_property $pin slew_max]]
     }
@@ -735,7 +726,7 @@ proc speed_up_new_paths {} {
                 dict for {pin_name pin} $pins {
                     if {[string first $bus\[ $pin_name] != 0 || ![string match */D $pin_name]} continue
                     set inst [string range $pin_name 0 [string last / $pin_name]-1]
-                    if {[dict exists $start_status [string map {[ \\[ ] \\]} $inst]]} { lappend slacks [get_property $pin slack_max] }
+                    if {[dict exists $start_status [db_name $inst]]} { lappend slacks [get_property $pin slack_max] }
                 }
                 dict set bus_aims $bus [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : $new_path_slack}]
                 puts [format "eco: %d release bits of %s, worst slack %.1f ps" [llength $slacks] $bus [dict get $bus_aims $bus]]
