@@ -73,15 +73,11 @@ $(ECO_FLOW_DIR)/6_final.odb: $(ECO_FLOW_DIR)/6_final.sum
 
 # every release net that gained a pin, its capacitance and slew at SS before and after on extracted wires; fails
 # where one gained more than 2 fF
-NET_FIGURES = NET_FIGURES_DB=$(1) NET_FIGURES_OUT=$(2) $(RUN_ROUTER) scripts/net_figures.tcl > $(2:.tsv=.log) 2>&1
-$(FLOW_DIR)/nets_ss.sum: $(FLOW_DIR)/6_final.odb scripts/net_figures.tcl $(LAYOUT_COMMON) FORCE
+NET_FIGURE_DIRS := $(FLOW_DIR) $(ECO_FLOW_DIR)
+$(addsuffix /nets_ss.sum,$(NET_FIGURE_DIRS)): %/nets_ss.sum: %/6_final.odb scripts/net_figures.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
-$(FLOW_DIR)/nets_ss.tsv: $(FLOW_DIR)/nets_ss.sum
-	$(call NET_FIGURES,$(FLOW_DIR)/6_final.odb,$@)
-$(ECO_FLOW_DIR)/nets_ss.sum: $(ECO_FLOW_DIR)/6_final.odb scripts/net_figures.tcl $(LAYOUT_COMMON) FORCE
-	$(stamp)
-$(ECO_FLOW_DIR)/nets_ss.tsv: $(ECO_FLOW_DIR)/nets_ss.sum
-	$(call NET_FIGURES,$(ECO_FLOW_DIR)/6_final.odb,$@)
+$(addsuffix /nets_ss.tsv,$(NET_FIGURE_DIRS)): %/nets_ss.tsv: %/nets_ss.sum
+	NET_FIGURES_DB=$*/6_final.odb NET_FIGURES_OUT=$@ $(RUN_ROUTER) scripts/net_figures.tcl > $*/nets_ss.log 2>&1
 eco-nets: $(FLOW_DIR)/nets_ss.tsv $(ECO_FLOW_DIR)/nets_ss.tsv scripts/eco_nets.py
 	set -o pipefail; python3 scripts/eco_nets.py $(FLOW_DIR)/nets_ss.tsv $(ECO_FLOW_DIR)/nets_ss.tsv | tee $(ECO_FLOW_DIR)/eco_nets.txt \
 		| sed -n '1,3p;$$p'
