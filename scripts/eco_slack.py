@@ -7,13 +7,17 @@ release path of a mode and corner is more than 2 ps worse than release 1.0's, wh
 shift mode is tighter than the release's status bits, or where m_axis_tdata[22] lost more than 5 ps at func SS.
 """
 import argparse
+import functools
 import re
 import sys
+
+from scan_chains import read_stage_chains
 
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
 
 
+@functools.cache
 def endpoints(run, mode, corner):
     path = f"{run}/timing/{mode}/{corner}/sta.tsv"
     table = {}
@@ -60,9 +64,7 @@ def main():
         sys.exit("eco_slack: FAIL, the patch adds no register")
     # the registers that a new register drives in its chain
     successors = set()
-    for line in open(args.chains):
-        names = [name.replace("\\", "") for name in line.split()[4:]]
-        names = [name.strip("{}") for name in names]
+    for _, names in read_stage_chains(args.chains).values():
         for previous, following in zip(names, names[1:]):
             if previous in new and following not in new:
                 successors.add(f"{following}/SI")
@@ -70,7 +72,7 @@ def main():
         sys.exit("eco_slack: FAIL, no chain successor of a new register found")
 
     def is_new(pin):
-        return instance(pin) in new or instance(pin).startswith(("eco1_", "rebuffer", "hold", "split", "wire"))
+        return instance(pin) in new
 
     failed = 0
     print(f"{'mode':6} {'corner':6} {'check':6} {'release 1.0':>12} {'ECO release':>12} {'change':>8}   worst release path of the ECO")
