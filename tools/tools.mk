@@ -42,3 +42,15 @@ reset-check-eco1: build/eco1/design.json
 
 # this file comes before the flow's rules, so the default goal is left to them
 .DEFAULT_GOAL :=
+
+# the same two on release 1.2: its routed netlist and chains against the patched copy
+R12_NETLIST_ROUTED ?= build/r12/flow/6_final.v
+R12_SCAN_CHAINS ?= build/r12/flow/5_scan_chains.txt
+
+.PHONY: scan-shift-r12 equivalence-r12
+
+scan-shift-r12: build/r12/flow/6_final.odb
+	tools/scan_shift.sh $(R12_NETLIST_ROUTED) $(R12_SCAN_CHAINS) build/r12/scan_shift
+
+equivalence-r12: build/r12/flow/6_final.odb build/eco1/synth/chp.v
+	tools/eqcheck.sh $(R12_NETLIST_ROUTED) $(ECO_SYNTH_STAGES) build/r12/equivalence $(ECO_DESIGN)
