@@ -361,6 +361,146 @@ def compare_regions(args, rails):
     return rows
 
 
+def rail_thresholds(text):
+    thresholds = {}
+    for item in text.split(","):
+        rail, _, value = item.partition("=")
+        try:
+            thresholds[rail.strip()] = float(value)
+        except ValueError:
+            raise argparse.ArgumentTypeError(f"cannot read {item!r}, give RAIL=MV")
+    if len(text.split(",")) != len(RAILS) or sorted(thresholds) != sorted(RAILS) \
+            or not all(math.isfinite(value) and value > 0 for value in thresholds.values()):
+        raise argparse.ArgumentTypeError(f"give one positive threshold for each of {', '.join(RAILS)}")
+    return thresholds
+
+
+# a table cut at a line boundary still reads, so both rails must name the same cells, as every cell and macro
+# has exactly one pin on each in the sign-off's tables
+def check_complete(folder, rails):
+    for rail in RAILS:
+        path = folder / "ir" / f"{rail}.voltage.csv"
+        with path.open("rb") as stream:
+            stream.seek(-1, os.SEEK_END)
+            if stream.read(1) != b"\n":
+                fail(f"{path}: the last line is cut off")
+    first, second = (sorted(rails[rail]["names"]) for rail in RAILS)
+    if first != second:
+        odd = sorted(set(first) ^ set(second))
+        fail(f"{folder}/ir: {len(first)} {RAILS[0]} pins against {len(second)} {RAILS[1]} pins"
+             + (f", {odd[0]} is in one table only" if odd else "") + ", so a table is incomplete")
+
+
+def bin_index(rail, bin_um):
+    rows = (rail["y"] // bin_um).astype(int)
+    columns = (rail["x"] // bin_um).astype(int)
+    if (rows < 0).any() or (columns < 0).any():
+        fail("a supply pin lies below or left of the grid origin (0, 0)")
+    return rows, columns
+
+
+def bin_worst(rail, index, shape):
+    worst = np.full(shape, -np.inf)
+    np.maximum.at(worst, index, rail["drop"])
+    return worst
+
+
+def judge_fixed(args, rails):
+    earlier_rails = {rail: read_rail(args.against, rail, args.supply) for rail in RAILS}
+    check_complete(args.run, rails)
+    check_complete(args.against, earlier_rails)
+    limits = ", ".join(f"{rail} {args.threshold_mv[rail]:.2f} mV" for rail in RAILS)
+    size = f"{args.bin_um:g} um"
+
+    # both runs on one grid from the die origin
+    bins, lines = [], []
+    for name in RAILS:
+        rail, earlier_rail, threshold = rails[name], earlier_rails[name], args.threshold_mv[name]
+        index = bin_index(rail, args.bin_um)
+        earlier_index = bin_index(earlier_rail, args.bin_um)
+        shape = tuple(max(new.max(), old.max()) + 1 for new, old in zip(index, earlier_index))
+        worst = bin_worst(rail, index, shape)
+        earlier_worst = bin_worst(earlier_rail, earlier_index, shape)
+
+        found = []
+        for row, column in zip(*np.nonzero(worst > threshold)):
+            selected = np.nonzero((index[0] == row) & (index[1] == column))[0]
+            peak = selected[np.argmax(rail["drop"][selected])]
+            earlier_drop = earlier_rail["drop"][(earlier_index[0] == row) & (earlier_index[1] == column)]
+            found.append({
+                "rail": name,
+                "x0_um": f"{column * args.bin_um:g}", "y0_um": f"{row * args.bin_um:g}",
+                "x1_um": f"{(column + 1) * args.bin_um:g}", "y1_um": f"{(row + 1) * args.bin_um:g}",
+                "threshold_mv": f"{threshold:.2f}",
+                "worst_mv": f"{worst[row, column]:.2f}",
+                "worst_pct": f"{percent(worst[row, column], args.supply):.3f}",
+                "worst_x_um": f"{rail['x'][peak]:.3f}", "worst_y_um": f"{rail['y'][peak]:.3f}",
+                "worst_pin": rail["names"][peak],
+                "pins": len(selected),
+                "pins_above": int((rail["drop"][selected] > threshold).sum()),
+                "earlier_worst_mv": f"{earlier_drop.max():.2f}" if len(earlier_drop) else "",
+                "earlier_pins": len(earlier_drop),
+                "earlier_pins_above": int((earlier_drop > threshold).sum()),
+                "status": "also" if earlier_worst[row, column] > threshold else "new",
+            })
+        found.sort(key=lambda item: -float(item["worst_mv"]))
+        bins += found
+
+        # per rail summary, then its bins
+        new = sum(item["status"] == "new" for item in found)
+        earlier_hot = int((earlier_worst > threshold).sum())
+        cleared = int(((earlier_worst > threshold) & ~(worst > threshold)).sum())
+        lines.append(f"{name}: threshold {threshold:.2f} mV, worst {rail['drop'].max():.2f} mV against "
+                     f"{earlier_rail['drop'].max():.2f} mV earlier, {len(found)} bins above against {earlier_hot} "
+                     f"earlier, {len(found) - new} also in the earlier run, {new} new, {cleared} no longer above")
+        for item in found:
+            earlier = f"earlier {item['earlier_worst_mv']} mV" if item["earlier_pins"] else "earlier no pins"
+            status = "also in the earlier run" if item["status"] == "also" else "new"
+            lines.append(f"{name} {item['x0_um']}..{item['x1_um']} x {item['y0_um']}..{item['y1_um']} um: "
+                         f"worst {item['worst_mv']} mV ({item['worst_pct']}%) at ({item['worst_x_um']}, "
+                         f"{item['worst_y_um']}), {item['pins_above']} of {item['pins']} pins above, {earlier}, "
+                         f"{status}")
+
+    # tables
+    fields = ["rail", "x0_um", "y0_um", "x1_um", "y1_um", "threshold_mv", "worst_mv", "worst_pct", "worst_x_um",
+              "worst_y_um", "worst_pin", "pins", "pins_above", "earlier_worst_mv", "earlier_pins",
+              "earlier_pins_above", "status"]
+    with args.csv.open("w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=fields)
+        writer.writeheader()
+        writer.writerows(bins)
+
+    if bins:
+        header = ["Rail", "Box (um)", "Worst mV (%)", "Pins above", "Earlier worst mV", "Status"]
+        rows = [[item["rail"], f"{item['x0_um']} to {item['x1_um']}, {item['y0_um']} to {item['y1_um']}",
+                 f"{item['worst_mv']} ({float(item['worst_pct']):.2f})", f"{item['pins_above']} of {item['pins']}",
+                 item["earlier_worst_mv"] or "no pins",
+                 "also in the earlier run" if item["status"] == "also" else "new"] for item in bins]
+        text = rst_table(f"Bins of {args.run.name} above the fixed thresholds, against {args.against.name}",
+                         header, rows)
+        text += (f"\nEvery {size} bin of {args.run.name} whose worst pin lies above the fixed threshold ({limits}) "
+                 f"is listed with the same bin of {args.against.name}. A bin is new unless the earlier run's worst "
+                 f"pin there was above the same threshold too.\n")
+    else:
+        text = f"No {size} bin of {args.run.name} lies above the fixed thresholds ({limits}).\n"
+    args.rst.write_text(text + "\n" + ESTIMATE + "\n")
+
+    # verdict
+    new_bins = [item for item in bins if item["status"] == "new"]
+    for line in lines:
+        print(line)
+    if new_bins:
+        named = ", ".join(f"{item['rail']} {item['x0_um']}..{item['x1_um']} x {item['y0_um']}..{item['y1_um']} um"
+                          for item in new_bins[:5])
+        more = f" and {len(new_bins) - 5} more" if len(new_bins) > 5 else ""
+        print(f"hotspots: FAIL, {len(new_bins)} new {'bin' if len(new_bins) == 1 else 'bins'} above {limits} "
+              f"against {args.against.name}: {named}{more}")
+    else:
+        above = f"{len(bins)} above, each also in the earlier run" if bins else "none above"
+        print(f"hotspots: PASS, no new {size} bin above {limits} against {args.against.name} ({above})")
+    return len(new_bins)
+
+
 parser = argparse.ArgumentParser(description="List the static-drop hot spots of a sign-off power and ir run.")
 parser.add_argument("--supply", type=float, required=True, help="supply in V")
 parser.add_argument("--def", dest="def_file", type=Path, help="routed DEF (placements and masters)")
@@ -372,13 +512,24 @@ parser.add_argument("--lef-dir", type=Path,
 parser.add_argument("--bin-um", type=float, default=5.0, help="bin size in um")
 parser.add_argument("--fraction", type=float, default=0.8,
                     help="threshold as the share of the way from the rail's mean to its worst pin")
+parser.add_argument("--threshold-mv", type=rail_thresholds,
+                    help="fixed threshold per rail in place of --fraction, as VDD=8.79,VSS=8.91 (with --against)")
+parser.add_argument("--against", type=Path,
+                    help="earlier sign-off run folder whose same bins decide whether a bin above is new")
 parser.add_argument("--regions", type=Path, help="hot-spot CSV of an earlier run to measure again")
 parser.add_argument("--csv", type=Path, required=True, help="CSV to write")
 parser.add_argument("--rst", type=Path, required=True, help="RST table to write")
 parser.add_argument("run", type=Path, help="sign-off output folder with ir/ and power/")
 args = parser.parse_args()
 
-if args.regions is None:
+if (args.threshold_mv is None) != (args.against is None):
+    parser.error("--threshold-mv and --against go together")
+if args.against is not None and args.regions is not None:
+    parser.error("--regions cannot be combined with --against")
+if args.against is not None and args.bin_um <= 0:
+    parser.error("--bin-um must be positive")
+
+if args.regions is None and args.against is None:
     absent = [option for option, value in (("--def", args.def_file), ("--bumps", args.bumps),
                                            ("--config", args.config)) if value is None]
     if absent:
@@ -387,7 +538,9 @@ if args.regions is None:
         parser.error("--fraction must lie between 0 and 1")
 
 rails = {rail: read_rail(args.run, rail, args.supply) for rail in RAILS}
-if args.regions is None:
+if args.against is not None:
+    sys.exit(1 if judge_fixed(args, rails) else 0)
+elif args.regions is None:
     for row in list_hotspots(args, rails):
         print(f"{row['region']}: box {row['x0_um']:g}..{row['x1_um']:g} x {row['y0_um']:g}..{row['y1_um']:g} um, "
               f"peak {row['peak_mv']} mV ({row['peak_pct']}%) at ({row['peak_x_um']}, {row['peak_y_um']}), "
