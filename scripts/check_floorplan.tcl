@@ -218,6 +218,15 @@ check [expr {[dict get $hold_counts memory] <= $max_memory_hold_buffers}] [forma
     "hold buffers %d, %d on memory inputs (at most %d), %d on shift paths, %d on other paths" \
     [tcl::mathop::+ {*}[dict values $hold_counts]] [dict get $hold_counts memory] $max_memory_hold_buffers \
     [dict get $hold_counts shift] [dict get $hold_counts other]]
+# release 1.2 bounds all hold buffers and those on shift paths too
+if {[info exists ::env(MAX_HOLD_BUFFERS)]} {
+    set total [tcl::mathop::+ {*}[dict values $hold_counts]]
+    check [expr {$total <= $::env(MAX_HOLD_BUFFERS)}] "hold buffers $total in all, at most $::env(MAX_HOLD_BUFFERS)"
+}
+if {[info exists ::env(MAX_SHIFT_HOLD_BUFFERS)]} {
+    check [expr {[dict get $hold_counts shift] <= $::env(MAX_SHIFT_HOLD_BUFFERS)}] \
+        "hold buffers on shift paths [dict get $hold_counts shift], at most $::env(MAX_SHIFT_HOLD_BUFFERS)"
+}
 
 # clock buffers apart
 # once the tree is built, pairs of clock buffers closer than clock_buffer_spacing in both x and y
@@ -226,23 +235,40 @@ set clock_cells {}
 foreach inst $cells {
     set output [$inst findITerm Y]
     if {[[$inst getMaster] getName] ni $clock_buffers || $output eq "NULL" || [$output getNet] eq "NULL"} continue
-    if {[[$output getNet] getSigType] eq "CLOCK"} { lappend clock_cells [$inst getLocation] }
+    if {[[$output getNet] getSigType] eq "CLOCK"} { lappend clock_cells [list {*}[$inst getLocation] [$inst getName]] }
 }
 if {[llength $clock_cells]} {
     lassign $clock_buffer_spacing space_x space_y
+    # release 1.2 spaces each buffer by its estimated power, from the table its tree stage wrote
+    set own_spacing {}
+    set widest $space_x
+    if {[info exists ::env(CLOCK_SPACING_TABLE)]} {
+        set table [open $::env(CLOCK_SPACING_TABLE)]
+        foreach line [split [read $table] \n] {
+            if {[string match #* $line] || [string trim $line] eq ""} continue
+            if {[llength $line] != 3 || ![string is double [lindex $line 2]]} { error "floorplan check: unread line in the spacing table: $line" }
+            dict set own_spacing [lindex $line 0] [lindex $line 2]
+            set widest [expr {max($widest, [lindex $line 2])}]
+        }
+        close $table
+        if {![dict size $own_spacing]} { error "floorplan check: the spacing table $::env(CLOCK_SPACING_TABLE) is empty" }
+    }
     set close 0
     set sorted [lsort -integer -index 0 $clock_cells]
     for {set index 0} {$index < [llength $sorted]} {incr index} {
-        lassign [lindex $sorted $index] x y
+        lassign [lindex $sorted $index] x y name
+        set own [expr {[dict exists $own_spacing $name] ? [dict get $own_spacing $name] : $space_x}]
         for {set other [expr {$index + 1}]} {$other < [llength $sorted]} {incr other} {
-            lassign [lindex $sorted $other] other_x other_y
-            if {$other_x - $x >= [um $space_x]} break
-            if {abs($other_y - $y) < [um $space_y]} { incr close }
+            lassign [lindex $sorted $other] other_x other_y other_name
+            if {$other_x - $x >= [um $widest]} break
+            set pair [expr {max($own, [dict exists $own_spacing $other_name] ? [dict get $own_spacing $other_name] : $space_x)}]
+            if {$other_x - $x < [um $pair] && abs($other_y - $y) < [um $space_y]} { incr close }
         }
     }
+    set rule [expr {[dict size $own_spacing] ? "their own spacing (up to [format %.2f $widest] um)" : [format "%.2f um" $space_x]}]
     check [expr {$close <= $max_close_clock_buffers * [llength $clock_cells]}] [format \
-        "%d pairs of %d clock buffers closer than %.2f um in x and %.2f um in y, at most %.0f%%" \
-        $close [llength $clock_cells] $space_x $space_y [expr {100 * $max_close_clock_buffers}]]
+        "%d pairs of %d clock buffers closer than %s in x and %.2f um in y, at most %.0f%%" \
+        $close [llength $clock_cells] $rule $space_y [expr {100 * $max_close_clock_buffers}]]
 } else {
     puts "clock buffers: no clock tree yet"
 }

@@ -72,12 +72,14 @@ foreach name $block_clocks {
     if {![get_property $clock is_propagated]} { lappend faults "clock $name is not propagated" }
     set period($name) [get_property $clock period]
     set registers {}
+    set slews {}
     foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
         set inst [get_property $pin instance]
         if {[get_property $inst is_clock_gate] || [get_property $inst is_memory]} continue
         set time [arrival $pin $name]
         if {$time eq ""} continue
         lappend registers $time
+        lappend slews [get_property $pin slew_max]
         set register_arrival([get_full_name $pin]) $time
     }
     set memories {}
@@ -94,6 +96,10 @@ foreach name $block_clocks {
     set clock_mean($name) $mean
     print_line clock [dict create corner $corner group $name clock $name pins [llength $registers] \
         min_ps $low mean_ps $mean max_ps $high skew_ps [expr {$high - $low}]]
+    # the clock's slew at the registers, which the leaf buffers set
+    lassign [spread $slews] low mean high
+    print_line slew [dict create corner $corner group $name clock $name pins [llength $slews] \
+        min_ps $low mean_ps $mean max_ps $high]
     if {![llength $memories]} continue
     incr memory_pins [llength $memories]
     lassign [spread [lmap memory $memories { lindex $memory 1 }]] low memory_mean high

@@ -1,0 +1,640 @@
+source flow/settings.tcl
+source flow/r12/settings.tcl
+load_corner_stage 4_place
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_case_analysis [get_ports scan_en]
+run_hook cts
+
+set block [ord::get_db_block]
+
+# tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -sink_clustering_enable -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_diameter \
+    -sink_clustering_buffer $leaf_buffer
+
+# constraints behind the tree, for the memory clocks below
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# memory clocks ahead of their feeders
+# every memory input misses hold at the fast corner by up to 28 ps when the memory is clocked with
+# the flops around it, and the read and write paths had over 170 ps to spare at the slow corner.
+# Each memory gets a buffer of its own, fed from a net higher up its branch: two, three or four
+# levels above its leaf, with each of the memory clock buffers. The choice that brings the pin
+# closest to $memory_clock_lead ps ahead of the mean clock of the registers that feed the memory,
+# at the fast corner, stands. On the net two levels up the buffer sits at the pin, as that net runs
+# beside the memory. Higher up it sits beside the tap's driver and drives the long wire itself:
+# hung at the pin, those long wires loaded the upper nets of the tree and made the registers below
+# them up to 23 ps late at FF. The leads are read on global-route parasitics, since on placement
+# parasitics a long wire driven from the tap's end read 9 to 54 ps slower than once routed and
+# extracted. Leaves and branch buffers left with no load go.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc clock_middle {pin} {
+    with_output_to_variable text [list report_arrival -scene fast -digits 4 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "memory clocks: no rising clk arrival at $pin: $text"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc drop_unloaded {inst} {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} return
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} return
+    set input [$inst findITerm A]
+    set above [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    if {$above ne "NULL"} {
+        set driver [driver_of $above]
+        if {$driver ne "" && [string match clkbuf_* [$driver getName]]} { drop_unloaded $driver }
+    }
+}
+
+set memories [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set memory_names {}
+foreach inst $memories {
+    set name [$inst getName]
+    set pin [$inst findITerm clk]
+    set leaf_net [$pin getNet]
+
+    # the branch above the leaf: taps(k) is the net that the k-th buffer above the pin drives
+    set taps [list $leaf_net]
+    set net $leaf_net
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        set net [[$driver findITerm A] getNet]
+        lappend taps $net
+    }
+    if {[llength $taps] < 3} { error "memory clocks: $name hangs less than two levels below the root" }
+
+    # the registers that feed the memory's inputs
+    set inputs {}
+    foreach macro_pin [get_pins -of_objects [get_cells $name]] {
+        if {[get_property $macro_pin direction] eq "input" && ![get_property $macro_pin is_register_clock]} {
+            lappend inputs $macro_pin
+        }
+    }
+    set feeders {}
+    foreach end [find_timing_paths -to $inputs -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+        set start [get_property $end startpoint]
+        if {[get_property $start is_port]} continue
+        foreach clock_pin [get_pins -of_objects [get_property $start instance]] {
+            if {[get_property $clock_pin is_register_clock]} { dict set feeders [get_full_name $clock_pin] 1 }
+        }
+    }
+    if {![dict size $feeders]} { error "memory clocks: no register feeds $name" }
+
+    set index [llength $memory_names]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $memory_clock_buffers 0]] "clkbuf_memory_$index"]
+    set net [odb::dbNet_create $block "clknet_memory_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    set box [$pin getBBox]
+    set memory_pin_place($name) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    $buffer setLocation {*}$memory_pin_place($name)
+    $buffer setPlacementStatus PLACED
+    lappend memory_names $name
+    set memory_buffer($name) $buffer
+    set memory_leaf($name) [driver_of $leaf_net]
+    set memory_taps($name) $taps
+    set memory_feeders($name) [dict keys $feeders]
+}
+
+# a memory's buffer on the tap of a level, at the clock pin or beside the tap's driver
+proc set_memory_clock {name level master place} {
+    global memory_buffer memory_taps memory_pin_place
+    set buffer $memory_buffer($name)
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set tap [lindex $memory_taps($name) [expr {min($level, [llength $memory_taps($name)] - 1)}]]
+    [$buffer findITerm A] connect $tap
+    lassign $memory_pin_place($name) x y
+    if {$place eq "driver"} { lassign [[driver_of $tap] getLocation] x y }
+    $buffer setLocation $x $y
+}
+
+# every choice for all memories at once, since each takes one estimate of the whole block
+set choices {}
+foreach level $memory_clock_levels {
+    foreach master $memory_clock_buffers {
+        lappend choices [list $level $master [expr {$level > 2 ? "driver" : "pin"}]]
+    }
+}
+foreach name $memory_names { set memory_best($name) "" }
+foreach choice $choices {
+    lassign $choice level master place
+    foreach name $memory_names { set_memory_clock $name $level $master $place }
+    global_route
+    estimate_parasitics -global_routing
+    foreach name $memory_names {
+        set feeder_mean [expr {[tcl::mathop::+ {*}[lmap feeder $memory_feeders($name) { clock_middle $feeder }]] / [llength $memory_feeders($name)]}]
+        set lead [expr {$feeder_mean - [clock_middle "$name/clk"]}]
+        puts [format "memory clocks: %s level %d %s at the %s, lead %.1f ps" $name $level $master $place $lead]
+        if {$memory_best($name) eq "" || abs($lead - $memory_clock_lead) < abs([lindex $memory_best($name) end] - $memory_clock_lead)} {
+            set memory_best($name) [list $level $master $place $lead]
+        }
+    }
+}
+set leads {}
+foreach name $memory_names {
+    lassign $memory_best($name) level master place lead
+    set_memory_clock $name $level $master $place
+    lappend leads $lead
+    puts [format "memory clocks: %s takes level %d %s at the %s, lead %.1f ps" $name $level $master $place $lead]
+}
+foreach name $memory_names {
+    if {$memory_leaf($name) ne ""} { drop_unloaded $memory_leaf($name) }
+}
+
+# ingress capture registers near the mean
+# the registers that capture an s_axis_ input sat on leaves that release 1.0's tree clocked about
+# 63 ps before the registers' mean, which the input budget counts from, and so set its worst setup
+# path. Each such register clocked more than ingress_early ps before the mean at SS moves to the
+# leaf within ingress_leaf_reach um whose registers' mean arrival is nearest the block's mean.
+proc inst_place {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc clock_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    if {![regexp {\((h?clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "clock arrival: no rising arrival at $pin: $text"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+global_route
+estimate_parasitics -global_routing
+set leaf_arrivals {}
+set leaf_places {}
+set register_sum 0.0
+set register_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+    set sinks [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }]
+    if {![llength $sinks]} continue
+    set sum 0.0
+    foreach iterm $sinks {
+        set arrival [clock_arrival "[[$iterm getInst] getName]/CLK" slow]
+        set sum [expr {$sum + $arrival}]
+        set arrival_of([[$iterm getInst] getName]) $arrival
+    }
+    dict set leaf_arrivals [$net getName] [expr {$sum / [llength $sinks]}]
+    dict set leaf_places [$net getName] [inst_place $driver]
+}
+set clk_sum 0.0
+set clk_count 0
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_register_clock"] {
+    set name [get_property [get_property $pin instance] full_name]
+    if {[info exists arrival_of($name)]} {
+        set clk_sum [expr {$clk_sum + $arrival_of($name)}]
+        incr clk_count
+    }
+}
+set clk_mean [expr {$clk_sum / $clk_count}]
+set ingress_registers {}
+foreach end [find_timing_paths -from [get_ports s_axis_*] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [get_property [get_property $end endpoint] instance]
+    if {[string match SDFH* [get_property $inst ref_name]]} { dict set ingress_registers [get_full_name $inst] 1 }
+}
+set ingress_moved 0
+foreach name [dict keys $ingress_registers] {
+    set inst [$block findInst $name]
+    if {![info exists arrival_of($name)]} continue
+    if {$clk_mean - $arrival_of($name) <= $ingress_early} continue
+    set here [inst_place $inst]
+    set best ""
+    dict for {leaf arrival} $leaf_arrivals {
+        if {[distance $here [dict get $leaf_places $leaf]] > [um $ingress_leaf_reach]} continue
+        set gap [expr {abs($arrival - $clk_mean)}]
+        if {$best eq "" || $gap < $best_gap} { set best $leaf; set best_gap $gap }
+    }
+    set pin [$inst findITerm CLK]
+    set old [[$pin getNet] getName]
+    if {$best eq "" || $best eq $old || [dict get $leaf_arrivals $best] <= $arrival_of($name)} {
+        puts [format "ingress: %s clocked %.1f ps before the mean, no later leaf within reach" $name [expr {$clk_mean - $arrival_of($name)}]]
+        continue
+    }
+    $pin disconnect
+    $pin connect [$block findNet $best]
+    incr ingress_moved
+    puts [format "ingress: %s from %s (%.1f ps before the mean) to %s (%.1f ps)" $name $old \
+        [expr {$clk_mean - $arrival_of($name)}] $best [expr {$clk_mean - [dict get $leaf_arrivals $best]}]]
+}
+puts [format "ingress: %d capture registers, %d moved to later leaves, clk mean %.1f ps at SS" \
+    [dict size $ingress_registers] $ingress_moved $clk_mean]
+
+# clock buffers apart, by power
+# each clock buffer, the one drawing most first, goes to the nearest legal place that keeps its own
+# spacing in x (and four rows in y) from those placed before it, and overlaps no tap. A buffer's
+# spacing is release 1.0's 5.4 um scaled by its estimated power at the virus load over that of
+# release 1.0's mean leaf, within clock_buffer_spacing_bounds, and a pair keeps the larger of their
+# two spacings. They hold their places while the other cells are legalized around them.
+set rows [lsort -integer -index 0 [lmap row [$block getRows] { list [lindex [$row getOrigin] 1] [lindex [$row getOrigin] 0] [$row getOrient] $row }]]
+set site [[lindex $rows 0 3] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set first_row_y [lindex $rows 0 0]
+foreach row $rows {
+    lappend row_of([expr {([lindex $row 0] - $first_row_y) / $row_height}]) $row
+}
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend fixed_in_row([expr {([$box yMin] - $first_row_y) / $row_height}]) [list [$box xMin] [$box xMax]]
+}
+lassign $clock_buffer_spacing base_x space_y
+lassign $clock_buffer_spacing_bounds least_share most_share
+set space_x [um [expr {$base_x * $most_share}]]
+set space_y [um $space_y]
+set offsets {}
+for {set rows_away -12} {$rows_away <= 12} {incr rows_away} {
+    for {set steps -200} {$steps <= 200} {incr steps} {
+        set dx [expr {$steps * $site_width}]
+        set dy [expr {$rows_away * $row_height}]
+        lappend offsets [list [expr {$dx * $dx + $dy * $dy}] $steps $rows_away]
+    }
+}
+set offsets [lsort -integer -index 0 $offsets]
+lassign [notch_corner $block] wall_x floor_y
+set macro_boxes [lmap inst $memories { $inst getBBox }]
+
+proc clock_place_free {x row_index width own_x} {
+    global kept space_x space_y macro_boxes wall_x floor_y row_of fixed_in_row row_height
+    if {![info exists row_of($row_index)]} { return 0 }
+    set inside 0
+    foreach row $row_of($row_index) {
+        set row_box [[lindex $row 3] getBBox]
+        if {$x >= [$row_box xMin] && $x + $width <= [$row_box xMax]} { set inside 1 }
+    }
+    if {!$inside} { return 0 }
+    set y [lindex $row_of($row_index) 0 0]
+    if {$x + $width > $wall_x && $y + $row_height > $floor_y} { return 0 }
+    foreach box $macro_boxes {
+        if {$x + $width > [$box xMin] - [um 1] && $x < [$box xMax] + [um 1] && $y + $row_height > [$box yMin] - [um 1] && $y < [$box yMax] + [um 1]} { return 0 }
+    }
+    if {[info exists fixed_in_row($row_index)]} {
+        foreach span $fixed_in_row($row_index) {
+            if {$x + $width > [lindex $span 0] && $x < [lindex $span 1]} { return 0 }
+        }
+    }
+    set column [expr {$x / $space_x}]
+    set band [expr {$y / $space_y}]
+    foreach dc {-1 0 1} {
+        foreach db {-1 0 1} {
+            if {![info exists kept([expr {$column + $dc}],[expr {$band + $db}])]} continue
+            foreach other $kept([expr {$column + $dc}],[expr {$band + $db}]) {
+                lassign $other other_x other_y other_space
+                if {abs($other_x - $x) < max($own_x, $other_space) && abs($other_y - $y) < $space_y} { return 0 }
+            }
+        }
+    }
+    return 1
+}
+
+set clock_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm Y]
+    if {$master ni $clock_buffers || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] ne "CLOCK"} continue
+    lappend clock_cells [list 0.0 [$inst getName] $inst]
+}
+estimate_parasitics -placement
+set scene [sta::cmd_scene]
+set spacing_table [open $build_dir/5_clock_spacing.txt w]
+puts $spacing_table "# generated by flow/r12/cts.tcl: each clock buffer's estimated power (uW) and spacing in x (um)"
+set clock_cells [lmap entry $clock_cells {
+    set inst [lindex $entry 2]
+    set power [expr {[lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3] * 1e6}]
+    set share [expr {min($most_share, max($least_share, $power / $clock_buffer_reference_uw))}]
+    puts $spacing_table [format "%s %.2f %.3f" [$inst getName] $power [expr {$base_x * $share}]]
+    list $power [$inst getName] $inst [um [expr {$base_x * $share}]]
+}]
+close $spacing_table
+array set kept {}
+set moved 0
+foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $clock_cells]] {
+    set inst [lindex $entry 2]
+    set own_x [lindex $entry 3]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set home_row [expr {round(($y - $first_row_y) / double($row_height))}]
+    set home_site [expr {round(($x - [lindex $rows 0 1]) / double($site_width))}]
+    set place ""
+    foreach offset $offsets {
+        lassign $offset - steps rows_away
+        set row_index [expr {$home_row + $rows_away}]
+        set candidate_x [expr {[lindex $rows 0 1] + ($home_site + $steps) * $site_width}]
+        if {[clock_place_free $candidate_x $row_index $width $own_x]} {
+            set place [list $candidate_x $row_index]
+            break
+        }
+    }
+    if {$place eq ""} { error "cts: no place for [$inst getName] within twelve rows and 200 sites" }
+    lassign $place x row_index
+    lassign [lindex $row_of($row_index) 0] y - orient
+    if {[list $x $y] ne [$inst getLocation]} { incr moved }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend kept([expr {$x / $space_x}],[expr {$y / $space_y}]) [list $x $y $own_x]
+}
+puts "cts: [llength $clock_cells] clock buffers, $moved moved apart or onto the row grid"
+
+global_connect
+detailed_placement
+foreach entry $clock_cells { [lindex $entry 2] setPlacementStatus PLACED }
+set leads [lsort -real $leads]
+puts [format "cts: %d memory clocks fed from higher up their branches, lead %.1f to %.1f ps at the fast corner (mean %.1f, target %d)" \
+    [llength $memory_names] [lindex $leads 0] [lindex $leads end] [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] $memory_clock_lead]
+
+# scan chains by clock subtree
+# the chains are formed again from the tree. The scan flops of each clock are listed depth first
+# through the tree below its port, nearest child first, so that neighbours share a leaf or meet low
+# in the tree and the flops behind a clock gate follow one another. The clk list is cut into the
+# core chains, each cut at the unit boundary within chain_cut_window of the equal share whose two
+# sides meet highest in the tree. A synchronizer's stages stay together, first stage first; the hclk
+# flops make the fabric chain in the same order. Each chain keeps its ports and their buffers.
+set chain_cut_window 0.03
+
+proc unit_key {name} {
+    if {[regexp {^(.*)\.stage\\?\[(\d+)\\?\]} $name -> sync stage]} { return [list $sync $stage] }
+    return [list $name ""]
+}
+
+# what hangs on a clock net: scan flops, and nets below buffers, inverters and clock gates
+proc clock_items {net} {
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "CLK"} {
+            lappend items [list flop $inst [inst_place $inst]]
+        } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+            set below [[$inst findITerm GCLK] getNet]
+            if {$below ne "NULL"} { lappend items [list net $below [inst_place $inst]] }
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set below [[$inst findITerm Y] getNet]
+            if {$below ne "NULL"} { lappend items [list net $below [inst_place $inst]] }
+        }
+    }
+    return $items
+}
+
+# depth first, nearest item next; each flop is listed with the path of nets above it
+proc walk_tree {net path} {
+    global walk_order walk_here
+    set path [concat $path [list [$net getName]]]
+    set items [clock_items $net]
+    while {[llength $items]} {
+        set pick 0
+        set best ""
+        for {set index 0} {$index < [llength $items]} {incr index} {
+            set gap [distance $walk_here [lindex $items $index 2]]
+            if {$best eq "" || $gap < $best} { set best $gap; set pick $index }
+        }
+        lassign [lindex $items $pick] kind object place
+        set items [lreplace $items $pick $pick]
+        if {$kind eq "flop"} {
+            lappend walk_order [list $object $path]
+            set walk_here $place
+        } else {
+            walk_tree $object $path
+        }
+    }
+}
+
+proc drop_dead_net {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {$input ne "NULL"} { drop_dead_net $input }
+    } elseif {[string match *_scan [$net getName]]} {
+        odb::dbNet_destroy $net
+    }
+}
+
+# the chains of the scan stage: their flops, and the nets at their ports
+set chain_file [open $build_dir/scan_chains.txt]
+set chain_lines [split [string trim [read $chain_file]] \n]
+close $chain_file
+set scan_flops {}
+foreach line $chain_lines {
+    lassign $line - chain clock length
+    set names [lrange $line 4 end]
+    if {[llength $names] != $length} { error "scan chains: chain $chain lists [llength $names] flops, $length expected" }
+    foreach name $names { dict set scan_flops $name $clock }
+    set first [$block findInst [lindex $names 0]]
+    set last [$block findInst [lindex $names end]]
+    if {$first eq "NULL" || $last eq "NULL"} { error "scan chains: an end of chain $chain is gone" }
+    set chain_head($chain) [[$first findITerm SI] getNet]
+    # from scan_out back through the buffers and inverters that serve it alone; the pin where that
+    # path starts takes the new last flop. The rest of the way back is checked to reach the old one.
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set tail $bterm
+    set net [$bterm getNet]
+    set own 1
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { error "scan chains: scan_out\[$chain\] has no driver" }
+        if {$driver eq $last} break
+        if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            error "scan chains: scan_out\[$chain\] is reached through [$driver getName], not a buffer or inverter"
+        }
+        if {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] != 1} { set own 0 }
+        if {$own} { set tail [$driver findITerm A] }
+        set net [[$driver findITerm A] getNet]
+    }
+    set chain_tail($chain) $tail
+    set chain_clock($chain) $clock
+}
+
+# flops in tree order, grouped in units
+set units_of {clk {} hclk {}}
+foreach root {clk hclk} {
+    set walk_order {}
+    set box [[$block findBTerm $root] getBBox]
+    set walk_here [list [$box xMin] [$box yMin]]
+    walk_tree [[$block findBTerm $root] getNet] {}
+    set syncs {}
+    foreach entry $walk_order {
+        set name [[lindex $entry 0] getName]
+        lassign [unit_key $name] key stage
+        if {$stage ne ""} { dict lappend syncs $key [list $stage [lindex $entry 0]] }
+    }
+    set units {}
+    set done {}
+    foreach entry $walk_order {
+        lassign $entry flop path
+        set name [$flop getName]
+        if {![dict exists $scan_flops $name]} { error "scan chains: $name on $root is in no chain" }
+        lassign [unit_key $name] key stage
+        if {$stage eq ""} {
+            lappend units [list [list $flop] $path]
+        } elseif {![dict exists $done $key]} {
+            dict set done $key 1
+            lappend units [list [lmap pair [lsort -integer -index 0 [dict get $syncs $key]] { lindex $pair 1 }] $path]
+        }
+    }
+    dict set units_of $root $units
+}
+set walked [tcl::mathop::+ {*}[lmap root {clk hclk} { llength [concat {*}[lmap unit [dict get $units_of $root] { lindex $unit 0 }]] }]]
+if {$walked != [dict size $scan_flops]} { error "scan chains: the tree reaches $walked of [dict size $scan_flops] scan flops" }
+
+# how high two units' clocks meet: the nets above both
+proc shared_levels {a b} {
+    set level 0
+    foreach x [lindex $a 1] y [lindex $b 1] {
+        if {$x ne $y} break
+        incr level
+    }
+    return $level
+}
+
+# cuts of the clk list
+set core_chains [expr {$chains - 1}]
+set core_units [dict get $units_of clk]
+set counts [lmap unit $core_units { llength [lindex $unit 0] }]
+set total [tcl::mathop::+ {*}$counts]
+set starts {0}
+set running 0
+set boundary_flops {}
+foreach count $counts { lappend boundary_flops $running; incr running $count }
+for {set chain 1} {$chain < $core_chains} {incr chain} {
+    set ideal [expr {double($chain) * $total / $core_chains}]
+    set window [expr {$chain_cut_window * $total / $core_chains}]
+    set best ""
+    for {set index [expr {[lindex $starts end] + 1}]} {$index < [llength $core_units]} {incr index} {
+        set at [lindex $boundary_flops $index]
+        if {$at < $ideal - $window} continue
+        if {$at > $ideal + $window} break
+        set meet [shared_levels [lindex $core_units [expr {$index - 1}]] [lindex $core_units $index]]
+        set score [list $meet [expr {abs($at - $ideal)}]]
+        if {$best eq "" || [lindex $score 0] < [lindex $best_score 0] ||
+            ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
+            set best $index
+            set best_score $score
+        }
+    }
+    if {$best eq ""} { error "scan chains: no unit boundary near flop [expr {round($ideal)}] for chain $chain" }
+    lappend starts $best
+}
+lappend starts [llength $core_units]
+set new_chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    dict set new_chains $chain [lrange $core_units [lindex $starts $chain] [expr {[lindex $starts [expr {$chain + 1}]] - 1}]]
+}
+dict set new_chains $fabric_chain [dict get $units_of hclk]
+
+# stitching
+set old_nets {}
+foreach name [dict keys $scan_flops] {
+    set pin [[$block findInst $name] findITerm SI]
+    if {[$pin getNet] ne "NULL"} { lappend old_nets [[$pin getNet] getName] }
+    $pin disconnect
+}
+foreach chain [array names chain_tail] {
+    if {[$chain_tail($chain) getNet] ne "NULL"} { lappend old_nets [[$chain_tail($chain) getNet] getName] }
+    $chain_tail($chain) disconnect
+}
+set record [open $build_dir/5_scan_chains.txt w]
+set meets {}
+dict for {chain units} $new_chains {
+    set clock [expr {$chain == $fabric_chain ? "hclk" : "clk"}]
+    if {$chain_clock($chain) ne $clock} { error "scan chains: chain $chain was on $chain_clock($chain), $clock now" }
+    set previous $chain_head($chain)
+    set names {}
+    set last_unit ""
+    foreach unit $units {
+        if {$last_unit ne ""} { dict incr meets [shared_levels $last_unit $unit] }
+        set last_unit $unit
+        foreach flop [lindex $unit 0] {
+            [$flop findITerm SI] connect $previous
+            set source [$flop findITerm QN]
+            set previous [$source getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+                $source connect $previous
+            }
+            lappend names [$flop getName]
+        }
+    }
+    $chain_tail($chain) connect $previous
+    puts $record "chain $chain $clock [llength $names] $names"
+    puts "scan chains: chain $chain on $clock, [llength $names] flops"
+}
+close $record
+foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { drop_dead_net $net }
+}
+foreach level [lsort -integer [dict keys $meets]] {
+    puts "scan chains: [dict get $meets $level] hops whose clocks share $level nets from the port"
+}
+
+# constraints behind the tree
+# the port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# repair
+# setup alone, on global-route parasitics, as the memory clocks were chosen on them. Hold is repaired
+# once the block is routed and sized (flow/r12/route.tcl and the stages after it).
+global_route
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# timing at both corners
+global_route
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_clock_skew
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_design_area
+
+save_stage 5_cts
