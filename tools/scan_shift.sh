@@ -56,7 +56,7 @@ def trace(net, through_gates=False):
     while net in drivers:
         name, pin = drivers[net]
         master, pins = cells[name]
-        if master.startswith("BUF"):
+        if master.startswith(("BUF", "HB")):
             net = pins.get("A", "")
         elif master.startswith(("INV", "CKINV")):
             net = pins.get("A", "")
