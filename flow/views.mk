@@ -1,7 +1,14 @@
-# release 1.1.1 is the ECO database, release 1.0 the frozen one (make handoff RELEASE=1.0)
-RELEASE ?= 1.1.1
-ifeq ($(RELEASE),1.1.1)
+# release 1.2 is the new implementation, release 1.1.1 the ECO database and release 1.0 the frozen one
+# (make handoff RELEASE=1.1.1 or RELEASE=1.0)
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
 HANDOFF_DIR := build/handoff
+HANDOFF_FLOW := $(R12_FLOW_DIR)
+HANDOFF_SYNTH := $(ECO_SYNTH_DIR)
+HANDOFF_CONFIG := $(R12_CONFIG)
+HANDOFF_VARS = $(R12_SIGNOFF_VARS)
+else ifeq ($(RELEASE),1.1.1)
+HANDOFF_DIR := build/handoff-1.1.1
 HANDOFF_FLOW := $(ECO_FLOW_DIR)
 HANDOFF_SYNTH := $(ECO_SYNTH_DIR)
 HANDOFF_CONFIG := $(ECO_CONFIG)
@@ -13,7 +20,7 @@ HANDOFF_SYNTH := $(SYNTH_DIR)
 HANDOFF_CONFIG := $(CONFIG)
 HANDOFF_VARS = $(SIGNOFF_VARS)
 else
-$(error RELEASE is 1.0 or 1.1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1.1 or 1.2, not $(RELEASE))
 endif
 
 VIEW_CORNERS := ss tt ff
@@ -46,19 +53,25 @@ handoff: $(HANDOFF) $(SDC_READS)
 	python3 scripts/manifest.py write $(HANDOFF_DIR)
 	set -o pipefail; python3 scripts/manifest.py check $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/check_manifest.log
 
-# what changed in the views since release 1.0, each release from its own folder
-# the report is not a view, so it stays beside the hand-off folders rather than in one.
-# a port group of the models whose slack moves by more than COMPARE_SLACK_PS fails, unless the script lists it
+# what changed in the views between releases, each release from its own folder
+# the reports are not views, so they stay beside the hand-off folders rather than in one. From release 1.0 to the
+# ECO of release 1.1.1 a port group whose slack moves by more than COMPARE_SLACK_PS fails, unless the script lists
+# it or the pending list holds it; release 1.2 is a new implementation, so its comparison with release 1.1.1
+# reports every group that moved and fails only where the views can't be read or the footprint and pins differ.
 COMPARE_TOLERANCE_PS := 0.5
 COMPARE_SLACK_PS := 2
 compare-views:
-	set -o pipefail; python3 scripts/compare_views.py build/handoff-1.0 build/handoff --tolerance-ps $(COMPARE_TOLERANCE_PS) \
-		--slack-limit-ps $(COMPARE_SLACK_PS) | tee build/compare_views.txt
+	set -o pipefail; python3 scripts/compare_views.py build/handoff-1.0 build/handoff-1.1.1 --tolerance-ps $(COMPARE_TOLERANCE_PS) \
+		--slack-limit-ps $(COMPARE_SLACK_PS) --pending signoff/pending | tee build/compare_views.txt
+	set -o pipefail; python3 scripts/compare_views.py build/handoff-1.1.1 build/handoff --tolerance-ps $(COMPARE_TOLERANCE_PS) \
+		--slack-limit-ps $(COMPARE_SLACK_PS) --report | tee build/compare_views_1.2.txt
 
-# scan chain changes since release 1.0, for the integration notes
+# scan chain changes between releases, for the integration notes
 chain-changes:
-	set -o pipefail; python3 scripts/chain_changes.py build/handoff-1.0/chp_scan_chains.txt build/handoff/chp_scan_chains.txt \
+	set -o pipefail; python3 scripts/chain_changes.py build/handoff-1.0/chp_scan_chains.txt build/handoff-1.1.1/chp_scan_chains.txt \
 		| tee build/chain_changes.txt
+	set -o pipefail; python3 scripts/chain_changes.py build/handoff-1.1.1/chp_scan_chains.txt build/handoff/chp_scan_chains.txt \
+		| tee build/chain_changes_1.2.txt
 
 # scan chains in shift order, from the stage that last stitched them
 # the ECO stage writes its chain file with its database.
@@ -151,9 +164,9 @@ clock-report-eco1: $(foreach corner,$(CLOCK_CORNERS),$(ECO_FLOW_DIR)/clock_$(cor
 define clock_report
 $(1)/clock_%.txt: $(1)/6_final.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
 	CLOCK_CORNER=$$* FLOW_BUILD=$(1) $(RUN_ROUTER) scripts/clock_report.tcl > $(1)/clock_$$*.log 2>&1
-	grep -E '^(clock|memory|lead|macro|port) ' $(1)/clock_$$*.log > $$@
+	grep -E '^(clock|slew|memory|lead|macro|port) ' $(1)/clock_$$*.log > $$@
 endef
-$(foreach flow,$(FLOW_DIR) $(ECO_FLOW_DIR),$(eval $(call clock_report,$(flow))))
+$(foreach flow,$(FLOW_DIR) $(ECO_FLOW_DIR) $(R12_FLOW_DIR),$(eval $(call clock_report,$(flow))))
 
 $(HANDOFF_DIR)/clock_%.txt: $(HANDOFF_FLOW)/clock_%.txt
 	@mkdir -p $(HANDOFF_DIR)

@@ -546,10 +546,26 @@ def worst_path(folder, mode, corner, group, check):
     return "-"
 
 
-def compare_port_slack(old_dir, new_dir, limit):
+def read_pending(path, prefix):
+    """Rows of the project's pending list whose key starts with prefix: key -> reason."""
+    rows = {}
+    if path is None:
+        return rows
+    for line in read_text(path).splitlines():
+        words = line.split(None, 1)
+        if words and words[0].startswith(prefix):
+            rows[words[0][len(prefix):]] = words[1] if len(words) > 1 else ""
+    return rows
+
+
+def compare_port_slack(old_dir, new_dir, limit, report=False, pending=None):
+    """Port groups whose slack moved by more than limit fail, unless the group is listed or pending.
+    With report set (a new implementation) every move is listed and none fails."""
     old, new = read_port_slack(old_dir), read_port_slack(new_dir)
+    pending = pending or {}
     rows = [("mode", "cnr", "group", "check", "old ps", "new ps", "change", "status", "worst path, new release")]
     moved_groups = set()
+    pending_seen = set()
     failed = 0
     for key in list(old) + [key for key in new if key not in old]:
         old_value, new_value = old.get(key, "absent"), new.get(key, "absent")
@@ -563,6 +579,11 @@ def compare_port_slack(old_dir, new_dir, limit):
         group, path = key[2], worst_path(new_dir, *key)
         patterns = LISTED_GROUPS.get(group, ([], ""))[0]
         status = "listed" if any(fnmatch.fnmatchcase(path, pattern) for pattern in patterns) else "FAIL"
+        if report:
+            status = "moved"
+        elif status == "FAIL" and group in pending:
+            status = "pending"
+            pending_seen.add(group)
         failed += status == "FAIL"
         if status == "listed":
             moved_groups.add(group)
@@ -572,6 +593,11 @@ def compare_port_slack(old_dir, new_dir, limit):
     if len(rows) > 1:
         lines += table(rows, indent="  ")
     lines += [f"listed {group}: {LISTED_GROUPS[group][1]}" for group in sorted(moved_groups)]
+    lines += [f"pending {group}: {pending[group]}" for group in sorted(pending_seen)]
+    # a pending row under which nothing fails is stale
+    for group in sorted(set(pending) - pending_seen):
+        lines.append(f"FAIL: the pending row for {group} matches no failing port group")
+        failed += 1
     return not failed, lines
 
 
@@ -629,6 +655,11 @@ def main():
     parser.add_argument("new_dir", type=Path)
     parser.add_argument("--tolerance-ps", type=float, default=0.5)
     parser.add_argument("--slack-limit-ps", type=float, default=2.0)
+    parser.add_argument("--report", action="store_true",
+                        help="a new implementation: list the port groups that moved, fail on none of them")
+    parser.add_argument("--pending", type=Path, help="the project's pending list")
+    parser.add_argument("--pending-prefix", default="compare-views-",
+                        help="rows of the pending list that name a port group after this prefix")
     options = parser.parse_args()
     old_dir, new_dir, tolerance = options.old_dir, options.new_dir, options.tolerance_ps
     print(f"old {old_dir}\nnew {new_dir}\n")
@@ -639,7 +670,13 @@ def main():
         results.append(run(f"timing model {name}", compare_liberty_file, name, old_dir, new_dir, tolerance))
     for name in SDC_FILES:
         results.append(run(f"constraints {name}", compare_sdc_file, name, old_dir, new_dir))
-    results.append(run("port group slack model_timing.txt", compare_port_slack, old_dir, new_dir, options.slack_limit_ps))
+    try:
+        pending = read_pending(options.pending, options.pending_prefix)
+    except ViewError as error:
+        print(f"cannot read the pending list: {error}")
+        return 1
+    results.append(run("port group slack model_timing.txt", compare_port_slack, old_dir, new_dir, options.slack_limit_ps,
+                       options.report, pending))
     results.append(run("static drop ir_drop.csv", compare_drop, old_dir, new_dir))
 
     # a clock report that only one release has is missing from the other, so both lists are walked
