@@ -118,3 +118,9 @@ $(R12_BARE_FLOW_DIR)/6_final.gds: $(R12_BARE_FLOW_DIR)/6_final.odb flow/gds.py
 
 r12-bare-drop: r12-bare
 	signoff run $(R12_CONFIG) -D r12=$(R12_BARE_DIR) -D eco=$(ECO_DIR) --only power,ir -j 4 --out build/signoff/r12-bare-ir
+
+# the routed block of release 1.2, drawn by OpenROAD from its DEF (doc/chp_routed.png)
+.PHONY: picture-routed-r12
+picture-routed-r12: $(R12_FLOW_DIR)/6_final.odb
+	FLOW_BUILD=$(R12_FLOW_DIR) PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+		> $(R12_FLOW_DIR)/picture_routed.log 2>&1
