@@ -7,7 +7,8 @@ plan. Each finding below came with a failing case, was checked against the plan 
 in the plan before the RTL was written. A second reading of the plan (S1 to S6) came later and was settled in the
 specification and the reference model. The plan of release 1.1, which adds PREDICTIONS as an ECO on the routed
 release database, was reviewed in the same way against the landed specification and the RTL that the change touches
-(E1 to E3). The last column names the test or run that covers each finding. Bench runs
+(E1 to E3), and the plan of release 1.2, a new implementation for power, against the landed flow and run records
+(P1 to P5). The last column names the test or run that covers each finding. Bench runs
 are named by their plusargs (``+test=NAME``), model tests by their function in the model's test file, and layout
 runs by their record in runs/.
 
@@ -178,3 +179,47 @@ runs by their record in runs/.
      - Only the added registers are listed.
      - the frozen check of chp-eco1, and ``make eco-goal-check``, which holds the list to the registers of the
        patch
+   * - P1
+     - The flow already orders each chain by leaf after the tree is built, so ordering alone changes nothing. The 984
+       hold buffers on scan hops sit on hops whose two leaves meet high in the tree: at FF a hop is buffered once
+       skew and derate pass about 31 ps, which a hop across a clock gate (about 180 ps unshared, 18 ps of derate)
+       reaches at 13 ps of skew.
+     - serious
+     - Chains are formed from whole clock subtrees, gated domains together, lengths balanced at branch boundaries,
+       and judged on hold buffers and scan wire together.
+     - the hold buffers of release 1.1.1 and 1.2 by the tree level where a hop's two clocks meet
+       (``make power-breakdown``, runs/release_1_2.rst); ``make check-routed-r12`` (at most 400 on scan hops)
+   * - P2
+     - The first estimate of 8 mW for hold buffers came from a pass that also changed thresholds, the memory clocks
+       and 1,141 memory-input buffers. From the kit a hold buffer draws at most 0.64 uW at the virus data, so all
+       3,710 take at most 2.4 mW, and most of the estimated saving had no source.
+     - serious
+     - The breakdown is measured first from the sign-off's per-instance figures, the clock network is the main
+       lever, and the goal is 160.0 mW.
+     - the breakdown of release 1.1.1 and 1.2 by class (``make power-breakdown``, runs/release_1_2.rst); the power
+       goal of chp-r12
+   * - P3
+     - Leaves grown towards the 60 ps slew limit reach about 91 ps at SS, which adds about 13 ps of clock to output
+       at SS, so internal paths at +23 ps fall under the +15.0 ps floor, and downsizing or slower thresholds only add
+       delay. The floor itself is the ingress register clocked 63 ps early.
+     - serious
+     - Leaves stay near 35 ps of slew at TT, the threshold stage keeps a 20 ps floor at func SS, and the ingress
+       capture clock is brought near the mean.
+     - the setup goal of chp-r12 at func SS; the slew and port-group lines of ``make clock-report-r12`` at SS, TT
+       and FF
+   * - P4
+     - Hold is repaired before a sizing stage slows the short paths that carry hold buffers, so buffers stay that no
+       longer serve. Downsizing a cell also speeds the other pins of the net that drives it by about 1.4 ps for
+       0.3 fF, which the routed repair's 1 ps margin does not cover.
+     - medium
+     - The threshold stage runs before the only hold repair, and cells that drive a pin with under 10 ps of hold at
+       FF keep their threshold.
+     - hold at FF and TT in both modes in chp-r12; the hold buffer count of ``make check-routed-r12``
+   * - P5
+     - Release 1.0's hot-spot rule sets its threshold from the map itself, so it always lists the top of the map and
+       cannot fail, and larger leaves draw more current per clock buffer than the 5.4 um spacing was set for.
+     - medium
+     - Bins are judged against release 1.1.1's fixed thresholds (8.79 mV VDD, 8.91 mV VSS), the drop is recorded
+       without and with the local straps, and the buffer spacing scales with each buffer's estimated power.
+     - ``make r12-hotspots`` on chp-r12; ``make r12-bare-drop`` against chp-r12; the clock buffer spacing line of
+       ``make check-routed-r12``

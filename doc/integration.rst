@@ -16,6 +16,42 @@ sign-off of release 1.0, made by ``make signoff`` on a clean checkout of commit 
 the hand-off figures come from the views that the same ``make signoff`` wrote from that run. Figures that rest on the SRAMs' typical-only timing views or on their specified power are estimates
 and are marked so.
 
+Release 1.2
+===========
+
+Release 1.2 replaces release 1.1.1 in build/handoff; release 1.1.1's views are built into build/handoff-1.1.1
+(``make handoff RELEASE=1.1.1``). It has release 1.1.1's function, registers and ports, and the same footprint: the
+outline, pins, pin shapes and their order, the memories' places and the power grid with its bump feed points are
+release 1.0's (the frozen table of chp-r12 and ``make r12-footprint``; ``make compare-views`` finds chp.lef and the
+ports of chp.v equal). The placement, clock tree, scan chains, local straps and routing are new (the plan, Release
+1.2), so the chip takes new timing models, SPEF, integration constraints, drop map and chain description.
+
+For the chip:
+
+- Every scan chain is new in membership and order: each holds the registers of whole clock subtrees in the order of
+  the tree. The ports, the shift clocks (chain 15 on hclk) and the count of 14,990 registers stay; the clk chains
+  hold 950 to 1,010 registers (release 1.1.1: 980 to 994) and chain 15 holds 242. The chip's test patterns must be
+  generated again for all 16 chains from release 1.2's chp_scan_chains.txt, and the longest chain, 1,010 flops,
+  loads in about 10.1 us at 100 MHz. ``make chain-changes`` writes the change from release 1.1.1 into
+  build/chain_changes_1.2.txt.
+- The clock arrives later and with more spread at the registers: the clk mean insertion delay is 375.9 ps at SS,
+  267.1 at TT and 205.6 at FF (release 1.1.1: 393.7 at SS), the spread over all registers 39.2 ps at SS (28.5), and
+  the register clock slew 30.5 ps mean and 41.2 ps at most at TT. The port registers stay within 18.9 ps of the mean,
+  under the 40.7 ps that the port budgets allow. The memory clocks lead their feeding registers by 6.3 to 43.1 ps at
+  FF (mean 31.3).
+- Power and drop: the block draws 160.70 mW at the virus load (release 1.1.1: 163.51), of which the memories are
+  charged 100.32 mW at their specified power, so 60.38 mW is logic (63.21). The worst static drop is 1.53% on VDD
+  and 1.41% on VSS at that load (release 1.1.1: 1.39% and 1.43%), 1.92% and 1.76% at 1.25 times it; the hot spots
+  move (nine 5 um bins above release 1.1.1's thresholds that release 1.1.1 did not have, 19 of its 21 below), so
+  the chip's grid should be judged with release 1.2's drop map (ir_map.png, ir_drop.csv). Estimates, since they rest
+  on the memories' specified power.
+- Timing at the edge: the timing models change in every port group (``make compare-views``, build/compare_views_1.2.txt,
+  117 of 126 port checks moved by more than 2 ps). Every slack stays positive. The groups that lost most at func SS
+  are egress_ready (setup 22.7 ps, was 57.0; m_axis_tready to the egress read select), ingress_ready (26.3, was 44.7;
+  rst_n to s_axis_tready), scan_out (30.4, was 130.5; the chains now end where their subtrees end, far from their
+  ports) and the hresetn crossing into the core synchronizer (838.3, was 925.2). The chip's port budgets are
+  unchanged, since the port registers stay within 18.9 ps of the clock's mean at SS.
+
 Release 1.1.1
 =============
 
@@ -165,8 +201,9 @@ chain, with their positions in shift order and the registers on either side, fro
 hand-offs into build/chain_changes.txt. The chip's test patterns must be generated again for chains 8, 9, 11 and
 15.
 
-``make signoff`` builds the views of release 1.1.1, which replaces release 1.1, into build/handoff, and those of
-release 1.0 into build/handoff-1.0 (``make handoff RELEASE=1.0`` builds them alone).
+``make signoff`` builds the views of release 1.1.1, which replaced release 1.1, into build/handoff-1.1.1 (build/handoff
+until release 1.2), and those of release 1.0 into build/handoff-1.0 (``make handoff RELEASE=1.1.1`` and ``make
+handoff RELEASE=1.0`` build them alone).
 
 Release 1.1 views
 -----------------
@@ -888,10 +925,14 @@ missing file is reported. Logs, the release comparison and the work folder are l
 Release comparison
 ------------------
 
-``make compare-views`` compares the views of release 1.1.1 in build/handoff with those of release 1.0 in
+``make compare-views`` compares the views of release 1.1.1 in build/handoff-1.1.1 with those of release 1.0 in
 build/handoff-1.0 and writes its report to build/compare_views.txt. The target fails when a view that release
 1.1.1 must keep differs, when a port group's slack moves beyond its limit, or when a file is missing or cannot be
-read.
+read. A port group held in signoff/pending (a row named compare-views- and the group) is reported as pending with
+its reason, and a pending row that matches no failing group fails. The same target then compares release 1.2 in
+build/handoff with release 1.1.1 and writes build/compare_views_1.2.txt. Release 1.2 is a new implementation, so
+there every port group that moved is listed and none fails, while the footprint, the ports and the pins of the
+timing models must still be equal.
 
 .. list-table::
    :header-rows: 1

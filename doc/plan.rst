@@ -752,3 +752,94 @@ make). The project's own reports add what the sign-off does not give: every path
 the period at func SS, the new status bits' crossing is no tighter than the release bits', m_axis_tdata[22] is within
 5 ps, and every port group of the timing models within 2 ps of release 1.0 except the groups whose paths now pass
 new logic.
+
+Release 1.2
+===========
+
+Release 1.2 is a new implementation of release 1.1.1's function: the frozen RTL with the patch in eco/, synthesized
+as for release 1.1.1. The outline, ports, pins and their order, the memories' places and orientations, the bump feed
+points and the power grid are release 1.0's, because the chip's floorplan and the neighbours' abutment hold them.
+Placement, clock tree, scan chains, local straps and routing are new. The frozen flow and the ECO stage stay as they
+are, so both earlier releases still rebuild byte for byte. Release 1.2 runs the floorplan, grid, scan insertion,
+placement and strap stages of release 1.0 unchanged in its own build folder (build/r12) and has its own tree, routing,
+threshold and hold stages (flow/r12), with the settings that differ in flow/r12/settings.tcl.
+
+The aim is power. At the virus load release 1.1.1 draws 163.5 mW, of which the sign-off charges the memories
+100.3 mW at their specified power, so 63.2 mW is logic. By the sign-off's per-instance figures the registers draw
+26.6 mW, the clock buffers 10.8 mW, the other logic 25.5 mW and the 3,710 hold buffers 0.3 mW. Of the clock
+buffers' share, 7.7 mW is the 458 BUFx12f leaves, 2.9 mW of it inside the cells. The register clock pins
+(0.48 fF each, about 7.2 pF in all) draw about 4.3 mW wherever the leaves stand, so the leaf buffers themselves and
+the wire above them are what the implementation controls.
+
+Clock tree
+----------
+
+The tree builder clusters the registers into leaves of at most 30 sinks within 50 um, each driven by a BUFx8. A
+BUFx8 takes about 1.8 fJ a cycle inside the cell against 2.7 fJ for a BUFx12f, and 0.85 fF at its input against
+2.34 fF, so the level above sees a third of the load. A leaf of 30 registers and its wire (about 20 fF) gives a
+register clock slew of about 30 ps at TT, near the 35 ps the leaves are held to, and well under the 60 ps limit. The
+memory clocks keep release 1.0's lead over their feeding registers (30 ps at FF), and the port budgets count from
+the registers' mean arrival as before.
+
+Clock buffers stand apart by their estimated power at the virus load. Release 1.0's spacing of 5.4 um in x (one M5
+strap pitch) and four rows in y was set for leaves that drew 16.9 uW each. A buffer's spacing in x is 5.4 um times
+its own estimated power over 16.9 uW, between 2.7 um and 10.8 um, and a pair keeps the larger of their two spacings.
+The tree stage writes each buffer's figure and spacing to its build folder, and the floorplan check judges the pairs
+by that table.
+
+Release 1.0's ingress capture registers were clocked 63 ps before the mean and set the block's worst setup path.
+The tree stage moves any ingress capture register that is clocked more than 20 ps before the mean at SS to a later
+leaf within 25 um. On the new tree none was that early: the 151 ingress capture registers arrive from 2 ps before
+to 16 ps after the mean at SS.
+
+Scan chains
+-----------
+
+The chains are formed from the tree. The scan flops of each clock are listed depth first through the tree below its
+port, nearest child first, so that neighbours share a leaf or meet low in the tree, and the flops behind a clock
+gate follow one another. The clk list is cut into the 15 core chains at unit boundaries, each within 3% of an equal
+share and where its two sides meet highest in the tree. The hclk flops make chain 15 in the same order. Each chain
+keeps its ports and their buffers, and a synchronizer's stages stay together, first stage first. In release 1.1.1
+793 of the 985 hold buffers on scan hops served hops across a clock gate.
+
+Threshold and hold
+------------------
+
+Hold is repaired once, on the routed block, after the thresholds are set. Before it, a threshold stage on extracted
+wires moves cells to a slower threshold (SLVT to LVT, LVT to RVT) in rounds that first take the cells with 60 ps
+above a floor of 20 ps setup slack at SS, then 35, 20 and 10 ps. A cell goes back when any path through it then
+falls under the floor. Cells whose outputs have less than 10 ps of hold slack at FF keep their threshold. A slower
+threshold keeps a cell's footprint and pins, so no cell moves and no wire changes.
+
+The hold repair then runs on extracted wires at both corners with the kit's delay cells (HB1xp67 to HB4xp67)
+allowed to it alone, to 1 ps of hold slack, as release 1.0's last repair did. A delay cell holds back a short path
+with one cell where a buffer chain took three or four. The setup repair behind it aims at 20 ps at SS, so that the
+sign-off's reading keeps the block's floor of +15.0 ps at func SS.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - power at the virus run
+     - at most 160.0 mW (a goal of chp-r12)
+   * - logic power (power less the memories' charge)
+     - at least 5% below release 1.1.1's 63.2 mW
+   * - hold buffers
+     - at most 2,400 in all and 400 on scan hops (``make check-routed-r12``)
+   * - worst setup at func SS
+     - at least +15.0 ps (a goal of chp-r12)
+   * - setup and hold, both modes, SS, TT and FF
+     - not negative
+   * - static drop at 1.25 times the virus power
+     - at most 3% a rail
+   * - hot spots
+     - no 5 um bin above release 1.1.1's thresholds (8.79 mV VDD, 8.91 mV VSS) where release 1.1.1 had none
+   * - footprint
+     - outline, ports, pins and their order as release 1.1.1 (the frozen table of chp-r12), memories in release
+       1.1.1's places (``make r12-footprint``)
+
+The power figures rest on the memories' specified power and typical-only views, so they are estimates.

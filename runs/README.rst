@@ -438,3 +438,88 @@ before the clock tree. Area is cells, taps and macros.
      - 0 router, 0 DRC beyond stock rules
      - 47,732
      - release_1_1_1.rst
+   * - r12a
+     - 9577728 (the flow of release 1.2 as first committed, an earlier pass of the threshold stage)
+     - release 1.2 routed, threshold stage and one hold repair; sign-off power run r12-dev1: 160.68 mW (clock buffers
+       8.84, registers 26.34, hold buffers 0.01, other logic 25.17)
+     - 81,674 at synthesis
+     - +13.5 routed (both corners)
+     - 0.0
+     - +6.9 routed, 802 hold buffers (15 on shift paths)
+     - none
+     - 0 router
+     - 47,390
+     - release_1_2.rst
+   * - r12-down
+     - development build, not committed (downsizing in the threshold stage)
+     - 7,566 cells downsized after the threshold rounds; setup -5.5 ps on extracted wires before the final repair;
+       sign-off power run r12-dev2: 160.59 mW
+     - as r12a
+     - +18.4 routed after the final repair
+     - 0.0
+     - +4.1 routed
+     - none
+     - 0 router
+     - not kept
+     - release_1_2.rst
+   * - r12-bare-ir
+     - e99a999 flow on the development build (route, threshold and hold stages from the tree's database, no local
+       straps)
+     - the sign-off's power and drop on release 1.2 without local straps: 160.67 mW, VDD 1.568% (11.0 mV at
+       clkbuf_memory_23), VSS 1.535% (10.7 mV at the tap store's last memory)
+     - as release 1.2
+     - +19.8 routed
+     - 0.0
+     - +7.1 routed
+     - none
+     - 0 router
+     - as release 1.2
+     - release_1_2.rst
+   * - chp-e99
+     - e99a999
+     - the whole sign-off of release 1.0 in the release build of release 1.2 (``make signoff --record`` on a clean
+       checkout, 147 minutes in all): SIGNOFF PASS, 28 passed, routed DEF md5 e33285fb
+     - as chp-4d8
+     - +15.5 at sign-off (func, SS)
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,691
+     - release_1_2.rst
+   * - chp-eco1-e99
+     - e99a999
+     - the whole sign-off of release 1.1.1 in the same build: SIGNOFF PASS, 30 passed (frozen, goals 20 of 20,
+       faults 5 of 5), ECO DEF md5 303de095
+     - as chp-eco1-4d8
+     - +15.0 at sign-off (func, SS)
+     - 0.0
+     - +6.4 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,732
+     - release_1_2.rst
+   * - chp-r12-e99
+     - e99a999
+     - the whole sign-off of release 1.2 in the same build: SIGNOFF OPEN, 29 passed, the power goal open (160.70 mW
+       against 160.0); routed DEF md5 b6a32fa6; drop VDD 1.53%, VSS 1.41%; 9 new hot-spot bins
+     - 81,674 at synthesis
+     - +20.1 at sign-off (func, SS)
+     - 0.0
+     - +7.3 at sign-off (FF), 802 hold buffers
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,390
+     - release_1_2.rst
+   * - release-r12-e99
+     - e99a999
+     - the whole sign-off of release 1.2 again with --release on the same build: SIGNOFF FAIL on the power goal
+       alone (the release bars take no pending item), 30 passed, record 19 of 19, 37 minutes
+     - as chp-r12-e99
+     - +20.1 at sign-off (func, SS)
+     - 0.0
+     - +7.3 at sign-off (FF)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - 47,390
+     - release_1_2.rst
