@@ -142,9 +142,9 @@ bounds, memories' places, scan shift of the 16 new chains, the four-state reset 
 RTL, clock report), its hand-off views were built and checked in build/handoff, and its sign-off (chp-r12-e99) passed
 29 checks and left one goal open, so it is SIGNOFF OPEN: the virus power is 160.70 mW against the goal of 160.0
 (163.51 for release 1.1.1), 60.38 mW of logic against 63.21, 4.5% less where 5% was the target. The clock network
-gave 2.0 mW, the hold buffers (802 against 3,710, 15 on scan hops against 985) 0.3 mW and the thresholds 0.5 mW.
+gave 2.0 mW, the hold buffers (802 against 3,710, 15 on scan hops against 985) 0.3 mW, and the other logic and the registers together 0.5 mW.
 Setup at func SS is +20.1 ps (+15.0 before) and every mode and corner meets setup and hold. The drop stays within
-its limit (1.92% a rail at 1.25 times the virus power), but nine 5 um bins lie above release 1.1.1's hot-spot
+its limit (at most 1.92% a rail at 1.25 times the virus power), but nine 5 um bins lie above release 1.1.1's hot-spot
 thresholds where it had none, so `make r12-hotspots`, the last step of `make signoff`, fails. The sign-off with the release bars on the same build (release-r12-e99, 37 min) gave SIGNOFF FAIL on that goal alone, since the bars take no pending item: 30 checks passed and 19 of 19 recorded figures were within their bars. The
 layout picture above is release 1.2's routed block (`make picture-routed-r12`, DEF md5 b6a32fa6).
 
