@@ -6,29 +6,31 @@ R12_CONFIG := signoff/chp_r12.toml
 R12_NETLIST := $(ECO_SYNTH_DIR)/chp.v
 R12_SIGNOFF_VARS = -D r12=$(R12_DIR) -D eco=$(ECO_DIR)
 R12_COMMON = $(LAYOUT_COMMON) flow/r12/settings.tcl
-R12_RUN = FLOW_BUILD=$(R12_FLOW_DIR) FLOW_NETLIST=$(R12_NETLIST) $(RUN_ROUTER)
+# the same stages from the tree on without the local straps, for the drop without them
+R12_BARE_DIR := build/r12-bare
+R12_BARE_FLOW_DIR := $(R12_BARE_DIR)/flow
 
 .PHONY: r12 r12-floorplan r12-place r12-cts r12-route r12-gds
 
 r12: r12-gds
 
-# stage(name, previous stage file, script, settings it reads)
+# stage(flow folder, name, previous stage file, script, settings it reads)
 define r12_stage
-$(R12_FLOW_DIR)/$(1).sum: $(2) $(3) $(4) FORCE
+$(1)/$(2).sum: $(3) $(4) $(5) FORCE
 	$$(stamp)
-$(R12_FLOW_DIR)/$(1).odb: $(R12_FLOW_DIR)/$(1).sum
-	$(R12_RUN) $(3) > $(R12_FLOW_DIR)/$(1).log 2>&1
+$(1)/$(2).odb: $(1)/$(2).sum
+	FLOW_BUILD=$(1) FLOW_NETLIST=$(R12_NETLIST) $(RUN_ROUTER) $(4) > $(1)/$(2).log 2>&1
 endef
 
-$(eval $(call r12_stage,1_floorplan,$(R12_NETLIST),flow/floorplan.tcl,$$(LAYOUT_COMMON)))
-$(eval $(call r12_stage,2_pdn,$(R12_FLOW_DIR)/1_floorplan.odb,flow/pdn.tcl,$$(LAYOUT_COMMON)))
-$(eval $(call r12_stage,3_scan,$(R12_FLOW_DIR)/2_pdn.odb,flow/scan.tcl,$$(LAYOUT_COMMON)))
-$(eval $(call r12_stage,4_place,$(R12_FLOW_DIR)/3_scan.odb,flow/place.tcl,$$(LAYOUT_COMMON)))
-$(eval $(call r12_stage,5_cts,$(R12_FLOW_DIR)/4_place.odb,flow/r12/cts.tcl,$$(R12_COMMON)))
-$(eval $(call r12_stage,5_straps,$(R12_FLOW_DIR)/5_cts.odb,flow/straps.tcl,$$(LAYOUT_COMMON)))
-$(eval $(call r12_stage,6_route,$(R12_FLOW_DIR)/5_straps.odb,flow/r12/route.tcl,$$(R12_COMMON)))
-$(eval $(call r12_stage,6_recover,$(R12_FLOW_DIR)/6_route.odb,flow/r12/recover.tcl,$$(R12_COMMON)))
-$(eval $(call r12_stage,6_final,$(R12_FLOW_DIR)/6_recover.odb,flow/r12/final.tcl,$$(R12_COMMON)))
+$(eval $(call r12_stage,$(R12_FLOW_DIR),1_floorplan,$(R12_NETLIST),flow/floorplan.tcl,$$(LAYOUT_COMMON)))
+$(eval $(call r12_stage,$(R12_FLOW_DIR),2_pdn,$(R12_FLOW_DIR)/1_floorplan.odb,flow/pdn.tcl,$$(LAYOUT_COMMON)))
+$(eval $(call r12_stage,$(R12_FLOW_DIR),3_scan,$(R12_FLOW_DIR)/2_pdn.odb,flow/scan.tcl,$$(LAYOUT_COMMON)))
+$(eval $(call r12_stage,$(R12_FLOW_DIR),4_place,$(R12_FLOW_DIR)/3_scan.odb,flow/place.tcl,$$(LAYOUT_COMMON)))
+$(eval $(call r12_stage,$(R12_FLOW_DIR),5_cts,$(R12_FLOW_DIR)/4_place.odb,flow/r12/cts.tcl,$$(R12_COMMON)))
+$(eval $(call r12_stage,$(R12_FLOW_DIR),5_straps,$(R12_FLOW_DIR)/5_cts.odb,flow/straps.tcl,$$(LAYOUT_COMMON)))
+$(foreach flow,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR),$(eval $(call r12_stage,$(flow),6_route,$(flow)/5_straps.odb,flow/r12/route.tcl,$$(R12_COMMON))))
+$(foreach flow,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR),$(eval $(call r12_stage,$(flow),6_recover,$(flow)/6_route.odb,flow/r12/recover.tcl,$$(R12_COMMON))))
+$(foreach flow,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR),$(eval $(call r12_stage,$(flow),6_final,$(flow)/6_recover.odb,flow/r12/final.tcl,$$(R12_COMMON))))
 
 r12-floorplan: $(R12_FLOW_DIR)/1_floorplan.odb
 r12-place: $(R12_FLOW_DIR)/4_place.odb
@@ -36,8 +38,8 @@ r12-cts: $(R12_FLOW_DIR)/5_cts.odb
 r12-route: $(R12_FLOW_DIR)/6_final.odb
 
 r12-gds: $(R12_FLOW_DIR)/6_final.gds
-$(R12_FLOW_DIR)/6_final.gds: $(R12_FLOW_DIR)/6_final.odb flow/gds.py
-	python3 flow/gds.py $(R12_FLOW_DIR)/6_final.def $@ > $(R12_FLOW_DIR)/6_gds.log 2>&1
+$(addsuffix /6_final.gds,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR)): %/6_final.gds: %/6_final.odb flow/gds.py
+	python3 flow/gds.py $*/6_final.def $@ > $*/6_gds.log 2>&1
 
 # the checks of release 1.2's routed block that the sign-off does not make
 # hold buffers at most 2,400 in all and 400 on shift paths (the plan, Release 1.2); clock buffers apart by
@@ -92,9 +94,6 @@ power-breakdown: build/breakdown/1.1.1/power.txt build/breakdown/1.2/power.txt
 
 # the drop without the local straps: the same stages from the tree on, with the tree's database in place of the
 # straps stage, and a power and drop run of the sign-off on that layout (the plan, Release 1.2)
-R12_BARE_DIR := build/r12-bare
-R12_BARE_FLOW_DIR := $(R12_BARE_DIR)/flow
-R12_BARE_RUN = FLOW_BUILD=$(R12_BARE_FLOW_DIR) FLOW_NETLIST=$(R12_NETLIST) $(RUN_ROUTER)
 .PHONY: r12-bare r12-bare-drop
 
 $(R12_BARE_FLOW_DIR)/5_straps.odb $(R12_BARE_FLOW_DIR)/bumps.toml &: $(R12_FLOW_DIR)/5_cts.odb
@@ -102,19 +101,7 @@ $(R12_BARE_FLOW_DIR)/5_straps.odb $(R12_BARE_FLOW_DIR)/bumps.toml &: $(R12_FLOW_
 	cp $(R12_FLOW_DIR)/5_cts.odb $(R12_BARE_FLOW_DIR)/5_straps.odb
 	cp $(R12_FLOW_DIR)/bumps.toml $(R12_BARE_FLOW_DIR)/bumps.toml
 
-define r12_bare_stage
-$(R12_BARE_FLOW_DIR)/$(1).sum: $(R12_BARE_FLOW_DIR)/$(2).odb $(3) $$(R12_COMMON) FORCE
-	$$(stamp)
-$(R12_BARE_FLOW_DIR)/$(1).odb: $(R12_BARE_FLOW_DIR)/$(1).sum
-	$(R12_BARE_RUN) $(3) > $(R12_BARE_FLOW_DIR)/$(1).log 2>&1
-endef
-$(eval $(call r12_bare_stage,6_route,5_straps,flow/r12/route.tcl))
-$(eval $(call r12_bare_stage,6_recover,6_route,flow/r12/recover.tcl))
-$(eval $(call r12_bare_stage,6_final,6_recover,flow/r12/final.tcl))
-
 r12-bare: $(R12_BARE_FLOW_DIR)/6_final.gds
-$(R12_BARE_FLOW_DIR)/6_final.gds: $(R12_BARE_FLOW_DIR)/6_final.odb flow/gds.py
-	python3 flow/gds.py $(R12_BARE_FLOW_DIR)/6_final.def $@ > $(R12_BARE_FLOW_DIR)/6_gds.log 2>&1
 
 r12-bare-drop: r12-bare
 	signoff run $(R12_CONFIG) -D r12=$(R12_BARE_DIR) -D eco=$(ECO_DIR) --only power,ir -j 4 --out build/signoff/r12-bare-ir

@@ -41,10 +41,10 @@ proc driver_of {net} {
     return ""
 }
 
-proc clock_middle {pin} {
-    with_output_to_variable text [list report_arrival -scene fast -digits 4 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "memory clocks: no rising clk arrival at $pin: $text"
+proc clock_middle {pin {scene fast}} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    if {![regexp {\((h?clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "clock arrival: no rising arrival at $pin: $text"
     }
     return [expr {($early + $late) / 2.0}]
 }
@@ -178,14 +178,6 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-proc clock_arrival {pin scene} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-    if {![regexp {\((h?clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
-        error "clock arrival: no rising arrival at $pin: $text"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
 global_route
 estimate_parasitics -global_routing
 set leaf_arrivals {}
@@ -202,7 +194,7 @@ foreach net [$block getNets] {
     if {![llength $sinks]} continue
     set sum 0.0
     foreach iterm $sinks {
-        set arrival [clock_arrival "[[$iterm getInst] getName]/CLK" slow]
+        set arrival [clock_middle "[[$iterm getInst] getName]/CLK" slow]
         set sum [expr {$sum + $arrival}]
         set arrival_of([[$iterm getInst] getName]) $arrival
     }

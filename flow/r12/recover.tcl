@@ -54,7 +54,6 @@ proc slower_master {master} {
 }
 
 # the cells that may change: standard cells off the clock network whose threshold has a slower twin
-set db [ord::get_db]
 set candidates {}
 set guarded 0
 foreach inst [$block getInsts] {
