@@ -54,3 +54,21 @@ scan-shift-r12: build/r12/flow/6_final.odb
 
 equivalence-r12: build/r12/flow/6_final.odb build/eco1/synth/chp.v
 	tools/eqcheck.sh $(R12_NETLIST_ROUTED) $(ECO_SYNTH_STAGES) build/r12/equivalence $(ECO_DESIGN)
+
+# clock gates of release 1.2.1's synthesis: open and closed edges of every gate in the virus window and on one
+# ordinary bench run, in poppy, then the gain table per enable group, priced from a sign-off run's power and
+# activity (GATE_SIGNOFF, with its routed netlist GATE_ROUTED)
+GATE_NETLIST ?= build/r12/synth/chp.v
+GATE_SIGNOFF ?= build/signoff/chp-r12
+GATE_ROUTED ?= build/r12/flow/6_final.v
+GATE_OUT ?= build/r12/gate_activity
+GATE_INPUTS = --netlist $(GATE_NETLIST) --registers $(dir $(GATE_NETLIST))registers.tsv \
+	--virus $(GATE_OUT)/virus.counts.tsv --activity $(GATE_SIGNOFF)/activity/activity.tcl --routed $(GATE_ROUTED) \
+	--out $(GATE_OUT)
+
+.PHONY: gate-activity
+gate-activity: $(GATE_NETLIST) build/eco1/design.json
+	tools/gate_activity.sh $(GATE_NETLIST) $(GATE_OUT)
+	python3 scripts/gate_gain.py table $(GATE_INPUTS) --ordinary $(GATE_OUT)/traffic.counts.tsv \
+		--power $(GATE_SIGNOFF)/power/instances.tsv --name release-1.2.1
+	python3 scripts/gate_gain.py crosscheck $(GATE_INPUTS)
