@@ -53,6 +53,9 @@ source, target = sys.argv[1:3]
 text = open(source).read()
 physical = re.compile(r"^ *(DECAP|FILLER|TAPCELL)\w*_ASAP7_75t_[A-Z]+ +\S+ *\( *\);\n", re.M)
 text, dropped = physical.subn("", text)
+# spare cells switch nothing and nothing reads them, so they are left out as well
+spare = re.compile(r"^ *\w+_ASAP7_75t_[A-Z]+ +\\?spare_\S* *\(.*?\);\n", re.M | re.S)
+text, spares = spare.subn("", text)
 header = re.search(r"^module\s+chp\s*\((.*?)\);", text, re.M | re.S)
 ports = [port.strip() for port in header.group(1).split(",")] if header else []
 if "scan_out" not in ports:
@@ -65,7 +68,7 @@ if declared != 1:
 if re.search(r"^ *(DECAP|FILLER|TAPCELL)\w* ", text, re.M):
     sys.exit("a fill, tap or decap cell with pins is left")
 open(target, "w").write(text)
-print(f"netlist copy: {dropped} fill, tap and decap cells left out, scan_out taken off the ports")
+print(f"netlist copy: {dropped} fill, tap and decap cells and {spares} spare cells left out, scan_out taken off the ports")
 EOF
 
 # job

@@ -1,5 +1,7 @@
 # synthesis: gatesyn, with its script and the output folder in front of the sources
 RUN_SYNTHESIS = gatesyn tools/synth.tcl
+# release 1.2.1's own synthesis, with register clock gating
+RUN_SYNTHESIS_R12 = gatesyn tools/synth_r12.tcl
 
 # layout stages and their checks: laypnr, which takes OpenROAD's Tcl, with the hooks that hold its own commands
 RUN_ROUTER = FLOW_HOOKS=tools/hooks laypnr -exit
@@ -43,7 +45,7 @@ reset-check-eco1: build/eco1/design.json
 # this file comes before the flow's rules, so the default goal is left to them
 .DEFAULT_GOAL :=
 
-# the same two on release 1.2: its routed netlist and chains against the patched copy
+# the same two on release 1.2.1: its routed netlist and chains against the patched copy
 R12_NETLIST_ROUTED ?= build/r12/flow/6_final.v
 R12_SCAN_CHAINS ?= build/r12/flow/5_scan_chains.txt
 
@@ -52,8 +54,13 @@ R12_SCAN_CHAINS ?= build/r12/flow/5_scan_chains.txt
 scan-shift-r12: build/r12/flow/6_final.odb
 	tools/scan_shift.sh $(R12_NETLIST_ROUTED) $(R12_SCAN_CHAINS) build/r12/scan_shift
 
-equivalence-r12: build/r12/flow/6_final.odb build/eco1/synth/chp.v
-	tools/eqcheck.sh $(R12_NETLIST_ROUTED) $(ECO_SYNTH_STAGES) build/r12/equivalence $(ECO_DESIGN)
+# the inferred clock gates are taken as the enables they stand for; tools/eqcheck.sh leaves the spare cells
+# out of the netlist copy, since nothing reads them
+R12_SYNTH_HINTS ?= build/r12/synth/hints
+R12_EQCHECK_EXTRA := clock_gates: as_enables
+
+equivalence-r12: build/r12/flow/6_final.odb build/r12/synth/chp.v
+	EQCHECK_EXTRA='$(R12_EQCHECK_EXTRA)' tools/eqcheck.sh $(R12_NETLIST_ROUTED) $(R12_SYNTH_HINTS) build/r12/equivalence $(ECO_DESIGN)
 
 # clock gates of release 1.2.1's synthesis: open and closed edges of every gate in the virus window and on one
 # ordinary bench run, in poppy, then the gain table per enable group, priced from a sign-off run's power and
