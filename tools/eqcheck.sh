@@ -53,9 +53,23 @@ source, target = sys.argv[1:3]
 text = open(source).read()
 physical = re.compile(r"^ *(DECAP|FILLER|TAPCELL)\w*_ASAP7_75t_[A-Z]+ +\S+ *\( *\);\n", re.M)
 text, dropped = physical.subn("", text)
-# spare cells switch nothing and nothing reads them, so they are left out as well
-spare = re.compile(r"^ *\w+_ASAP7_75t_[A-Z]+ +\\?spare_\S* *\(.*?\);\n", re.M | re.S)
+# spare cells switch nothing and nothing reads them, so they are left out as well. A spare flop's output
+# still feeds the next scan input of its chain (or the buffer to scan_out), which scan_en at 0 never selects,
+# so that pin is tied low.
+spare = re.compile(r"^ *\w+_ASAP7_75t_[A-Z]+ +\\?spare_\S* *\((.*?)\);\n", re.M | re.S)
+outputs = set()
+for match in spare.finditer(text):
+    outputs.update(re.findall(r"\.(?:QN|Y|GCLK|H|L)\(([^()]+)\)", match.group(1)))
 text, spares = spare.subn("", text)
+outputs = {net.strip() for net in outputs}
+tied = 0
+def tie(match):
+    global tied
+    if match.group(2).strip() not in outputs:
+        return match.group(0)
+    tied += 1
+    return match.group(1) + "(1'b0)"
+text = re.sub(r"(\.\w+)\(([^()]+)\)", tie, text)
 header = re.search(r"^module\s+chp\s*\((.*?)\);", text, re.M | re.S)
 ports = [port.strip() for port in header.group(1).split(",")] if header else []
 if "scan_out" not in ports:
@@ -68,7 +82,8 @@ if declared != 1:
 if re.search(r"^ *(DECAP|FILLER|TAPCELL)\w* ", text, re.M):
     sys.exit("a fill, tap or decap cell with pins is left")
 open(target, "w").write(text)
-print(f"netlist copy: {dropped} fill, tap and decap cells and {spares} spare cells left out, scan_out taken off the ports")
+print(f"netlist copy: {dropped} fill, tap and decap cells and {spares} spare cells left out ({tied} pins after "
+      "them tied low), scan_out taken off the ports")
 EOF
 
 # job
