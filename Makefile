@@ -13,11 +13,11 @@ include flow/hotspots.mk
 
 .PHONY: test model-test bench early views signoff release-hotspots python-packages own-checks check-routed route-check route-check-eco1 layout-check wrap-proof
 
-# what CI runs: the frozen flow of release 1.0 and the ECO of release 1.1.1 beside the flow of release 1.2, two
+# what CI runs: the frozen flow of release 1.0 and the ECO of release 1.1.1 beside the flow of release 1.2.1, two
 # jobs at a time, each layout run at the settings' eight threads
 TEST_FROZEN := model-test bench eco-model-test eco-bench place early check-floorplan route-check layout-check scan-shift \
 	equivalence wrap-proof eco-layout eco-nets route-check-eco1 check-routed-eco1 scan-shift-eco1 equivalence-eco1 eco-goal-check
-TEST_R12 := r12-route route-check-r12 check-routed-r12 scan-shift-r12 equivalence-r12
+TEST_R12 := r12-route route-check-r12 check-routed-r12 check-spares-r12 scan-shift-r12 equivalence-r12
 .PHONY: test-frozen test-r12
 test:
 	$(MAKE) -j 2 test-frozen test-r12
@@ -45,7 +45,7 @@ build/views/%.lib: scripts/macro_power_views.py
 	python3 scripts/macro_power_views.py build/views $(PDK_LIB)/$*.lib
 
 # the whole sign-off of release 1.0 on its routed GDS after the project's own checks, then the same for the ECO
-# of release 1.1.1 on that database and for release 1.2, then the hand-off views of the three releases, each with
+# of release 1.1.1 on that database and for release 1.2.1, then the hand-off views of the three releases, each with
 # the drop of its own sign-off run, and what changed between them: scan chains, drop hot spots, the ECO's slack
 # figures, the views and the power by class, each judged even where another fails
 signoff: python-packages
@@ -57,7 +57,7 @@ signoff: python-packages
 	signoff run $(R12_CONFIG) $(R12_SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/chp-r12
 	$(MAKE) -j 3 handoff RELEASE=1.0 IR_RUN=build/signoff/chp
 	$(MAKE) -j 3 handoff RELEASE=1.1.1 IR_RUN=build/signoff/chp-eco1
-	$(MAKE) -j 3 handoff RELEASE=1.2 IR_RUN=build/signoff/chp-r12
+	$(MAKE) -j 3 handoff RELEASE=1.2.1 IR_RUN=build/signoff/chp-r12
 	$(MAKE) -k chain-changes release-hotspots eco-slack compare-views r12-hotspots power-breakdown
 
 # the drop hot spots of both releases' sign-off runs

@@ -843,3 +843,97 @@ Targets
        1.1.1's places (``make r12-footprint``)
 
 The power figures rest on the memories' specified power and typical-only views, so they are estimates.
+
+Release 1.2.1
+=============
+
+Release 1.2.1 replaces release 1.2. The function (the frozen RTL with the patch in eco/), the outline, ports, pins,
+memories, bumps and power grid stay as in release 1.2, and so do the configuration chp-r12 and the build folder
+build/r12. The synthesis is a variant of its own (tools/synth_r12.tcl) with register clock gating, and the layout adds
+spare cells, straps placed from measured power and a mended threshold stage. Releases 1.0 and 1.1.1 keep their
+synthesis and stages, so both still rebuild byte for byte.
+
+Register clock gating
+---------------------
+
+Inside an open engine every register takes a clock edge in every cycle, and a register that holds its value pays
+for the edge through its clock pin and internal energy (about 1.66 fJ a cycle with its share of the leaf, by
+release 1.2's per-instance power at TT). Synthesis turns the register enables of four or more bits into ICGx1
+gates of up to 32 bits each, behind the engine gate whose phase their registers belong to. A gate costs about
+1.4 fJ a cycle on its parent clock (2.19 fF of clock pin and 0.34 fJ inside while closed), so a gate of 32 bits
+pays once its registers hold in more than about 3% of the cycles, and one of four bits above about 21%. The solver's registers are left out: its engine gate is shut
+for the whole virus window, and their enables sit beside the divider loop. ICGx1 RVT is the only gate that the flow
+and the bench's cell models take. The gain was estimated per enable group from the bench's gate activity before the
+netlist changed (runs/release_1_2_1.rst).
+
+An ICGx1 reaches 54 ps of slew at SS at about 3.4 fF, which is five register clock pins and their wire. So a gate
+drives at most five registers on its own net, and the tree stage puts a BUFx4 behind a gate with more. The tree
+stage first moves each gate of synthesis to the middle of its registers, so that its branch stays short. An enable
+now ends at the gate's ENA, whose clock runs ahead of the registers by the gate's delay and the leaf behind it
+(about 80 ps at SS), and synthesis takes that as a clock-gating setup of 80 ps. The clock-gating checks count in
+the setup goal of +15.0 ps at func SS.
+
+The scan stage connects the test enable of every clock gate to scan_en, because synthesis ties the test enable of
+its gates low and a gate shut in shift would stop every flop behind it. The floorplan check fails on a gate whose
+test enable is on another net. Equivalence takes the gates as the enables they stand for.
+
+Spare cells
+-----------
+
+Spare groups serve the metal-only ECO that follows this release. A group holds INVx1, INVx2, two BUFx2, NAND2x1,
+NAND2x2, NOR2x1, NOR2x2, AOI21x1, OAI21x1, XOR2x1 and AO22x1 (the kit has no MUX2), two scan flops and an ICGx1,
+with inputs on tie cells at their least-leakage level and outputs open. The groups stand on a 32 um lattice over
+the standard-cell area, with groups added where the lattice leaves a cell more than 30 um from a group, which gives
+about 1% of the cells. The spare flops take their clock through the group's gate, whose enable is tied low and
+whose test enable is scan_en, so they shift with their chain and take no functional edge. The spare gates are kept
+out of the tree while it is built and hang on the nearest free leaf after, since a tree built to them gave them
+branches of their own. The hand-off lists every spare cell with its place.
+
+Straps from measured power
+--------------------------
+
+Release 1.0's strap rule takes each 5.4 um tile's power from an estimate at 0.1 toggles a cycle, and release 1.2's
+worst bins were not among its tiles. Release 1.2.1 takes the tile power from the sign-off's per-instance power on
+the same netlist and placement without local straps (``make r12-bare-drop``), mapped by instance name onto the
+placement of the tree stage. A cell that run lacks is charged at its kind's mean. The table is committed with its
+generator (scripts/strap_tiles.py, ``make r12-strap-tiles``), and the strap stage refuses it unless its digest
+matches the placement it is applied to. Tiles above three times the mean density take local straps, as in
+release 1.0.
+
+Margins
+-------
+
+The worst register clock slew at SS, behind gates included, is held to 54 ps, 10% under the 60 ps limit, so that an
+ECO's added sinks keep within it. The threshold stage's check guards every threshold move, so the cause of its
+missed downsizing loss is found and mended before the stage runs again.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - power at the virus run
+     - at most 160.0 mW (a goal of chp-r12)
+   * - logic power (power less the memories' charge)
+     - at most 60.04 mW (5% below release 1.1.1's 63.21 mW), with clock gates and spare cells as classes of their own
+   * - worst setup at func SS, clock-gating checks counted
+     - at least +15.0 ps (a goal of chp-r12)
+   * - setup and hold, both modes, SS, TT and FF
+     - not negative
+   * - worst register clock slew at SS, gated nets included
+     - at most 54 ps (``make clock-report-r12``)
+   * - hold buffers
+     - at most 2,400 in all and 400 on scan hops
+   * - hot spots
+     - no 5 um bin above release 1.1.1's thresholds where release 1.1.1 had none (``make r12-hotspots``)
+   * - static drop at 1.25 times the virus power
+     - at most 3% a rail
+   * - spare cells
+     - about 1% of the cells on a grid, inputs tied, outputs open (``make check-spares-r12``), listed in the hand-off
+   * - footprint
+     - as release 1.1.1 (the frozen table of chp-r12, ``make r12-footprint``)
+
+The power figures rest on the memories' specified power and typical-only views, so they are estimates.

@@ -60,7 +60,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sum
 
 # local straps over the tiles that draw the most power
 straps: $(FLOW_DIR)/5_straps.odb
-$(FLOW_DIR)/5_straps.sum: $(FLOW_DIR)/5_cts.odb flow/straps.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW_DIR)/5_straps.sum: $(FLOW_DIR)/5_cts.odb flow/straps.tcl flow/straps_procs.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(FLOW_DIR)/5_straps.odb: $(FLOW_DIR)/5_straps.sum
 	$(RUN_ROUTER) flow/straps.tcl > $(FLOW_DIR)/5_straps.log 2>&1

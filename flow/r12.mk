@@ -3,16 +3,26 @@
 R12_DIR := build/r12
 R12_FLOW_DIR := $(R12_DIR)/flow
 R12_CONFIG := signoff/chp_r12.toml
-R12_NETLIST := $(ECO_SYNTH_DIR)/chp.v
+R12_SYNTH_DIR := $(R12_DIR)/synth
+R12_NETLIST := $(R12_SYNTH_DIR)/chp.v
 R12_SIGNOFF_VARS = -D r12=$(R12_DIR) -D eco=$(ECO_DIR)
 R12_COMMON = $(LAYOUT_COMMON) flow/r12/settings.tcl
+R12_STRAP_TILES := flow/r12/strap_tiles.tsv
 # the same stages from the tree on without the local straps, for the drop without them
 R12_BARE_DIR := build/r12-bare
 R12_BARE_FLOW_DIR := $(R12_BARE_DIR)/flow
 
-.PHONY: r12 r12-floorplan r12-place r12-cts r12-route r12-gds
+.PHONY: r12 r12-synth r12-floorplan r12-place r12-cts r12-route r12-gds
 
 r12: r12-gds
+
+# synthesis of the patched copy with register clock gating, apart from release 1.1.1's
+r12-synth: $(R12_NETLIST)
+$(R12_SYNTH_DIR)/chp.sum: $(ECO_DIR)/design.json tools/synth_r12.tcl constraints/func.sdc FORCE
+	$(call tree_stamp,$(ECO_TREE)/rtl/*.sv)
+$(R12_NETLIST): $(R12_SYNTH_DIR)/chp.sum
+	$(RUN_SYNTHESIS_R12) $(R12_SYNTH_DIR) $(ECO_TREE)/rtl/chp_pkg.sv \
+		$$(LC_ALL=C ls $(ECO_TREE)/rtl/*.sv | grep -vx $(ECO_TREE)/rtl/chp_pkg.sv) > $(R12_SYNTH_DIR)/synth.log 2>&1
 
 # stage(flow folder, name, previous stage file, script, settings it reads)
 define r12_stage
@@ -24,16 +34,23 @@ endef
 
 $(eval $(call r12_stage,$(R12_FLOW_DIR),1_floorplan,$(R12_NETLIST),flow/floorplan.tcl,$$(LAYOUT_COMMON)))
 $(eval $(call r12_stage,$(R12_FLOW_DIR),2_pdn,$(R12_FLOW_DIR)/1_floorplan.odb,flow/pdn.tcl,$$(LAYOUT_COMMON)))
-$(eval $(call r12_stage,$(R12_FLOW_DIR),3_scan,$(R12_FLOW_DIR)/2_pdn.odb,flow/scan.tcl,$$(LAYOUT_COMMON)))
+$(eval $(call r12_stage,$(R12_FLOW_DIR),3_scan,$(R12_FLOW_DIR)/2_pdn.odb,flow/r12/scan.tcl,$$(R12_COMMON) flow/scan.tcl))
 $(eval $(call r12_stage,$(R12_FLOW_DIR),4_place,$(R12_FLOW_DIR)/3_scan.odb,flow/place.tcl,$$(LAYOUT_COMMON)))
-$(eval $(call r12_stage,$(R12_FLOW_DIR),5_cts,$(R12_FLOW_DIR)/4_place.odb,flow/r12/cts.tcl,$$(R12_COMMON)))
-$(eval $(call r12_stage,$(R12_FLOW_DIR),5_straps,$(R12_FLOW_DIR)/5_cts.odb,flow/straps.tcl,$$(LAYOUT_COMMON)))
+$(eval $(call r12_stage,$(R12_FLOW_DIR),4_spares,$(R12_FLOW_DIR)/4_place.odb,flow/r12/spares.tcl,$$(R12_COMMON)))
+$(eval $(call r12_stage,$(R12_FLOW_DIR),5_cts,$(R12_FLOW_DIR)/4_spares.odb,flow/r12/cts.tcl,$$(R12_COMMON)))
+$(eval $(call r12_stage,$(R12_FLOW_DIR),5_straps,$(R12_FLOW_DIR)/5_cts.odb,flow/r12/straps.tcl,$$(R12_COMMON) flow/straps_procs.tcl $(R12_STRAP_TILES)))
 $(foreach flow,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR),$(eval $(call r12_stage,$(flow),6_route,$(flow)/5_straps.odb,flow/r12/route.tcl,$$(R12_COMMON))))
 $(foreach flow,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR),$(eval $(call r12_stage,$(flow),6_recover,$(flow)/6_route.odb,flow/r12/recover.tcl,$$(R12_COMMON))))
 $(foreach flow,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR),$(eval $(call r12_stage,$(flow),6_final,$(flow)/6_recover.odb,flow/r12/final.tcl,$$(R12_COMMON))))
 
+# tile power of the local straps, from the sign-off's power run on the layout without them (make r12-bare-drop).
+# The table is committed; the strap stage refuses it unless it was made from the placement it is applied to.
+.PHONY: r12-strap-tiles
+r12-strap-tiles: $(R12_FLOW_DIR)/5_cts.odb scripts/strap_tiles.py
+	python3 scripts/strap_tiles.py $(R12_FLOW_DIR)/5_cts.def build/signoff/r12-bare-ir/power/instances.tsv -o $(R12_STRAP_TILES)
+
 r12-floorplan: $(R12_FLOW_DIR)/1_floorplan.odb
-r12-place: $(R12_FLOW_DIR)/4_place.odb
+r12-place: $(R12_FLOW_DIR)/4_spares.odb
 r12-cts: $(R12_FLOW_DIR)/5_cts.odb
 r12-route: $(R12_FLOW_DIR)/6_final.odb
 
@@ -44,7 +61,7 @@ $(addsuffix /6_final.gds,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR)): %/6_final.gds: %
 # the checks of release 1.2's routed block that the sign-off does not make
 # hold buffers at most 2,400 in all and 400 on shift paths (the plan, Release 1.2); clock buffers apart by
 # their own spacing, from the table of the tree stage
-R12_HOLD_LIMITS := MAX_HOLD_BUFFERS=2400 MAX_SHIFT_HOLD_BUFFERS=400
+R12_HOLD_LIMITS := MAX_HOLD_BUFFERS=2400 MAX_SHIFT_HOLD_BUFFERS=400 MAX_GATE_REGISTERS=5
 .PHONY: check-routed-r12 route-check-r12 r12-footprint clock-report-r12 own-checks-r12 r12-power-estimate
 
 check-routed-r12: $(R12_FLOW_DIR)/6_final.odb
@@ -62,7 +79,15 @@ r12-footprint: $(R12_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.odb scripts/c
 clock-report-r12: $(foreach corner,ss tt ff,$(R12_FLOW_DIR)/clock_$(corner).txt)
 	@cat $^
 
-own-checks-r12: scan-shift-r12 reset-check-eco1 check-routed-r12 route-check-r12 r12-footprint clock-report-r12 equivalence-r12
+# spare cells: inputs tied, outputs open, their flops in the chains, and every standard cell near a group
+.PHONY: check-spares-r12
+check-spares-r12: $(R12_FLOW_DIR)/6_final.odb scripts/check_spares.tcl
+	set -o pipefail; SPARES_DB=$(R12_FLOW_DIR)/6_final.odb $(RUN_ROUTER) scripts/check_spares.tcl 2>&1 \
+		| tee $(R12_FLOW_DIR)/check_spares.log | grep -v '^read '
+	@tail -1 $(R12_FLOW_DIR)/check_spares.log | grep -q ' 0 failed$$'
+
+own-checks-r12: scan-shift-r12 reset-check-eco1 check-routed-r12 route-check-r12 r12-footprint clock-report-r12 equivalence-r12 \
+	check-spares-r12
 
 # power of the routed block at TT for development runs, with the activity of an earlier sign-off run of the
 # same workload (POWER_ACTIVITY, a gate-level run's per-pin table): an estimate, not the sign-off's figure

@@ -29,6 +29,22 @@ foreach inst [$block getInsts] {
 global_connect
 puts "scan: [llength $flops] flops swapped for $scan_flop"
 
+# clock gates open in shift
+# synthesis ties the test enable of the clock gates it infers low, and a gate shut in shift stops
+# every flop behind it, so where gate_test_enable is set each gate's SE moves to scan_en.
+if {[info exists gate_test_enable] && $gate_test_enable} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm SE]
+        if {[$pin getNet] eq $scan_enable} continue
+        $pin disconnect
+        $pin connect $scan_enable
+        incr moved
+    }
+    puts "scan: $moved clock gates' test enables moved to scan_en"
+}
+
 # first placement
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density

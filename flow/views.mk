@@ -1,10 +1,10 @@
-# release 1.2 is the new implementation, release 1.1.1 the ECO database and release 1.0 the frozen one
+# release 1.2.1 is the new implementation, release 1.1.1 the ECO database and release 1.0 the frozen one
 # (make handoff RELEASE=1.1.1 or RELEASE=1.0)
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.2)
+RELEASE ?= 1.2.1
+ifeq ($(RELEASE),1.2.1)
 HANDOFF_DIR := build/handoff
 HANDOFF_FLOW := $(R12_FLOW_DIR)
-HANDOFF_SYNTH := $(ECO_SYNTH_DIR)
+HANDOFF_SYNTH := $(R12_SYNTH_DIR)
 HANDOFF_CONFIG := $(R12_CONFIG)
 HANDOFF_VARS = $(R12_SIGNOFF_VARS)
 else ifeq ($(RELEASE),1.1.1)
@@ -20,7 +20,7 @@ HANDOFF_SYNTH := $(SYNTH_DIR)
 HANDOFF_CONFIG := $(CONFIG)
 HANDOFF_VARS = $(SIGNOFF_VARS)
 else
-$(error RELEASE is 1.0, 1.1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1.1 or 1.2.1, not $(RELEASE))
 endif
 
 VIEW_CORNERS := ss tt ff
@@ -43,6 +43,14 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/,chp.gds chp.lef chp.v chp_lvs.v) \
 	$(HANDOFF_DIR)/model_timing.txt $(HANDOFF_DIR)/ir_map.png $(HANDOFF_DIR)/ir_drop.csv $(HANDOFF_DIR)/bumps.toml \
 	$(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/clock_$(corner).txt) $(HANDOFF_DIR)/chp_scan_chains.txt
 
+# release 1.2.1 lists its spare cells for the metal-only ECO that follows
+ifeq ($(RELEASE),1.2.1)
+HANDOFF += $(HANDOFF_DIR)/chp_spare_cells.tsv
+endif
+$(HANDOFF_DIR)/chp_spare_cells.tsv: $(HANDOFF_FLOW)/6_final.odb scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py $(HANDOFF_FLOW)/6_final.def -o $@
+
 .PHONY: handoff compare-views chain-changes clock-report clock-report-eco1
 
 # views for chip integration, checked against each other and against the die
@@ -56,7 +64,7 @@ handoff: $(HANDOFF) $(SDC_READS)
 # what changed in the views between releases, each release from its own folder
 # the reports are not views, so they stay beside the hand-off folders rather than in one. From release 1.0 to the
 # ECO of release 1.1.1 a port group whose slack moves by more than COMPARE_SLACK_PS fails, unless the script lists
-# it or the pending list holds it; release 1.2 is a new implementation, so its comparison with release 1.1.1
+# it or the pending list holds it; release 1.2.1 is a new implementation, so its comparison with release 1.1.1
 # reports every group that moved and fails only where the views can't be read or the footprint and pins differ.
 COMPARE_TOLERANCE_PS := 0.5
 COMPARE_SLACK_PS := 2
@@ -64,14 +72,14 @@ compare-views:
 	set -o pipefail; python3 scripts/compare_views.py build/handoff-1.0 build/handoff-1.1.1 --tolerance-ps $(COMPARE_TOLERANCE_PS) \
 		--slack-limit-ps $(COMPARE_SLACK_PS) --pending signoff/pending | tee build/compare_views.txt
 	set -o pipefail; python3 scripts/compare_views.py build/handoff-1.1.1 build/handoff --tolerance-ps $(COMPARE_TOLERANCE_PS) \
-		--slack-limit-ps $(COMPARE_SLACK_PS) --report | tee build/compare_views_1.2.txt
+		--slack-limit-ps $(COMPARE_SLACK_PS) --report | tee build/compare_views_1.2.1.txt
 
 # scan chain changes between releases, for the integration notes
 chain-changes:
 	set -o pipefail; python3 scripts/chain_changes.py build/handoff-1.0/chp_scan_chains.txt build/handoff-1.1.1/chp_scan_chains.txt \
 		| tee build/chain_changes.txt
 	set -o pipefail; python3 scripts/chain_changes.py build/handoff-1.1.1/chp_scan_chains.txt build/handoff/chp_scan_chains.txt \
-		| tee build/chain_changes_1.2.txt
+		| tee build/chain_changes_1.2.1.txt
 
 # scan chains in shift order, from the stage that last stitched them
 # the ECO stage writes its chain file with its database.
@@ -161,12 +169,15 @@ clock-report: $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/clock_$(corner).txt)
 clock-report-eco1: $(foreach corner,$(CLOCK_CORNERS),$(ECO_FLOW_DIR)/clock_$(corner).txt)
 	@cat $^
 
+# clock_report(flow folder, environment, more kinds of line)
 define clock_report
 $(1)/clock_%.txt: $(1)/6_final.odb scripts/clock_report.tcl flow/settings.tcl constraints/func.sdc
-	CLOCK_CORNER=$$* FLOW_BUILD=$(1) $(RUN_ROUTER) scripts/clock_report.tcl > $(1)/clock_$$*.log 2>&1
-	grep -E '^(clock|slew|memory|lead|macro|port) ' $(1)/clock_$$*.log > $$@
+	$(2) CLOCK_CORNER=$$* FLOW_BUILD=$(1) $(RUN_ROUTER) scripts/clock_report.tcl > $(1)/clock_$$*.log 2>&1
+	grep -E '^(clock|slew|memory|lead|macro|port$(3)) ' $(1)/clock_$$*.log > $$@
 endef
-$(foreach flow,$(FLOW_DIR) $(ECO_FLOW_DIR) $(R12_FLOW_DIR),$(eval $(call clock_report,$(flow))))
+$(foreach flow,$(FLOW_DIR) $(ECO_FLOW_DIR),$(eval $(call clock_report,$(flow))))
+# release 1.2.1 keeps 10% of the 60 ps limit at SS, and reports the registers behind its inferred gates
+$(eval $(call clock_report,$(R12_FLOW_DIR),CLOCK_SLEW_LIMIT_SS=54,|gated))
 
 $(HANDOFF_DIR)/clock_%.txt: $(HANDOFF_FLOW)/clock_%.txt
 	@mkdir -p $(HANDOFF_DIR)

@@ -228,6 +228,27 @@ if {[info exists ::env(MAX_SHIFT_HOLD_BUFFERS)]} {
         "hold buffers on shift paths [dict get $hold_counts shift], at most $::env(MAX_SHIFT_HOLD_BUFFERS)"
 }
 
+# registers on a clock gate's own net
+# release 1.2.1's ICGx1 drives a few register clock pins within the slew limit, and a larger group
+# takes a leaf buffer behind its gate.
+if {[info exists ::env(MAX_GATE_REGISTERS)]} {
+    set crowded {}
+    set gates 0
+    foreach inst $cells {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        incr gates
+        set registers 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr registers }
+        }
+        if {$registers > $::env(MAX_GATE_REGISTERS)} { lappend crowded "[$inst getName] ($registers)" }
+    }
+    check [expr {$gates > 0 && [llength $crowded] == 0}] \
+        "clock gates with over $::env(MAX_GATE_REGISTERS) clock pins on their own net: [llength $crowded] of $gates [lrange $crowded 0 3]"
+}
+
 # clock buffers apart
 # once the tree is built, pairs of clock buffers closer than clock_buffer_spacing in both x and y
 # may make up at most max_close_clock_buffers of them, for the legalizer's shifts after the tree.
@@ -325,6 +346,17 @@ if {[llength $flops] == 0} {
         if {$enable eq "NULL" || [clock_root $enable] ne "scan_en"} { incr loose }
     }
     check [expr {$loose == 0}] "scan_en reaches every scan flop ($loose without)"
+
+    # a clock gate left shut in shift stops the shift edges of every flop behind it
+    set gates 0
+    set shut {}
+    foreach inst $cells {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        incr gates
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable eq "NULL" || [clock_root $enable] ne "scan_en"} { lappend shut [$inst getName] }
+    }
+    check [expr {[llength $shut] == 0}] "scan_en reaches the test enable of all $gates clock gates ([llength $shut] without [lrange $shut 0 3])"
     set seen 0
     set broken {}
     for {set chain 0} {$chain < $chains} {incr chain} {

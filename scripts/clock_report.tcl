@@ -94,6 +94,7 @@ foreach name $block_clocks {
     }
     lassign [spread $registers] low mean high
     set clock_mean($name) $mean
+    set worst_slew($name) [lindex [lsort -real $slews] end]
     print_line clock [dict create corner $corner group $name clock $name pins [llength $registers] \
         min_ps $low mean_ps $mean max_ps $high skew_ps [expr {$high - $low}]]
     # the clock's slew at the registers, which the leaf buffers set
@@ -213,6 +214,61 @@ foreach {group patterns} $port_groups {
             clock_mean_ps $clock_mean($clock) spread_ps $worst limit_ps $limit \
             status [expr {$worst <= $limit ? "within" : "over"}]]
         if {$worst > $limit} { lappend faults "port group $group on $clock spreads [format %.2f $worst] ps from the mean, over $limit" }
+    }
+}
+
+# registers behind the clock gates of synthesis
+# the engine gates (u_gate_*) are left to the lines above. A gate's net reaches its registers
+# directly or through the leaf buffers of the tree.
+proc gated_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|CKBUF)} $master]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} { lappend found {*}[gated_registers [$output getNet]] }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
+set gates 0
+set direct_most 0
+set gate_slews {}
+set gated_slews {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_gate_* [$inst getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    incr gates
+    lappend gate_slews [get_property [get_pins "[$inst getName]/GCLK"] slew_max]
+    set direct 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr direct }
+    }
+    set direct_most [expr {max($direct_most, $direct)}]
+    foreach register [gated_registers $output] {
+        lappend gated_slews [get_property [get_pins "$register/CLK"] slew_max]
+    }
+}
+if {$gates} {
+    lassign [spread $gated_slews] low mean high
+    print_line gated [dict create corner $corner gates $gates pins [llength $gated_slews] \
+        most_on_gate_net $direct_most gate_slew_max_ps [lindex [lsort -real $gate_slews] end] \
+        min_ps $low mean_ps $mean max_ps $high]
+}
+
+# register clock slew at SS against a bound of the plan, where one is given
+if {$corner eq "SS" && [info exists ::env(CLOCK_SLEW_LIMIT_SS)]} {
+    foreach name $block_clocks {
+        if {![info exists worst_slew($name)]} continue
+        if {$worst_slew($name) > $::env(CLOCK_SLEW_LIMIT_SS)} {
+            lappend faults "register clock slew on $name reaches [format %.2f $worst_slew($name)] ps, over $::env(CLOCK_SLEW_LIMIT_SS)"
+        }
     }
 }
 

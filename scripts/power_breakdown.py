@@ -211,6 +211,8 @@ def main():
     def label(name, cell):
         if cell.startswith("fakeram"):
             return "macros"
+        if name.startswith(("spare_", "clkbuf_spare")):
+            return "spare cells"
         if cell.startswith(("SDFH", "DFF", "DHL")):
             return f"registers {vt(cell)}"
         if name.startswith("clkbuf_memory"):
@@ -220,7 +222,9 @@ def main():
         if name.startswith("clkbuf"):
             return f"clock buffers, level {levels[name]}"
         if cell.startswith("ICG"):
-            return "clock gates"
+            return "clock gates" if "u_gate_" in name else "clock gates of synthesis"
+        if name.startswith("gate_leaf"):
+            return "clock leaves behind gates of synthesis"
         if name.startswith("hold"):
             return f"hold buffers, {HOLD_CLASSES[holds[name]]}"
         if cell.startswith(("FILLER", "DECAP", "TAPCELL")):
@@ -243,8 +247,8 @@ def main():
         fail(f"empty classes: {', '.join(empty) or 'clock leaves'}")
 
     def order(name):
-        groups = ("macros", "registers", "clock buffers,", "clock leaves", "clock buffers to", "clock gates", "hold",
-                  "other", "fill")
+        groups = ("macros", "registers", "clock buffers,", "clock leaves,", "clock buffers to", "clock gates",
+                  "clock leaves behind", "hold", "other", "spare", "fill")
         level = re.search(r"level (\d+)", name)
         return (next(index for index, group in enumerate(groups) if name.startswith(group)),
                 int(level.group(1)) if level else 0, name)

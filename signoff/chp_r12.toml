@@ -3,13 +3,15 @@ name = "chp-r12"
 design = "$eco/design.json"
 patience = 3
 
-# release 1.2 is built under $r12 from the synthesis of the patched copy of the tree, which is under $eco
+# release 1.2.1 is built under $r12 from its own synthesis (in $r12_synth) of the patched copy of the tree, which is
+# under $eco
 [vars]
 r12 = "build/r12"
+r12_synth = "build/r12/synth"
 eco = "build/eco1"
 
 [files]
-synth = "$eco/synth/chp.v"
+synth = "$r12_synth/chp.v"
 def = "$r12/flow/6_final.def"
 gds = "$r12/flow/6_final.gds"
 

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/r12/settings.tcl
-load_corner_stage 4_place
+load_corner_stage 4_spares
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -11,10 +11,72 @@ run_hook cts
 
 set block [ord::get_db_block]
 
+# clock gates beside their registers
+# placement leaves a gate of synthesis where its enable logic pulls it, up to 90 um from the middle
+# of its registers. Each goes to that middle before the tree is built, so that its branch is short.
+proc gate_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc middle_of {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+set inferred_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_gate_* [$inst getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
+    set loads [gate_loads [[$inst findITerm GCLK] getNet]]
+    if {![llength $loads]} continue
+    lappend inferred_gates $inst
+    $inst setLocation {*}[middle_of $loads]
+}
+detailed_placement
+puts "clock gates: [llength $inferred_gates] gates of synthesis moved to the middle of their registers"
+
+# spare clock gates out of the tree
+# a tree built to the spare gates gave them branches of their own (about 0.4 mW at the virus load), so they
+# stand out while it is built and hang on its nearest free leaf after.
+set spare_gates {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend spare_gates $inst
+        [$inst findITerm CLK] disconnect
+    }
+}
+
 # tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -sink_clustering_enable -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_diameter \
     -sink_clustering_buffer $leaf_buffer
+
+# a leaf behind each crowded gate
+# ICGx1 reaches 54 ps of slew at SS at about five register clock pins, so where the tree left more
+# on a gate's own net they move to a buffer of their own.
+set gate_leaves 0
+foreach inst $inferred_gates {
+    set net [[$inst findITerm GCLK] getNet]
+    set loads [gate_loads $net]
+    if {[llength $loads] <= $gate_direct_registers} continue
+    lassign [middle_of $loads] x y
+    set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/CLK }]
+    insert_buffer -buffer_cell $gate_leaf_buffer -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name gate_leaf -net_name gate_leaf
+    [[lindex $loads 0] getNet] setSigType CLOCK
+    incr gate_leaves
+}
+puts "clock gates: $gate_leaves leaf buffers behind gates with over $gate_direct_registers registers"
 
 # constraints behind the tree, for the memory clocks below
 set ::clock_tree_built 1
@@ -63,6 +125,55 @@ proc drop_unloaded {inst} {
         if {$driver ne "" && [string match clkbuf_* [$driver getName]]} { drop_unloaded $driver }
     }
 }
+
+# each spare gate on a free clk leaf
+# a gate takes the leaf with a register nearest to it. A gate further than spare_direct_reach from that
+# register takes a buffer beside it, so that the leaf sees one more pin and not the long wire.
+proc free_root {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set spare_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [free_root $net] ne "clk"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend spare_leaves [list $net {*}[[$iterm getInst] getLocation]]
+        }
+    }
+}
+set spare_buffers 0
+set spare_reach 0
+foreach gate $spare_gates {
+    lassign [$gate getLocation] x y
+    set best ""
+    foreach leaf $spare_leaves {
+        lassign $leaf net place_x place_y
+        set gap [expr {abs($place_x - $x) + abs($place_y - $y)}]
+        if {$best eq "" || $gap < $best} {
+            set best $gap
+            set pick [list $net $place_x $place_y]
+        }
+    }
+    lassign $pick net place_x place_y
+    [$gate findITerm CLK] connect $net
+    if {$best > [um $spare_direct_reach]} {
+        insert_buffer -buffer_cell $spare_clock_buffer -load_pins [get_pins [$gate getName]/CLK] \
+            -location [list [expr {$place_x / 1000.0}] [expr {$place_y / 1000.0}]] -buffer_name clkbuf_spare -net_name clknet_spare
+        [[$gate findITerm CLK] getNet] setSigType CLOCK
+        incr spare_buffers
+    } else {
+        set spare_reach [expr {max($spare_reach, $best)}]
+    }
+}
+puts [format "spares: %d spare clock gates on free clk leaves, %d of them through a buffer, the others at most %.1f um from a register of the leaf" \
+    [llength $spare_gates] $spare_buffers [expr {$spare_reach / 1000.0}]]
 
 set memories [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set memory_names {}
@@ -438,6 +549,9 @@ proc drop_dead_net {net} {
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
         if {$input ne "NULL"} { drop_dead_net $input }
+    } elseif {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
     } elseif {[string match *_scan [$net getName]]} {
         odb::dbNet_destroy $net
     }
@@ -476,6 +590,12 @@ foreach line $chain_lines {
     }
     set chain_tail($chain) $tail
     set chain_clock($chain) $clock
+}
+# spare flops join the chains where the tree walk finds them, below their spare gate
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        dict set scan_flops [$inst getName] clk
+    }
 }
 
 # flops in tree order, grouped in units

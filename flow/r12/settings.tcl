@@ -1,5 +1,5 @@
-# release 1.2: what differs from release 1.0's settings, read after them by the stages of release 1.2
-set netlist build/eco1/synth/chp.v
+# release 1.2.1: what differs from release 1.0's settings, read after them by the stages of release 1.2.1
+set netlist build/r12/synth/chp.v
 set build_dir build/r12/flow
 if {[info exists ::env(FLOW_BUILD)]} { set build_dir $::env(FLOW_BUILD) }
 if {[info exists ::env(FLOW_NETLIST)]} { set netlist $::env(FLOW_NETLIST) }
@@ -13,6 +13,52 @@ if {[info exists ::env(FLOW_NETLIST)]} { set netlist $::env(FLOW_NETLIST) }
 set leaf_sinks 30
 set leaf_diameter 50
 set leaf_buffer BUFx8_ASAP7_75t_R
+
+# clock gates of synthesis
+# an ICGx1 drives up to gate_direct_registers register clock pins on its own net; a larger group
+# takes a gate_leaf_buffer behind the gate.
+set gate_direct_registers 5
+set gate_leaf_buffer BUFx4_ASAP7_75t_R
+
+# spare cells
+# groups of spare gates and flops for a later metal-only ECO, about 1% of the cells, on a lattice over the
+# standard-cell area so that every standard cell has a group within spare_reach um.
+# the lattice pitch (um), centred on the core: at 32 um 46 of its 96 points fall on standard-cell area, and
+# about ten groups are added, in the channels between the history memories and beside memories. A cell's
+# distance is measured from its centre to the centre of the nearest group (the mean of the group's cell
+# centres); the stage fails above spare_limit. A group is 15 gates and flops (12 logic, 2 flops, 1 gate),
+# about 1% of the cells over some 55 groups, and 4 tie cells, of which the tree stage drops the scan-in tie.
+set spare_pitch 32.0
+set spare_reach 30.0
+set spare_limit 32.0
+# existing cells that detailed placement may move (um), at most: two rows
+set spare_max_move 0.54
+# each group: kind, master and the level that each input is tied to. The logic inputs take the level at
+# which the kit's TT library gives the cell its least leakage (INV high, BUF low, NAND2 low, NOR2 high, AOI21
+# high, OAI21 low, XOR2 high, AO22 high); the flops' D and SI and the gate's ENA are low by function.
+set spare_logic {
+    inv   INVx1_ASAP7_75t_R   {A 1}
+    inv   INVx2_ASAP7_75t_R   {A 1}
+    buf   BUFx2_ASAP7_75t_R   {A 0}
+    buf   BUFx2_ASAP7_75t_R   {A 0}
+    nand2 NAND2x1_ASAP7_75t_R {A 0 B 0}
+    nand2 NAND2x2_ASAP7_75t_R {A 0 B 0}
+    nor2  NOR2x1_ASAP7_75t_R  {A 1 B 1}
+    nor2  NOR2x2_ASAP7_75t_R  {A 1 B 1}
+    aoi21 AOI21x1_ASAP7_75t_R {A1 1 A2 1 B 1}
+    oai21 OAI21x1_ASAP7_75t_R {A1 0 A2 0 B 0}
+    xor2  XOR2x1_ASAP7_75t_R  {A 1 B 1}
+    ao22  AO22x1_ASAP7_75t_R  {A1 1 A2 1 B1 1 B2 1}
+}
+set spare_flop_master $scan_flop
+set spare_flops 2
+set spare_gate_master ICGx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+# the tree stage hangs each spare gate on the nearest free leaf, through a buffer where the leaf's nearest
+# register is further than spare_direct_reach um
+set spare_direct_reach 20
+set spare_clock_buffer BUFx2_ASAP7_75t_R
 
 # clock buffers apart, by estimated power
 # release 1.0's spacing of 5.4 um in x was set for its leaves, which drew 16.9 uW each at the virus
