@@ -1,13 +1,6 @@
 source flow/settings.tcl
-load_corner_stage 6_route
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $layout_dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-unset_case_analysis [get_ports scan_en]
-run_hook eco
+source flow/stage_procs.tcl
+open_clocked_stage 6_route eco
 
 # repair on extracted wires
 # the repairs before detailed routing go by the global router's estimate, which leaves a few

@@ -53,7 +53,7 @@ picture: $(FLOW_DIR)/4_place.odb
 	PICTURE_STAGE=4_place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 cts: $(FLOW_DIR)/5_cts.odb
-$(FLOW_DIR)/5_cts.sum: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW_DIR)/5_cts.sum: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/stage_procs.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sum
 	$(RUN_ROUTER) flow/cts.tcl > $(FLOW_DIR)/5_cts.log 2>&1
@@ -66,13 +66,13 @@ $(FLOW_DIR)/5_straps.odb: $(FLOW_DIR)/5_straps.sum
 	$(RUN_ROUTER) flow/straps.tcl > $(FLOW_DIR)/5_straps.log 2>&1
 
 route: $(FLOW_DIR)/6_final.odb
-$(FLOW_DIR)/6_route.sum: $(FLOW_DIR)/5_straps.odb flow/route.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW_DIR)/6_route.sum: $(FLOW_DIR)/5_straps.odb flow/route.tcl flow/stage_procs.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.sum
 	$(RUN_ROUTER) flow/route.tcl > $(FLOW_DIR)/6_route.log 2>&1
 
 # the last hold and slew misses, mended on the routed block
-$(FLOW_DIR)/6_final.sum: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(LAYOUT_COMMON) FORCE
+$(FLOW_DIR)/6_final.sum: $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/stage_procs.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sum
 	$(RUN_ROUTER) flow/eco.tcl > $(FLOW_DIR)/6_final.log 2>&1

@@ -37,11 +37,11 @@ $(eval $(call r12_stage,$(R12_FLOW_DIR),2_pdn,$(R12_FLOW_DIR)/1_floorplan.odb,fl
 $(eval $(call r12_stage,$(R12_FLOW_DIR),3_scan,$(R12_FLOW_DIR)/2_pdn.odb,flow/r12/scan.tcl,$$(R12_COMMON) flow/scan.tcl))
 $(eval $(call r12_stage,$(R12_FLOW_DIR),4_place,$(R12_FLOW_DIR)/3_scan.odb,flow/place.tcl,$$(LAYOUT_COMMON)))
 $(eval $(call r12_stage,$(R12_FLOW_DIR),4_spares,$(R12_FLOW_DIR)/4_place.odb,flow/r12/spares.tcl,$$(R12_COMMON)))
-$(eval $(call r12_stage,$(R12_FLOW_DIR),5_cts,$(R12_FLOW_DIR)/4_spares.odb,flow/r12/cts.tcl,$$(R12_COMMON)))
+$(eval $(call r12_stage,$(R12_FLOW_DIR),5_cts,$(R12_FLOW_DIR)/4_spares.odb,flow/r12/cts.tcl,$$(R12_COMMON) flow/stage_procs.tcl))
 $(eval $(call r12_stage,$(R12_FLOW_DIR),5_straps,$(R12_FLOW_DIR)/5_cts.odb,flow/r12/straps.tcl,$$(R12_COMMON) flow/straps_procs.tcl $(R12_STRAP_TILES)))
-$(foreach flow,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR),$(eval $(call r12_stage,$(flow),6_route,$(flow)/5_straps.odb,flow/r12/route.tcl,$$(R12_COMMON))))
-$(foreach flow,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR),$(eval $(call r12_stage,$(flow),6_recover,$(flow)/6_route.odb,flow/r12/recover.tcl,$$(R12_COMMON))))
-$(foreach flow,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR),$(eval $(call r12_stage,$(flow),6_final,$(flow)/6_recover.odb,flow/r12/final.tcl,$$(R12_COMMON))))
+$(foreach flow,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR),$(eval $(call r12_stage,$(flow),6_route,$(flow)/5_straps.odb,flow/r12/route.tcl,$$(R12_COMMON) flow/stage_procs.tcl)))
+$(foreach flow,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR),$(eval $(call r12_stage,$(flow),6_recover,$(flow)/6_route.odb,flow/r12/recover.tcl,$$(R12_COMMON) flow/stage_procs.tcl)))
+$(foreach flow,$(R12_FLOW_DIR) $(R12_BARE_FLOW_DIR),$(eval $(call r12_stage,$(flow),6_final,$(flow)/6_recover.odb,flow/r12/final.tcl,$$(R12_COMMON) flow/stage_procs.tcl)))
 
 # tile power of the local straps, from the sign-off's power run on the layout without them (make r12-bare-drop).
 # The table is committed; the strap stage refuses it unless it was made from the placement it is applied to.

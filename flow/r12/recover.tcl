@@ -1,14 +1,7 @@
 source flow/settings.tcl
 source flow/r12/settings.tcl
-load_corner_stage 6_route
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $layout_dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-unset_case_analysis [get_ports scan_en]
-run_hook recover
+source flow/stage_procs.tcl
+open_clocked_stage 6_route recover
 
 # threshold on the routed block, ahead of the hold repair
 # cells whose output has less than recover_hold_guard ps of hold slack (both modes, the worse corner,
