@@ -34,8 +34,10 @@ set_design_rules -same_polarity -keep_macros
 # register clock gating
 # enables of four or more register bits get an ICGx1 for up to 32 of them. The
 # solver's registers are left out: its engine gate is shut for the whole virus window, and their
-# enables sit beside the divider loop.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 32 -except {u_solver.*}
+# enables sit beside the divider loop. The ingress slot and user registers keep their multiplexer: their
+# enable comes from s_axis_tvalid, and their gate missed the setup goal by 1.1 ps at func SS.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 32 \
+    -except {u_solver.* u_ingress.wr_slot* u_ingress.last_user*}
 
 read_rtl -top chp {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
