@@ -884,8 +884,10 @@ Spare groups serve the metal-only ECO that follows this release. A group holds I
 NAND2x2, NOR2x1, NOR2x2, AOI21x1, OAI21x1, XOR2x1 and AO22x1 (the kit has no MUX2), two scan flops and an ICGx1,
 with inputs on tie cells at their least-leakage level and outputs open. The groups stand on a 32 um lattice over
 the standard-cell area, with groups added where the lattice leaves a cell more than 30 um from a group, which gives
-about 1% of the cells. The spare flops take their clock through the group's gate, whose enable is tied low and
-whose test enable is scan_en, so they shift with their chain and take no functional edge. The spare gates are kept
+about 1% of the cells. The spare flops take their clock through the group's gate, whose test enable is scan_en and
+whose enable is the core reset, so they shift with their chain, load their tied-low data while the core reset is
+held and take no edge in operation. A gate with its enable tied low would leave the scan input after each spare flop
+untimed in the functional mode, where the gate's clock is constant. The spare gates are kept
 out of the tree while it is built and hang on the nearest free leaf after, since a tree built to them gave them
 branches of their own. The hand-off lists every spare cell with its place.
 

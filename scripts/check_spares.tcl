@@ -1,5 +1,6 @@
 # the router runs this on SPARES_DB (.odb or .def); the last line is "spares: N checked, M failed"
 source flow/settings.tcl
+source flow/r12/settings.tcl
 set db_file $::env(SPARES_DB)
 # the largest distance (um) from a standard cell's centre to the centre of its nearest group, and the share of
 # the standard cells that the spare gates and flops (tie cells aside) take, in percent
@@ -128,10 +129,20 @@ proc on_scan_net {net} {
     return 0
 }
 
+# the core reset register, whose output opens the spare gates: its QN is the reset itself when its data comes
+# from rst_n through an even number of inverters, so the gates' enable takes as many inverters after it as its
+# data before it
+set reset_flop [$block findInst $spare_gate_enable_register]
+set reset_data [trace_back [[$reset_flop findITerm D] getNet]]
+if {[lindex $reset_data 0] ne "port" || [lindex $reset_data 1] ne "rst_n"} {
+    error "spares: the data of $spare_gate_enable_register does not come from rst_n"
+}
+set reset_data_inverted [lindex $reset_data 2]
+
 # the spare cells, by group
 set spares {}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} { lappend spares $inst }
+    if {[string match spare_* [$inst getName]] && [$inst getName] ne "spare_reset_inverter"} { lappend spares $inst }
 }
 verdict [expr {[llength $spares] > 0}] "[llength $spares] spare_* instances in $db_file"
 if {![llength $spares]} finish
@@ -174,8 +185,11 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
             } elseif {$kind eq "flop" && $pin eq "SI"} {
                 if {![on_scan_net $net]} { lappend problems "$pin on [net_name $net], neither a tie nor a scan net" }
             } elseif {$kind eq "gate" && $pin eq "ENA"} {
-                set tie [tie_of $net]
-                if {$tie eq "" || [[$tie getMaster] getType] ne "CORE_TIELOW"} { lappend problems "$pin on [net_name $net], not tied low" }
+                set back [trace_back $net]
+                if {[lindex $back 0] ne "pin" || [[lindex $back 1] getInst] ne $reset_flop
+                    || [[[lindex $back 1] getMTerm] getName] ne "QN" || [lindex $back 2] != $reset_data_inverted} {
+                    lappend problems "$pin on [net_name $net], not the core reset"
+                }
             } elseif {[tie_of $net] eq ""} {
                 lappend problems "$pin on [net_name $net], not a tie cell's output"
             }

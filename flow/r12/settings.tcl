@@ -35,7 +35,7 @@ set spare_limit 32.0
 set spare_max_move 0.54
 # each group: kind, master and the level that each input is tied to. The logic inputs take the level at
 # which the kit's TT library gives the cell its least leakage (INV high, BUF low, NAND2 low, NOR2 high, AOI21
-# high, OAI21 low, XOR2 high, AO22 high); the flops' D and SI and the gate's ENA are low by function.
+# high, OAI21 low, XOR2 high, AO22 high); the flops' D and SI are low, and the gate opens with the core reset.
 set spare_logic {
     inv   INVx1_ASAP7_75t_R   {A 1}
     inv   INVx2_ASAP7_75t_R   {A 1}
@@ -53,6 +53,8 @@ set spare_logic {
 set spare_flop_master $scan_flop
 set spare_flops 2
 set spare_gate_master ICGx1_ASAP7_75t_R
+set spare_gate_enable_register {u_control.rst$_DFF_P_}
+set spare_reset_inverter INVx2_ASAP7_75t_R
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 # the tree stage hangs each spare gate on the nearest free leaf, through a buffer where the leaf's nearest

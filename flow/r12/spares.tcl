@@ -166,6 +166,38 @@ proc enable_near {x y} {
     return $pick
 }
 
+# the core reset, which opens the spare gates
+# a gate whose enable is tied low has a constant clock in the functional mode, so the scan input after each
+# spare flop would be untimed there. Opened by the core reset, the spare flops load their tied-low data while
+# the reset is held, and take no edge once it is released. The core reset register's output carries the
+# reset itself where its data comes from rst_n through an even number of inverters; otherwise an inverter
+# beside the register gives it.
+set reset_flop [$block findInst $spare_gate_enable_register]
+if {$reset_flop eq "NULL"} { error "spares: no register $spare_gate_enable_register" }
+set reset_net [[$reset_flop findITerm QN] getNet]
+set reset_port_net [[$block findBTerm rst_n] getNet]
+set inverted 0
+set net [[$reset_flop findITerm D] getNet]
+while {$net ne $reset_port_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        error "spares: the data of $spare_gate_enable_register does not come from rst_n through buffers and inverters"
+    }
+    if {[string match INV* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
+    set net [[$driver findITerm A] getNet]
+}
+if {$inverted} {
+    set reset_inverter [odb::dbInst_create $block [$db findMaster $spare_reset_inverter] spare_reset_inverter]
+    $reset_inverter setLocation {*}[$reset_flop getLocation]
+    $reset_inverter setPlacementStatus PLACED
+    [$reset_inverter findITerm A] connect $reset_net
+    set reset_net [odb::dbNet_create $block spare_reset]
+    [$reset_inverter findITerm Y] connect $reset_net
+}
+
 # one group at a target point: its cells take the nearest free places, widest first, and are wired
 set groups {}
 proc group_cells {} {
@@ -177,13 +209,13 @@ proc group_cells {} {
         dict incr count $kind
     }
     for {set index 0} {$index < $spare_flops} {incr index} { lappend cells [list sdf $index $spare_flop_master {D 0}] }
-    lappend cells [list icg 0 $spare_gate_master {ENA 0}]
+    lappend cells [list icg 0 $spare_gate_master {}]
     lappend cells [list tielo 0 $spare_tie_low {}] [list tielo 1 $spare_tie_low {}] [list tielo 2 $spare_tie_low {}] \
         [list tiehi 0 $spare_tie_high {}]
     return $cells
 }
 proc add_group {target_x target_y origin} {
-    global db block groups clock_net row_orient
+    global db block groups clock_net row_orient reset_net
     set index [llength $groups]
     set prefix [format "spare_g%02d" $index]
     set cells [group_cells]
@@ -210,8 +242,8 @@ proc add_group {target_x target_y origin} {
     set centre_x [expr {$sum_x / [llength $members]}]
     set centre_y [expr {$sum_y / [llength $members]}]
 
-    # nets: the logic ties, the register tie (the flops' D and the gate's ENA), the scan-in tie, the gated clock,
-    # and scan_en and the clock from the design
+    # nets: the logic ties, the register tie (the flops' D), the scan-in tie, the gated clock, and scan_en, the
+    # core reset and the clock from the design
     set logic_low [odb::dbNet_create $block "${prefix}_lo_logic"]
     set register_low [odb::dbNet_create $block "${prefix}_lo_reg"]
     set scan_low [odb::dbNet_create $block "${prefix}_lo_si"]
@@ -240,6 +272,7 @@ proc add_group {target_x target_y origin} {
     }
     [$member(icg,0) findITerm CLK] connect $clock_net
     [$member(icg,0) findITerm SE] connect $enable
+    [$member(icg,0) findITerm ENA] connect $reset_net
     [$member(icg,0) findITerm GCLK] connect $gated
 
     # the later stages give every load of a tie its own tie cell, and size and swap cells on and off paths:
