@@ -7,8 +7,9 @@ plan. Each finding below came with a failing case, was checked against the plan 
 in the plan before the RTL was written. A second reading of the plan (S1 to S6) came later and was settled in the
 specification and the reference model. The plan of release 1.1, which adds PREDICTIONS as an ECO on the routed
 release database, was reviewed in the same way against the landed specification and the RTL that the change touches
-(E1 to E3), and the plan of release 1.2, a new implementation for power, against the landed flow and run records
-(P1 to P5). The last column names the test or run that covers each finding. Bench runs
+(E1 to E3), the plan of release 1.2, a new implementation for power, against the landed flow and run records
+(P1 to P5), and the plan of release 1.2.1, which adds register clock gating, spare cells and straps from measured
+power, against the landed flow, bench and records (G1 to G5). The last column names the test or run that covers each finding. Bench runs
 are named by their plusargs (``+test=NAME``), model tests by their function in the model's test file, and layout
 runs by their record in runs/.
 
@@ -223,3 +224,46 @@ runs by their record in runs/.
        without and with the local straps, and the buffer spacing scales with each buffer's estimated power.
      - ``make r12-hotspots`` on chp-r12; ``make r12-bare-drop`` against chp-r12; the clock buffer spacing line of
        ``make check-routed-r12``
+   * - G1
+     - Nothing connected an inferred gate's test enable: synthesis has no option for it and the scan stage set
+       scan_en only on the flops it swaps. In shift, a register behind a gate (an egress FIFO word) takes no edge
+       and its chain loses every bit behind it, which neither equivalence (scan_en at 0) nor shift timing sees.
+     - blocking
+     - The scan stage connects the test enable of every clock gate to scan_en by query, and the floorplan check
+       fails on a gate whose test enable is on another net.
+     - scan shift of all 16 chains on release 1.2.1's routed netlist (``make scan-shift-r12``); ``make
+       check-routed-r12`` (seen to fail with one gate's test enable moved to rst_n, runs/release_1_2_1.rst)
+   * - G2
+     - ICGx1 is the only gate that the flow and the bench's models take, and at SS its gated clock passes 54 ps of
+       slew at about 3.4 fF, about five register clock pins. The gain estimate left out a buffer behind larger
+       gates, the gate's own energy and the spare groups' gates.
+     - serious
+     - A gate drives at most five registers directly and a BUFx4 stands behind a larger group; the gain table
+       charges the gate and that buffer, and the spare gates' power is measured.
+     - the gain table per enable group (``make gate-activity``, runs/release_1_2_1.rst); the gated line and the
+       54 ps bound of ``make clock-report-r12``; the bound of five registers in ``make check-routed-r12``
+   * - G3
+     - An enable path ends at ENA, clocked ahead of its registers by the gate's delay and any leaf, so enables near
+       the critical paths miss the +15.0 ps goal; the solver's gate is shut for the whole virus window, and its
+       enables sit beside the divider loop. Keeping a multiplexer acts only in synthesis.
+     - serious
+     - Synthesis takes a clock-gating setup of 80 ps in its own settings, and the solver's registers are excepted.
+     - the setup goal of chp-r12 at func SS with the clock-gating checks counted
+   * - G4
+     - The synthesis script is shared by release 1.0 and the patched copy, so gating it would stop both frozen DEFs
+       rebuilding; chp-r12 read the ECO's netlist; the equivalence job refuses clock gates and unread spare flops by
+       default; the kit has no MUX2.
+     - serious
+     - Release 1.2.1 has a synthesis of its own under build/r12/synth that chp-r12 reads; equivalence takes the
+       gates as enables and leaves the spare cells out; AO22 stands for MUX2 in the spare groups.
+     - both frozen DEFs (e33285fb, 303de095) in CI's clean clone; chp-r12's rtl and gate-level checks on the gated
+       netlist; ``make equivalence-r12``
+   * - G5
+     - Measured power per instance comes from a sign-off power run, which needs a routed netlist and a gate-level
+       virus run, so none exists when the strap stage runs; the routed netlist also differs from the strap-time
+       placement by repair and hold buffers.
+     - medium
+     - The table comes from the power run on the layout without local straps (``make r12-bare-drop``), mapped by
+       instance name, missing cells charged at their kind's mean; it is committed with its generator and the strap
+       stage refuses it unless its digest matches the placement.
+     - the drop without and with the new straps and ``make r12-hotspots`` (runs/release_1_2_1.rst)

@@ -102,7 +102,7 @@ r12-power-estimate: $(R12_FLOW_DIR)/6_final.odb scripts/power_estimate.tcl
 r12-hotspots:
 	$(MAKE) hotspots-fixed IR_RUN=build/signoff/chp-r12 HOTSPOTS_AGAINST=build/signoff/chp-eco1 HOTSPOTS=build/hotspots-1.2.txt
 
-# virus power by class and hold buffers by path class, from each release's sign-off run (release 1.1.1 and 1.2)
+# virus power by class and hold buffers by path class, from each release's sign-off run (release 1.1.1 and 1.2.1)
 define power_breakdown
 build/breakdown/$(1)/hold_buffers.tsv: build/signoff/$(2)/report.json $(3)/6_final.odb scripts/hold_buffers.tcl
 	@mkdir -p $$(@D)
@@ -114,8 +114,8 @@ build/breakdown/$(1)/power.txt: build/breakdown/$(1)/hold_buffers.tsv scripts/po
 	mv $$@.new $$@
 endef
 $(eval $(call power_breakdown,1.1.1,chp-eco1,$(ECO_FLOW_DIR)))
-$(eval $(call power_breakdown,1.2,chp-r12,$(R12_FLOW_DIR)))
-power-breakdown: build/breakdown/1.1.1/power.txt build/breakdown/1.2/power.txt
+$(eval $(call power_breakdown,1.2.1,chp-r12,$(R12_FLOW_DIR)))
+power-breakdown: build/breakdown/1.1.1/power.txt build/breakdown/1.2.1/power.txt
 
 # the drop without the local straps: the same stages from the tree on, with the tree's database in place of the
 # straps stage, and a power and drop run of the sign-off on that layout (the plan, Release 1.2)

@@ -14,7 +14,8 @@ POWER_COLUMNS = ("instance", "cell", "total_w")
 ORIGIN_SHIFT_UM = 0.3
 
 # the run counts as one on this placement while at most this share of the placed cells is missing from
-# it or placed elsewhere in its layout. The repair after the tree moves about 0.1% of them.
+# it or placed more than a tile away in its layout. The hold repair after the tree legalizes a few percent of
+# the cells by up to a few microns, which moves no cell's power out of its tile's reach.
 MOST_STRAYS = 0.01
 
 
@@ -159,9 +160,12 @@ def main():
     missing = [name for name in cells if name not in power]
     moved = [name for name, (_, x, y) in cells.items()
              if name in run_components and run_components[name][1:] != (x, y)]
-    if len(missing) + len(moved) > MOST_STRAYS * len(cells):
+    reach = round(pitch_um * units)
+    far = [name for name in moved
+           if abs(run_components[name][1] - cells[name][1]) + abs(run_components[name][2] - cells[name][2]) > reach]
+    if len(missing) + len(far) > MOST_STRAYS * len(cells):
         fail(f"{args.power} is not a run on {args.placement}: of {len(cells)} cells {len(missing)} are missing "
-             f"from it and {len(moved)} placed elsewhere in {run_layout}")
+             f"from it and {len(far)} placed more than a tile away in {run_layout}")
 
     # mean power of each master in the run
     master_sum, master_count = defaultdict(float), defaultdict(int)
@@ -229,7 +233,8 @@ def main():
 
     print(f"strap tiles: {len(cells)} cells, {1e3 * cell_watts:.2f} mW, {len(at_mean)} charged at their "
           f"master's mean{' such as ' + at_mean[0] if at_mean else ''}")
-    print(f"strap tiles: {len(moved)} cells placed elsewhere in {run_layout}, taken at their place here")
+    print(f"strap tiles: {len(moved)} cells placed elsewhere in {run_layout} ({len(far)} more than a tile away), "
+          f"taken at their place here")
     print(f"strap tiles: {len(unplaced)} cells of the run not in the placement, {1e3 * unplaced_watts:.3f} mW, left out")
     print(f"strap tiles: {len(memories)} memories, {len(tile_watts)} tiles of {tile / units:g} um, {args.output}")
 
