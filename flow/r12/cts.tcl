@@ -345,7 +345,7 @@ foreach line $chain_lines {
     set chain_tail($chain) $tail
     set chain_clock($chain) $clock
 }
-# spare flops join the chains too
+# spare flops join the chains where the tree walk finds them, below their spare gate
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
         dict set scan_flops [$inst getName] clk
@@ -354,7 +354,6 @@ foreach inst [$block getInsts] {
 
 # flops in tree order, grouped in units
 set units_of {clk {} hclk {}}
-set spare_units {}
 foreach root {clk hclk} {
     set walk_order {}
     set box [[$block findBTerm $root] getBBox]
@@ -372,10 +371,6 @@ foreach root {clk hclk} {
         lassign $entry flop path
         set name [$flop getName]
         if {![dict exists $scan_flops $name]} { error "scan chains: $name on $root is in no chain" }
-        if {[regexp {^spare_(g\d+)_} $name -> group]} {
-            dict lappend spare_units $group $flop
-            continue
-        }
         lassign [unit_key $name] key stage
         if {$stage eq ""} {
             lappend units [list [list $flop] $path]
@@ -387,7 +382,6 @@ foreach root {clk hclk} {
     dict set units_of $root $units
 }
 set walked [tcl::mathop::+ {*}[lmap root {clk hclk} { llength [concat {*}[lmap unit [dict get $units_of $root] { lindex $unit 0 }]] }]]
-incr walked [llength [concat {*}[dict values $spare_units]]]
 if {$walked != [dict size $scan_flops]} { error "scan chains: the tree reaches $walked of [dict size $scan_flops] scan flops" }
 
 # how high two units' clocks meet: the nets above both
@@ -434,54 +428,6 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     dict set new_chains $chain [lrange $core_units [lindex $starts $chain] [expr {[lindex $starts [expr {$chain + 1}]] - 1}]]
 }
 dict set new_chains $fabric_chain [dict get $units_of hclk]
-
-# spare flops at the ends of the core chains
-# a spare flop whose output reached a design flop's scan input would stand in the cone of that flop, so the
-# spare flops of each group go after the last design flop of a core chain, where only other spare flops and
-# scan_out follow them. Groups go to the nearest chain end with room, shares as even as the count allows,
-# and each chain takes its groups nearest first.
-proc unit_place {unit} {
-    lassign [[lindex $unit 0 end] getLocation] x y
-    list $x $y
-}
-set room [expr {int(ceil(double([dict size $spare_units]) / $core_chains))}]
-set pairs {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    lassign [unit_place [lindex [dict get $new_chains $chain] end]] tail_x tail_y
-    dict for {group flops} $spare_units {
-        lassign [[lindex $flops 0] getLocation] x y
-        lappend pairs [list [expr {abs($x - $tail_x) + abs($y - $tail_y)}] $chain $group]
-    }
-}
-set taken_groups {}
-set chain_groups {}
-foreach pair [lsort -integer -index 0 $pairs] {
-    lassign $pair gap chain group
-    if {[dict exists $taken_groups $group]} continue
-    if {[dict exists $chain_groups $chain] && [llength [dict get $chain_groups $chain]] >= $room} continue
-    dict set taken_groups $group 1
-    dict lappend chain_groups $chain $group
-}
-dict for {chain groups} $chain_groups {
-    set units [dict get $new_chains $chain]
-    set here [unit_place [lindex $units end]]
-    while {[llength $groups]} {
-        set best ""
-        foreach group $groups {
-            lassign [[lindex [dict get $spare_units $group] 0] getLocation] x y
-            set gap [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
-            if {$best eq "" || $gap < $best} {
-                set best $gap
-                set pick $group
-            }
-        }
-        set unit [list [dict get $spare_units $pick] {}]
-        lappend units $unit
-        set here [unit_place $unit]
-        set groups [lsearch -all -inline -not -exact $groups $pick]
-    }
-    dict set new_chains $chain $units
-}
 
 # stitching
 set old_nets {}
