@@ -16,6 +16,36 @@ sign-off of release 1.0, made by ``make signoff`` on a clean checkout of commit 
 the hand-off figures come from the views that the same ``make signoff`` wrote from that run. Figures that rest on the SRAMs' typical-only timing views or on their specified power are estimates
 and are marked so.
 
+Release 1.2.1
+=============
+
+Release 1.2.1 replaces release 1.2 in build/handoff (``make handoff``, RELEASE 1.2.1 by default). It has release
+1.1.1's function, registers and ports and release 1.2's footprint: the outline, pins, pin shapes and their order,
+the memories' places and the power grid with its bump feed points are unchanged (the frozen table of chp-r12 and
+``make r12-footprint``). Its synthesis gates register clocks below the engine gates, and its layout adds spare cells
+and straps placed from measured power (the plan, Release 1.2.1), so the chip takes new timing models, SPEF,
+integration constraints, drop map and chain description, and a list of spare cells.
+
+For the chip:
+
+- Power and drop: the block draws 158.74 mW at the virus load (release 1.2: 160.70; release 1.1.1: 163.51), of which
+  the memories are charged 100.36 mW at their specified power, so 58.38 mW is logic. The worst static drop is
+  1.39% on VDD and 1.40% on VSS (1.74% and 1.75% at 1.25 times it; release 1.2: 1.53% and 1.41%) at that load. The chip's grid should be judged with release 1.2.1's drop map (ir_map.png, ir_drop.csv).
+  Estimates, since they rest on the memories' specified power.
+- Clock gates: 108 ICGx1 gates of synthesis stand below the four engine gates, named clockgate$_N, none with an
+  engine gate's instance name. Every gate's test enable is on scan_en, so all gates are open in shift. The clk
+  registers' mean insertion delay at SS is 393.5 ps and their spread 145.3 (the spare flops, behind their gate and a buffer, set it; the port registers stay within 31.0 ps of the mean) ps.
+- Scan chains: the 16 chains hold the 14,990 design registers and 112 spare flops, in the order of the clock tree.
+  The chip's test patterns must be generated again from release 1.2.1's chp_scan_chains.txt. A spare flop loads 0
+  while the core reset is held, so its scan bits read 0 after a reset.
+- Spare cells: 56 groups of INVx1, INVx2, two BUFx2, NAND2x1, NAND2x2, NOR2x1, NOR2x2, AOI21x1, OAI21x1, XOR2x1,
+  AO22x1, two SDFHx1 and an ICGx1, with inputs on tie cells and outputs open, listed with their places in
+  chp_spare_cells.tsv for a metal-only ECO. The logic spares and their ties are marked dont_touch in the database,
+  so an ECO must clear that mark on the cells it uses.
+- Timing at the edge: every port register stays within 31.0 ps of the clock's mean at SS, under the 40.7 ps that the
+  port budgets allow. The timing models of release 1.2.1 were not compared with release 1.1.1's in this release
+  (``make compare-views`` writes that comparison into build/compare_views_1.2.1.txt).
+
 Release 1.2
 ===========
 

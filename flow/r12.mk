@@ -100,7 +100,7 @@ r12-power-estimate: $(R12_FLOW_DIR)/6_final.odb scripts/power_estimate.tcl
 # hot spots of release 1.2's drop against release 1.1.1's fixed thresholds
 .PHONY: r12-hotspots power-breakdown
 r12-hotspots:
-	$(MAKE) hotspots-fixed IR_RUN=build/signoff/chp-r12 HOTSPOTS_AGAINST=build/signoff/chp-eco1 HOTSPOTS=build/hotspots-1.2.txt
+	$(MAKE) hotspots-fixed IR_RUN=build/signoff/chp-r12 HOTSPOTS_AGAINST=build/signoff/chp-eco1 HOTSPOTS=build/hotspots-1.2.1.txt
 
 # virus power by class and hold buffers by path class, from each release's sign-off run (release 1.1.1 and 1.2.1)
 define power_breakdown

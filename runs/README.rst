@@ -523,3 +523,62 @@ before the clock tree. Area is cells, taps and macros.
      - 0 router, 0 DRC beyond stock rules
      - 47,390
      - release_1_2.rst
+   * - x1
+     - development build of 07a18c7 (the gated synthesis through release 1.2's stages, no spares, release 1.0's
+       strap rule)
+     - release 1.2.1 trial routed; the sign-off's power run x1-power: 158.92 mW
+     - 79,768 at synthesis
+     - +20.0 routed
+     - 0.0
+     - +4.0 routed
+     - none
+     - 0 router
+     - not kept
+     - release_1_2_1.rst
+   * - chp-r12 (dev 1)
+     - development build of ec4b0a6 with the threshold stage of 8122dc7 not yet in
+     - whole sign-off: SIGNOFF FAIL (27 passed; equiv, constrained, goals failed): 158.39 mW, setup +13.9 ps at a
+       gating check fed from s_axis_tvalid, 46 scan inputs after spare flops unconstrained, 46 spare flops undecided
+     - 79,768 at synthesis
+     - +13.9 at sign-off (func, SS)
+     - 0.0
+     - +6.7 at sign-off
+     - none
+     - 0 router
+     - not kept
+     - release_1_2_1.rst
+   * - chp-r12 (dev 2)
+     - development build of 646ce4c (spare flops at the chain ends)
+     - sign-off stopped after 23 checks: equiv passed, clocks 13 of 16 (scan port registers 125.8 ps from the mean);
+       the layout without straps 159.81 mW
+     - 79,608 at synthesis
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - 0 router
+     - not kept
+     - release_1_2_1.rst
+   * - r12-bare-ir (release 1.2.1)
+     - development build of 7c8cb3d (route, threshold and hold stages from the tree's database, no local straps)
+     - the sign-off's power and drop on release 1.2.1 without local straps: 158.63 mW, VDD 1.509%, VSS 1.545% (10.8 mV at a spare gate's BUFx2 under the notch floor), 18 new hot-spot bins
+     - 79,608 at synthesis
+     - as chp-r12-9ad
+     - 0.0
+     - as chp-r12-9ad
+     - none
+     - 0 router
+     - as release 1.2.1
+     - release_1_2_1.rst
+   * - chp-r12-9ad
+     - development build of 9ad8c28 (DEF md5 f3ee3916, the same in CI's clean clone)
+     - the whole sign-off of release 1.2.1: SIGNOFF FAIL, 29 passed, the setup goal failed (+9.5 ps against +15.0);
+       158.74 mW (goal met), 58.38 mW of logic; drop VDD 1.39%, VSS 1.40%; 5 new hot-spot bins; 37 minutes
+     - 79,581 at synthesis
+     - +9.5 at sign-off (func, SS)
+     - 0.0
+     - +5.8 at sign-off (FF), 1,938 hold buffers (29 on scan hops)
+     - none
+     - 0 router, 0 DRC beyond stock rules
+     - as release 1.2
+     - release_1_2_1.rst

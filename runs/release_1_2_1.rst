@@ -197,7 +197,7 @@ Clock gates in the layout
 -------------------------
 
 The scan stage moved the test enable of all 108 gates of synthesis to scan_en. The floorplan check passed with all
-112 engine and inferred gates (and, later, the 58 spare gates) on scan_en, and failed on a copy of the placed
+112 engine and inferred gates (and, later, the 56 spare gates) on scan_en, and failed on a copy of the placed
 database with the test enable of clockgate$_5 moved to rst_n ("scan_en reaches the test enable of all 112 clock
 gates (1 without clockgate$_5)").
 
@@ -211,9 +211,10 @@ one, in which four spare gates hung on one leaf (89.4 ps, below).
 Spare cells
 -----------
 
-The spare stage placed 58 groups, 46 on a 32 um lattice over the standard-cell area and 12 added where the lattice
-left cells more than 30 um from a group: 870 gates and flops (1.01% of the 86,069 standard cells) and 232 tie cells.
-No cell of the design moved, and every standard cell lies within 29.99 um of a group's centre. ``make
+On the final netlist the spare stage placed 56 groups, 46 on a 32 um lattice over the standard-cell area and 10
+added where the lattice left cells more than 30 um from a group: 840 gates and flops (0.98% of the 86,105 standard
+cells), 224 tie cells and one inverter for the gates' enable. No cell of the design moved, and every standard cell
+lies within 29.95 um of a group's centre. ``make
 check-spares-r12`` passed on the routed block and failed on a copy with one spare input moved to a signal net. The
 hand-off lists every spare cell with its place (chp_spare_cells.tsv).
 
@@ -276,11 +277,146 @@ virus load (estimates, resting on the memories' specified power).
      - the spare flops back where the tree walk puts them
    * - r12-bare-ir (final)
      - the final flow without local straps
-     - BARE_FINAL
+     - 158.63 mW; drop without local straps VDD 1.509% (10.6 mV), VSS 1.545% (10.8 mV, at a spare gate's BUFx2
+       under the notch floor); 18 bins above release 1.1.1's fixed thresholds where it had none
      - the strap table (flow/r12/strap_tiles.tsv)
 
 The synthesis with the ingress exception differs from the first gated netlist beyond those seven registers: 79,608
-cells against 79,768, and synthesis's own estimate misses the clock by 28 ps against 15. After layout its repairs
-left 2,015 registers upsized (x2 to x4) against 817 and 31,477 SLVT cells before the threshold stage against
-12,458, which cost 0.67 mW in registers and 0.66 mW in other logic against dev 1. No setting of the layout was
-changed to win that back.
+cells against 79,768, and synthesis's own estimate misses the clock by 28 ps against 15. The layout of dev 2, on that
+netlist with the spare flops at the chain ends, drew 1.42 mW more than dev 1 (registers 0.67 mW, other logic 0.66):
+its repairs left 2,015 registers upsized (x2 to x4) against 817, 31,477 SLVT cells before the threshold stage against
+12,458, and 2,018 hold buffers against 1,237. On the same netlist with the spare flops back in place the layout
+without local straps drew 158.63 mW, 0.24 mW over dev 1, so most of the rise came with the chain-end placement. Its
+cause within that placement was not isolated.
+
+Straps, drop and hot spots
+--------------------------
+
+The strap table was made from the sign-off's power run on release 1.2.1's layout without local straps (run
+r12-bare-ir, 158.63 mW), mapped by instance name onto the tree stage's placement. The hold repair after the tree
+had moved 340 cells, none by more than a tile (4,228 by up to 4.6 um in dev 2); the generator refuses a run in which
+more than 1% of the cells are missing or placed more than a tile away (release 1.0's placement with this run: 78,253). With release 1.0's ratio of
+three times the mean tile density, the measured power picks 155 tiles in 45 columns (17,566 shapes), where the
+estimate of release 1.0's rule picked 92 on release 1.2. On release 1.2's data the measured rule reached 9 of the 23
+new bins without straps against 7 for the estimate, and no tile rule reached the bins along the notch floor and
+beside the tap-store memories, whose tiles draw no more than the mean.
+
+.. list-table:: Drop at the virus load against release 1.1.1's fixed thresholds (8.79 mV VDD, 8.91 mV VSS)
+   :header-rows: 1
+
+   * - layout
+     - VDD worst
+     - VSS worst
+     - bins above (VDD, VSS)
+     - new bins
+   * - release 1.2 with release 1.0's strap rule (chp-r12-e99)
+     - 10.72 mV (1.53%)
+     - 9.88 mV (1.41%)
+     - 11
+     - 9
+   * - release 1.2.1 without local straps (r12-bare-ir)
+     - 10.6 mV (1.51%)
+     - 10.8 mV (1.54%)
+     - 
+     - 18
+   * - release 1.2.1 with straps from measured power (chp-r12-9ad)
+     - 9.75 mV (1.39%)
+     - 9.83 mV (1.40%)
+     - 6, 4
+     - 5
+
+The straps took the worst VDD bin from 10.6 to 9.75 mV and left five new bins: two in dense logic at x 110 to
+115 um between the history memories (9.38 and 9.33 mV), one at x 310 to 315 um (9.13 mV), one at a spare gate's
+clock buffer under the notch floor (9.68 mV VSS at 157.6, 150.1 um) and one beside the tap-store memories (9.30 mV
+VSS). At 1.25 times the virus power the drop is 1.74% on VDD and 1.75% on VSS, under the 3% limit.
+
+Before and after
+----------------
+
+.. list-table:: Releases 1.1.1 (chp-eco1-4d8), 1.2 (chp-r12-e99) and 1.2.1 (chp-r12-9ad), sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - 1.1.1
+     - 1.2
+     - 1.2.1
+   * - power at the virus load (mW)
+     - 163.51
+     - 160.70
+     - 158.74
+   * - logic power (mW)
+     - 63.21
+     - 60.38
+     - 58.38
+   * - clock, sequential, combinational groups (mW)
+     - 10.83, 26.60, 25.77
+     - 8.84, 26.37, 25.18
+     - 9.86, 23.72, 24.81
+   * - setup func SS, TT, FF (ps)
+     - +15.0, +121.9, +141.8
+     - +20.1, +125.9, +146.3
+     - +9.5, +120.8, +140.9
+   * - setup shift SS, TT, FF (ps)
+     - +544.7, +629.8, +675.7
+     - +506.1, +601.1, +652.7
+     - +488.9, +590.8, +647.4
+   * - hold SS, TT, FF (ps)
+     - +18.7, +10.1, +6.4
+     - +20.4, +12.8, +7.3
+     - +16.8, +10.2, +5.8
+   * - clock skew, port skew, clock slew at TT (sign-off, ps)
+     - 30.8, 12.8, 27.7
+     - 37.1, 14.6, 40.6
+     - 144.0, 31.0, 40.2
+   * - worst register clock slew at SS (ps)
+     - 
+     - 59.0
+     - 59.5
+   * - drop VDD, VSS at the virus load
+     - 1.39%, 1.43%
+     - 1.53%, 1.41%
+     - 1.39%, 1.40%
+   * - hold buffers (on scan hops)
+     - 3,710 (984)
+     - 802 (15)
+     - 1,938 (29)
+   * - cells at synthesis
+     - 81,674
+     - 81,674
+     - 79,581
+
+By class (``make power-breakdown``, build/breakdown/1.2.1/power.txt, adding up to the run's 58.385 mW of logic):
+registers 23.72 mW (26.37 in release 1.2), clock buffers and leaves 9.55 (1,104 buffers against 665; the
+sign-off's clock group rose from 8.84 to 9.86 mW, as the tree builder gave the gated branches leaves of their own),
+the 108 gates of synthesis 0.17, their leaf buffers 0.001, the four engine gates 0.009, hold buffers 0.066, other
+logic 24.74, spare cells 0.126 (of which 0.09 in the BUFx2 before far spare gates), memories' output switching and
+leakage 4.36 inside the 100.36 mW that the sign-off charges them. The sign-off's clock skew of 144.0 ps runs to the
+spare flops, which sit behind their gate and, for 17 groups, a BUFx2; the port registers stay within 31.0 ps of the
+mean, under the 40.7 ps limit.
+
+What failed or went unchecked
+-----------------------------
+
+- The setup goal of +15.0 ps at func SS is missed: the sign-off reads +9.5 ps from s_axis_tvalid to the ingress slot
+  register whose enable kept its multiplexer, where the flow's own timing of the same block reads +18.6 ps (pending
+  in signoff/pending). A repair on the sign-off's parasitics as a scripted ECO stage was not tried.
+- The register clock slew at SS reaches 59.5 ps on one egress leaf that carries two spare gates and three spare
+  clock buffers, over the 54 ps that the plan keeps (``make clock-report-r12`` fails). Spare gates are hung on the
+  nearest leaf with a register within reach, and nothing bounds how many share one leaf. The clock reports count the
+  spare flops among the clk registers, so the spread over all registers (145.3 ps at SS) is set by the spare flops
+  behind their gate and buffer; the sign-off's clock checks, which judge the port registers, passed.
+- ``make r12-hotspots`` fails on five new bins (nine in release 1.2), listed under Straps, drop and hot spots. Their
+  tiles draw near the mean, so no tile rule reaches them; straps or spacing at the named cells were not tried.
+- The clean ``make signoff`` from an empty build/ was not run for release 1.2.1, and neither was ``--release``.
+  Releases 1.0 and 1.1.1 were not signed off again in this release; their DEFs (e33285fb, 303de095) rebuilt byte
+  for byte in CI's clean clone of 9ad8c28, with release 1.2.1's DEF f3ee3916 the same as in the development build.
+  The hand-off views of release 1.2.1 were not built.
+- Equivalence with the patched RTL takes the library clock gates as the enables they stand for, so the gating
+  itself (a glitch-free gated clock) is left to the gate cell and the sign-off's clock checks. The spare cells are
+  left out of the netlist copy and the pins that a spare flop reached (the next scan input, or the buffer to
+  scan_out) are tied low, so the proof says nothing about the spare cells, and like every equivalence run here it
+  holds scan_en at 0.
+- The gain table rests on release 1.2's per-instance power at TT and counts no wire to the gates' clock pins; it is
+  an estimate. The enable multiplexers that gating removed were not priced.
+- The cause of the equivalence job's difference with the spare flops at the chain ends (dev 2) was not found; that
+  placement was taken back.

@@ -37,16 +37,16 @@ chp-r12,bench_snapshot_cycles,28512
 chp-r12,bench_solve_cycles,190
 chp-r12,bench_virus_from_ns,209351
 chp-r12,bench_virus_to_ns,212679
-chp-r12,cell_area_um2,13797.9
+chp-r12,cell_area_um2,13819
 chp-r12,core_area_um2,81323.3
 chp-r12,die_area_um2,83876.3
 chp-r12,excepted_endpoints,610
 chp-r12,exceptions,12
-chp-r12,hold_slack_ns,0.007347
+chp-r12,hold_slack_ns,0.005814
 chp-r12,max_delays_ns,6.6914
 chp-r12,period_ns,0.8138
-chp-r12,power_mw,160.703
-chp-r12,setup_slack_ns,0.02008
-chp-r12,synth_cells,81674
-chp-r12,timed_endpoints,67752
-chp-r12,wire_length_um,938480
+chp-r12,power_mw,158.739
+chp-r12,setup_slack_ns,0.009455
+chp-r12,synth_cells,79581
+chp-r12,timed_endpoints,68294
+chp-r12,wire_length_um,951801
