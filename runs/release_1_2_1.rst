@@ -410,7 +410,9 @@ What failed or went unchecked
 - The clean ``make signoff`` from an empty build/ was not run for release 1.2.1, and neither was ``--release``.
   Releases 1.0 and 1.1.1 were not signed off again in this release; their DEFs (e33285fb, 303de095) rebuilt byte
   for byte in CI's clean clone of 9ad8c28, with release 1.2.1's DEF f3ee3916 the same as in the development build.
-  The hand-off views of release 1.2.1 were not built.
+  The hand-off views of release 1.2.1 were not built: ``make handoff`` stops on the clock report's 54 ps bound at
+  SS, and its drop rule, judging by file dates, started a power and drop run into chp-r12-9ad's folder, which
+  emptied that folder. The run's figures survive in runs/signoff.csv, build/breakdown/1.2.1 and this record.
 - Equivalence with the patched RTL takes the library clock gates as the enables they stand for, so the gating
   itself (a glitch-free gated clock) is left to the gate cell and the sign-off's clock checks. The spare cells are
   left out of the netlist copy and the pins that a spare flop reached (the next scan input, or the buffer to

@@ -232,7 +232,9 @@ Release 1.2.1:
   and three spare clock buffers, over the 54 ps that the plan keeps (signoff/pending). The clock reports count the
   spare flops among the clk registers, so their spread over all registers (145.3 ps at SS) is set by the spare flops.
 - Not run for release 1.2.1: the sign-off with the release bars, the clean `make signoff`, the hand-off views and
-  their comparison with release 1.1.1. Releases 1.0 and 1.1.1 were not signed off again; their DEFs rebuild byte for
+  their comparison with release 1.1.1. `make handoff` stops on the clock report's 54 ps bound, and in the
+  development build its drop rule re-ran power and drop into chp-r12-9ad's folder by file dates (the hazard listed
+  under release 1.1.1), which emptied that run's reports; its figures are in runs/signoff.csv and the record. Releases 1.0 and 1.1.1 were not signed off again; their DEFs rebuild byte for
   byte in CI.
 - Equivalence takes the clock gates as enables and leaves the spare cells out, with scan_en held at 0.
 
