@@ -158,7 +158,9 @@ The gating rule was set from the table: register enables of four or more bits ge
 solver's registers are excepted (G3), and no other group is excepted. The egress output words stay gated, since
 leaving them out would tune the netlist on the load that it is signed off at. With at most five bits a gate (577
 gates, trial run of the same bench) the gain fell to 2.93 mW, as each gate's own clock pin is paid 5 times as
-often, so larger groups with a leaf buffer behind the gate were taken.
+often, so larger groups with a leaf buffer behind the gate were taken. After the first whole sign-off (dev 1) the
+ingress slot and user registers (7 bits, 12.5 uW in the table) were excepted too, since their gate's enable, fed
+from s_axis_tvalid, read +13.9 ps at func SS; the netlist of release 1.2.1 has 108 gates over 2,812 bits.
 
 Threshold stage
 ---------------
@@ -204,9 +206,10 @@ gates (1 without clockgate$_5)").
 Placement left a gate of synthesis a median 12 um and up to 92 um from the middle of its registers. The tree stage
 moves each gate to that middle before the tree is built, and puts a BUFx4 behind each gate that the tree builder
 left with more than five register clock pins on its own net (3 gates). After routing, at most four register clock
-pins hang on a gate's own net (``make check-routed-r12``, seen to fail with the bound set to three). The register
-clock slew at SS, which release 1.2 left at 59.0 ps, stayed under 54 ps in every routed run of release 1.2.1 but
-one, in which four spare gates hung on one leaf (89.4 ps, below).
+pins hang on a gate's own net (``make check-routed-r12``, seen to fail with the bound set to three). The worst
+register clock slew at SS, 59.0 ps in release 1.2, read 49.3 ps in dev 1, 89.4 ps in a layout where four spare gates
+hung on one leaf, 59.8 ps in dev 2 and 59.5 ps in the final layout, on an egress leaf with two spare gates and three
+spare clock buffers, over the 54 ps that the plan keeps.
 
 Spare cells
 -----------
@@ -214,17 +217,17 @@ Spare cells
 On the final netlist the spare stage placed 56 groups, 46 on a 32 um lattice over the standard-cell area and 10
 added where the lattice left cells more than 30 um from a group: 840 gates and flops (0.98% of the 86,105 standard
 cells), 224 tie cells and one inverter for the gates' enable. No cell of the design moved, and every standard cell
-lies within 29.95 um of a group's centre. ``make
-check-spares-r12`` passed on the routed block and failed on a copy with one spare input moved to a signal net. The
-hand-off lists every spare cell with its place (chp_spare_cells.tsv).
+lies within 29.95 um of a group's centre. ``make check-spares-r12`` passed on the routed block and failed on a copy
+with one spare input moved to a signal net. ``make handoff`` writes the list of every spare cell with its place
+(chp_spare_cells.tsv, written in the development build).
 
 Three points of the first layouts were changed.
 
 - A tree built to the spare gates gave them branches of their own, about 0.4 mW by the power estimate. The gates now
   stand out of the tree while it is built and hang on the nearest free leaf after. Hung on the nearest leaf alone,
   four spare gates shared one leaf and its register clock slew reached 89.4 ps at SS, so a gate whose nearest
-  register on a leaf is more than 20 um away takes a BUFx2 beside that register (15 gates). The far BUFx2 and their
-  wires drew 0.092 mW in the sign-off's power run.
+  register on a leaf is more than 20 um away takes a BUFx2 beside that register (17 gates in the final layout). The
+  far BUFx2 and their wires drew 0.092 mW in dev 1's power run.
 - With their enable tied low, the spare gates passed no clock in the functional mode, and the sign-off found the 46
   scan inputs that follow a spare flop unconstrained in both modes. The gates now open with the core reset (an
   inverter from the core reset register, whose output holds the reset inverted), so the spare flops load their
