@@ -98,7 +98,7 @@ foreach inst [$block getInsts] {
     }
 }
 set spare_buffers 0
-set spare_reach 0
+set spare_gap 0
 foreach gate $spare_gates {
     lassign [$gate getLocation] x y
     set best ""
@@ -118,11 +118,11 @@ foreach gate $spare_gates {
         [[$gate findITerm CLK] getNet] setSigType CLOCK
         incr spare_buffers
     } else {
-        set spare_reach [expr {max($spare_reach, $best)}]
+        set spare_gap [expr {max($spare_gap, $best)}]
     }
 }
 puts [format "spares: %d spare clock gates on free clk leaves, %d of them through a buffer, the others at most %.1f um from a register of the leaf" \
-    [llength $spare_gates] $spare_buffers [expr {$spare_reach / 1000.0}]]
+    [llength $spare_gates] $spare_buffers [expr {$spare_gap / 1000.0}]]
 
 # memory clocks ahead of their feeders
 set memories [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
