@@ -718,7 +718,7 @@ each clock must run while its reset is low. The minimum lengths are derived in t
      - input budget
    * - rst_n
      - clk
-     - 16 clk cycles (13.0 ns)
+     - 18 clk cycles (14.6 ns)
      - 180 ps
    * - hresetn
      - hclk
@@ -757,9 +757,12 @@ has reached the core, without a register write. The SRAMs are never cleared, and
 power-up contents.
 
 Every testbench run starts with both resets low from time 0 and releases rst_n after 16 clk cycles and hresetn after
-5 hclk cycles, so hresetn rises about 0.15 ns before rst_n. The four-state reset check runs this start from unknown
-registers and memories. Each reset alone, in mid-traffic and at its minimum length, is tested in ``+test=resets``
-and ``+test=reset_sweep``. A power-up with the two releases far apart, in either order, was not simulated.
+5 hclk cycles, so hresetn rises about 0.15 ns before rst_n. The testbench's core resets are 16 clk cycles long
+(40 and 64 in two cases of ``+test=resets``) in zero-delay simulation, where the crossings take no time and 16
+cycles meet the plan's bound (4 Th + 3 Tc, 12.44 ns); the 18-cycle minimum covers the crossing delays that the
+constraints allow in the layout. Its AHB resets are 5 hclk cycles, the minimum. The four-state reset check runs
+the start from unknown registers and memories. Each reset alone, in mid-traffic, is tested in ``+test=resets`` and
+``+test=reset_sweep``. A power-up with the two releases far apart, in either order, was not simulated.
 
 Core reset while hclk is stopped
 --------------------------------

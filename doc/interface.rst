@@ -131,7 +131,8 @@ with s_axis_tlast = 1.
    * - ENABLE written 0 during a snapshot
      - the snapshot goes on to its end; no new snapshot opens while ENABLE is 0
    * - RESTART or USERS written during a snapshot
-     - takes effect from the next snapshot opened after CFG_PENDING has fallen
+     - takes effect from the next snapshot opened after the core holds the written value, which it does before
+       CFG_PENDING falls (Configuration lag)
 
 Egress stream
 =============
@@ -149,7 +150,8 @@ AHB-Lite register port
 
 The port is an AHB-Lite subordinate on hclk. A transfer is taken when hsel, htrans[1] and hready are 1 at a rising
 edge of hclk with hresetn high. Every transfer is a 32-bit access to the word at haddr[11:2]; hsize and haddr[1:0]
-are ignored, and hwdata is taken whole. hresp is always 0 (OKAY).
+are ignored, and hwdata is taken whole. A write ignores the bits outside the register's fields, and a clamp acts on
+the field's own bits, so 0x10000 written to FORGET is stored as 0xC000. hresp is always 0 (OKAY).
 
 - IDLE and BUSY transfers, and transfers with hsel low, take no wait state and have no effect.
 - A write takes no wait state. The register is written at the end of the data phase.
@@ -177,7 +179,7 @@ Registers
      - [0] ENABLE, [1] RESTART
      - 0x1
      - ENABLE lets new snapshots open. Writing 1 to RESTART requests a new history. RESTART reads 1 until the
-       request has reached the core.
+       request has reached the core. Writing 0 to RESTART has no effect: a pending request cannot be withdrawn.
    * - 0x004
      - USERS
      - RW
@@ -201,9 +203,10 @@ Registers
      - STATUS
      - RO
      - [0] CORE_RESET, [1] CFG_PENDING, [5:2] BUSY (INGEST, ABSORB, SOLVE, PREDICT), [31:16] SNAPSHOTS
-     - 0x3
+     - 0x2, or 0x3 while the core is in reset
      - CORE_RESET is 1 while the core is in reset as seen on hclk. CFG_PENDING is 1 from a write to CTRL, USERS,
-       FORGET or REGULARIZE, or from either reset, until the core holds the register values. BUSY bit 2 is 1 while a
+       FORGET or REGULARIZE, or from either reset, until the register port has the core's acknowledge of a word
+       that holds the register values, within the bounds under Configuration lag. BUSY bit 2 is 1 while a
        snapshot is open, and bits 3 to 5 from a phase's start to its end; a phase that waits counts as idle.
        SNAPSHOTS counts kept snapshots.
    * - 0x014
@@ -217,8 +220,8 @@ Registers
      - RO
      - [15:0] CORR, [31:16] SOLVER
      - 0
-     - CORR counts saturated correlation entries; SOLVER counts solves that stopped before order 8 or were
-       degenerate
+     - CORR counts saturated correlation entries; SOLVER counts solves whose recursion stopped, at any order, or
+       that were degenerate
    * - 0x01C
      - SOLVE_CYCLES
      - RO
@@ -240,7 +243,10 @@ Phases
 Latencies are counted in clk cycles. A phase is busy from its first to its last busy cycle, and its bit of
 STATUS.BUSY is 1 in the core over that span. The four-cycle history frame counts from the end of a core reset: the
 cycle after the first clk edge that samples rst_n high is frame cycle 0. In the tables f is the frame cycle of a
-phase's first busy cycle, U the snapshot's user count, and L = 5.
+phase's first busy cycle and U the snapshot's user count. L is the lane count, 5 in this design, which the plan
+accepts from 2 to 5. The correlation engine takes an entry in G_A = ceil(9/L) groups, the last of which holds
+R = 9 - (G_A - 1) L lags, and the predictor takes a word in G_P = ceil(8/L) groups. The table under Lane counts
+gives the figures at each L.
 
 A phase starts in the second cycle after the last busy cycle of what it waits for, so one idle cycle lies between
 them.
@@ -278,23 +284,117 @@ nothing else holds it.
      - busy cycles
      - schedule inside the phase (cycle j is j cycles after the first busy cycle)
    * - ABSORB
-     - 512 U + 51 + ((1 - f) mod 4), so it ends in frame cycle 3
+     - 256 G_A U + 43 + 2 R + ((1 - f) mod 4), so it ends in frame cycle (3 + 2 R) mod 4
      - The stored correlations of entry 0 are read in cycle 1 (none for a fresh snapshot). The lag weights take
        the first 32 cycles, and the history reads follow in frame cycle 0. The correlation update writes entry e
-       back in cycle 82 + ((1 - f) mod 4) + 32 e, together with the read of entry e + 1.
+       back in cycle 16 G_A (e + 1) + 2 R + 42 + ((1 - f) mod 4), together with the read of entry e + 1.
    * - SOLVE
      - 41 plus the solve cycles of its 16 U entries, so 41 + 3,040 U when every recursion reaches order 8
      - Entry 0 is read in cycle 40. An entry takes 190 cycles from its correlation read to the next entry's read
        when its recursion reaches order 8, 6 when it is degenerate, and between the two when it stops.
    * - PREDICT
-     - 512 U + 16 + ((2 - f) mod 4) with m_axis_tready held at 1
+     - 256 G_P U + 16 + ((2 - f) mod 4) with m_axis_tready held at 1
      - The first word is committed in cycle ((2 - f) mod 4) + 1, the first frame cycle 3 of the phase, and its
-       taps are read in the cycle after. Its beat is offered 20 cycles after the commit, and the beats follow
-       every 8 cycles while the egress takes them.
+       taps are read in the cycle after. A word's beat is offered 4 G_P + 12 cycles after its commit, and the
+       beats follow every 4 G_P cycles while the egress takes them. A word is committed in a frame cycle 3 in which
+       the three-beat FIFO has room for its beat, counting the beats on their way to it. After m_axis_tready has
+       been low, the beats waiting in the FIFO are offered in the cycles after the handover that frees the output
+       register, one a cycle while m_axis_tready stays 1, and the words after them keep the schedule above.
 
 The first beat of a snapshot's prediction, with no earlier phase running and the output register free, is
-offered 26 + T_A + T_S + ((2 - f_P) mod 4) cycles after its tlast beat is taken, with T_A and T_S the busy cycles
-of its ABSORB and SOLVE and f_P the frame cycle of its PREDICT's first cycle.
+offered 18 + 4 G_P + T_A + T_S + ((2 - f_P) mod 4) cycles after its tlast beat is taken, with T_A and T_S the busy
+cycles of its ABSORB and SOLVE and f_P the frame cycle of its PREDICT's first cycle.
+
+Lane counts
+-----------
+
+The figures that depend on L, at each accepted L, without the frame terms ((1 - f) mod 4) and ((2 - f) mod 4) of
+the phase table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - G_A, R, G_P
+     - ABSORB busy cycles
+     - ABSORB ends in frame cycle
+     - ABSORB writes entry e in cycle
+     - PREDICT busy cycles
+     - beat after its commit, beat spacing
+     - first beat after tlast
+   * - 2
+     - 5, 1, 4
+     - 1,280 U + 45
+     - 1
+     - 124 + 80 e
+     - 1,024 U + 16
+     - 28, 16
+     - 34 + T_A + T_S
+   * - 3
+     - 3, 3, 3
+     - 768 U + 49
+     - 1
+     - 96 + 48 e
+     - 768 U + 16
+     - 24, 12
+     - 30 + T_A + T_S
+   * - 4
+     - 3, 1, 2
+     - 768 U + 45
+     - 1
+     - 92 + 48 e
+     - 512 U + 16
+     - 20, 8
+     - 26 + T_A + T_S
+   * - 5
+     - 2, 4, 2
+     - 512 U + 51
+     - 3
+     - 82 + 32 e
+     - 512 U + 16
+     - 20, 8
+     - 26 + T_A + T_S
+
+Configuration lag
+-----------------
+
+The configuration word crosses from hclk to clk through a four-phase handshake. The register port loads the word
+and raises its request when a change waits and the request and the synchronized acknowledge are both low. The core
+loads the word at the first clk edge after it sees the request, or at the second when a first beat may be taken in
+the cycle between, and returns the acknowledge. CFG_PENDING falls when the register port sees the acknowledge, and
+a pending RESTART one hclk period later. Each leg crosses the wire and logic between the domains, at most
+D = 813.8 ps (the constraints' bound on every path between clk and hclk), and then passes a two-stage
+synchronizer, which takes more than 1 and at most 3 periods of the receiving clock. With Tc the clk and Th the
+hclk period, the core holds the values and the two bits read 0 from an edge within these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - core holds the values
+     - CFG_PENDING reads 0
+     - CTRL.RESTART reads 0
+   * - the end of a write's data phase, no word in flight
+     - Th + 5 Tc + D, 7.4 ns
+     - 5 Tc + 4 Th + 2 D, 15.7 ns
+     - 5 Tc + 5 Th + 2 D, 18.2 ns
+   * - the end of a write's data phase that meets a word in flight
+     - 14 Tc + 8 Th + 5 D, 35.5 ns
+     - 14 Tc + 11 Th + 6 D, 43.8 ns
+     - 14 Tc + 12 Th + 6 D, 46.3 ns
+   * - the first hclk edge with hresetn high
+     - 5 Tc + D, 4.9 ns
+     - 5 Tc + 3 Th + 2 D, 13.2 ns
+     - 0 from the reset on
+   * - the first clk edge that samples rst_n high
+     - 5 Tc + 4 Th + 2 D, 15.7 ns
+     - 5 Tc + 7 Th + 3 D, 24.0 ns
+     - 5 Tc + 8 Th + 3 D, 26.5 ns
+
+The times are at Tc = 813.8 ps and Th = 2.5 ns. A write meets a word in flight when the register port sent the
+word before it, at the latest at the edge that ends the write's data phase; the port then sends the written values
+once that handshake has ended. After both resets, or after a write during a core reset, the later of the two rows
+holds.
 
 Status lag
 ----------
@@ -303,14 +403,15 @@ The status word (STATUS.BUSY and SNAPSHOTS, ERRORS, SATURATION and SOLVE_CYCLES)
 a four-phase handshake. The core loads the word and raises its request when the request and the synchronized
 acknowledge are both low. The register port copies the word at every hclk edge at which it sees the request, and
 returns it as the acknowledge. Each of the four legs passes a two-stage synchronizer and one register, which takes
-more than 2 and at most 4 periods of the receiving clock, or at most 3 when the first stage settles at its first
-edge, as it does in simulation. A handshake therefore takes between 4 Tc + 4 Th and 8 Tc + 8 Th, with Tc the clk
-and Th the hclk period.
+more than 2 and at most 4 periods of the receiving clock after the crossing D (Configuration lag), or at most 3
+when the first stage settles at its first edge. A handshake therefore takes between 4 Tc + 4 Th and
+8 Tc + 8 Th + 4 D.
 
 A change of the status in the core at a clk edge E is held by the register port from an hclk edge within the
 bounds below, and a read returns the copy as it stands after the read's address-phase edge. The bounds hold for
-any ratio of the clocks. The table also gives them for hclk periods from 3 to 4 clk periods, whose lower end the
-plan's reset timing requires.
+any ratio of the clocks. The table also gives them for hclk periods from 3 to 4 clk periods at D = Tc = 813.8 ps,
+whose lower end the plan's reset timing requires. In zero-delay simulation, where D is 0 and the first stages
+settle at their first edge, the most is 6 Tc + 9 Th, 27.4 ns.
 
 .. list-table::
    :header-rows: 1
@@ -323,14 +424,14 @@ plan's reset timing requires.
      - more than Tc + 2 Th
      - 5.8 ns, 2.3 hclk or 7.1 clk cycles
      - 2.25 to 2.33 hclk cycles, 7 to 9 clk cycles
-   * - most, first stages settled (simulation)
-     - 6 Tc + 9 Th
-     - 27.4 ns, 11.0 hclk or 33.6 clk cycles
-     - 10.5 to 11 hclk cycles, 33 to 42 clk cycles
+   * - most, first stages settled
+     - 6 Tc + 9 Th + 5 D
+     - 31.5 ns, 12.6 hclk or 38.6 clk cycles
+     - 11.75 to 12.7 hclk cycles, 38 to 47 clk cycles
    * - most
-     - 8 Tc + 12 Th
-     - 36.5 ns, 14.6 hclk or 44.9 clk cycles
-     - 14 to 14.7 hclk cycles, 44 to 56 clk cycles
+     - 8 Tc + 12 Th + 5 D
+     - 40.6 ns, 16.2 hclk or 49.9 clk cycles
+     - 15.25 to 16.3 hclk cycles, 49 to 61 clk cycles
 
 The status changes in the core at these clk edges after the port event that causes it.
 

@@ -492,7 +492,7 @@ Minimum reset lengths (derived in Reset timing):
    * - reset
      - minimum
    * - rst_n
-     - 16 clk cycles
+     - 18 clk cycles
    * - hresetn
      - 5 hclk cycles
 
@@ -500,10 +500,14 @@ Reset timing
 ============
 
 Both resets are synchronous, and each is also passed to the other clock domain through a two-stage synchronizer.
-In the derivation below Tc is the core period (813.8 ps) and Th the register port period (2.5 ns). A signal that
-changes at time t reaches the output of a synchronizer at the second or third edge of the receiving clock after t,
-that is more than one and at most three receiving periods later. The third edge covers a first stage that samples
-the change while it is still settling and resolves to the old value.
+In the derivation below Tc is the core period (813.8 ps) and Th the register port period (2.5 ns). A register's
+change reaches the first stage of a synchronizer in the other domain within D, the crossing delay, which the
+constraints bound to one core period (813.8 ps) on every path between clk and hclk. A signal that reaches the
+first stage at time t reaches the output of the synchronizer at the second or third edge of the receiving clock
+after t, that is more than one and at most three receiving periods later. The third edge covers a first stage that
+samples the change while it is still settling and resolves to the old value. hresetn has a bound of its own from
+its port, 2,063.8 ps after the hclk edge that launches it outside (1,250 ps outside and one core period inside),
+so it reaches the core's first stage 436.2 ps before the first hclk edge that samples it.
 
 Core reset
 ----------
@@ -514,39 +518,41 @@ gate enable. The gate's latch is open while clk is low, so the gated registers r
 adds no cycle. A single cycle of rst_n therefore clears every pipeline of the core. s_axis_tready and m_axis_tvalid
 pass one AND with rst_n and are low from the first cycle.
 
-The length is set by the configuration handshake. The register port sees the core reset at most 3 Th after E1 and
-withdraws its request at the next hclk edge, at most 4 Th after E1. The core sees the request fall at most 3 Tc
-after that. The request must have fallen in the core before the core leaves reset. Otherwise the core could load
-the old word again and acknowledge it, and the register port would take that acknowledge for the word it sends
-next, which the core would then never load. This requires
+The length is set by the configuration handshake. The registered core reset reaches the register port's first
+stage by E1 + D. The register port sees it at most 3 Th later and withdraws its request at the next hclk edge, at
+most 4 Th + D after E1. The withdrawn request reaches the core's first stage at most D later, and the core sees it
+fall at most 3 Tc after that. The request must have fallen in the core before the core leaves reset. Otherwise
+the core could load the old word again and acknowledge it, and the register port would take that acknowledge for
+the word it sends next, which the core would then never load. This requires
 
-   N Tc >= 4 Th + 3 Tc = 12.44 ns, that is N >= 15.3.
+   N Tc >= 4 Th + 3 Tc + 2 D = 14.07 ns, that is N >= 17.3.
 
-rst_n must therefore be low for at least 16 clk cycles.
+rst_n must therefore be low for at least 18 clk cycles (14.6 ns).
 
 The status handshake needs less. The core withdraws its status request at E2, and the register port sees it low
-at most 3 Th later, which must come before the register port leaves its own side of the reset at least Th after
-E(N+1). This gives N >= 8. An acknowledge that the register port gave just before it saw the reset reaches the
-core at most 3 Th + 3 Tc after E1, and the core must see it before it sends a new word at E(N+2). This gives
-N >= 12.
+at most D + 3 Th later, which must come before the register port leaves its own side of the reset at least Th
+after E(N+1). This gives (N - 1) Tc >= 2 Th + D, so N >= 9. An acknowledge that the register port gave just
+before it saw the reset reaches the core at most 3 Th + 3 Tc + 2 D after E1, and the core must see it before it
+sends a new word at E(N+2). This gives N >= 14.
 
 AHB reset
 ---------
 
 If hresetn is low at the hclk edges H1 to HM, every hclk register is reset at each of these edges, hreadyout is
 high from H1, and no transfer is taken. The first edge that can take a transfer or start a handshake is H(M+1).
-The core sees hresetn fall at most 3 Tc after it falls, which is before H1 + 3 Tc.
+hresetn reaches the core's first stage by H1 - 0.44 ns, and the core sees it at most 3 Tc later, by H1 + 2.01 ns.
 
-The length is set by the status handshake. The core withdraws its status request at most 4 Tc after hresetn falls,
-that is at most 1.3 Th after H1. The first synchronizer stage of the register port samples the fall at H3 at the
-latest, may resolve to the old value there, and the request reads low after H5 at the latest. Until then the
-register port could copy the status word from a request that the core has already withdrawn, while the core
-loads a new word. The first edge with hresetn high must come after H5, so M >= 5.
+The length is set by the status handshake. The core withdraws its status request at the next clk edge, by
+H1 + 2.82 ns, and the withdrawn request reaches the register port's first stage by H1 + 3.63 ns (1.45 Th), before
+H3. The first synchronizer stage of the register port samples the fall at H3 at the latest, may resolve to the
+old value there, and the request reads low after H5 at the latest. Until then the register port could copy the
+status word from a request that the core has already withdrawn, while the core loads a new word. The first edge
+with hresetn high must come after H5, so M >= 5.
 
-The configuration handshake needs one cycle less. The core loads the configuration word only while it sees the
-request, which falls at most 3 Tc after H1, before H2. The acknowledge of such a load reads high at the register
-port by H4 at the latest, so a first new request at H(M+1) >= H5 sees it and waits for it to fall. This gives
-M >= 4, with a margin of only 59 ps on the bound 3 Tc < Th.
+The configuration handshake needs the same. The core loads no configuration word once it sees hresetn low, by
+H1 + 2.01 ns. The acknowledge of a load at that edge reaches the register port's first stage by H1 + 2.82 ns and
+reads high there after H5 at the latest (3 Th later is H1 + 10.32 ns), so a first new request at H(M+1) >= H6
+sees it and waits for it to fall. This gives M >= 5, with a margin of 2.18 ns.
 
 hresetn must therefore be low for at least 5 hclk cycles.
 
@@ -560,10 +566,11 @@ Minimum lengths
      - bound
      - minimum
    * - rst_n
-     - configuration request withdrawn and seen in the core, 4 Th + 3 Tc
-     - 16 clk cycles
+     - configuration request withdrawn and seen in the core, 4 Th + 3 Tc + 2 D
+     - 18 clk cycles
    * - hresetn
-     - status request withdrawn and seen at the register port, H1 + 1.3 Th + 3 Th
+     - status request withdrawn and seen at the register port, and the last configuration acknowledge seen there,
+       both by H5
      - 5 hclk cycles
 
 When both resets are applied together, each side meets its own bound, so the same minimum lengths hold.
