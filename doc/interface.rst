@@ -245,8 +245,8 @@ STATUS.BUSY is 1 in the core over that span. The four-cycle history frame counts
 cycle after the first clk edge that samples rst_n high is frame cycle 0. In the tables f is the frame cycle of a
 phase's first busy cycle and U the snapshot's user count. L is the lane count, 5 in this design, which the plan
 accepts from 2 to 5. The correlation engine takes an entry in G_A = ceil(9/L) groups, the last of which holds
-R = 9 - (G_A - 1) L lags, and the predictor takes a word in G_P = ceil(8/L) groups. The table under Lane counts
-gives the figures at each L.
+R = 9 - (G_A - 1) L lags, and the predictor takes a word in G_P = ceil(8/L) groups. (G_A, R, G_P) is (5, 1, 4)
+at L = 2, (3, 3, 3) at L = 3, (3, 1, 2) at L = 4 and (2, 4, 2) at L = 5.
 
 A phase starts in the second cycle after the last busy cycle of what it waits for, so one idle cycle lies between
 them.
@@ -304,56 +304,6 @@ nothing else holds it.
 The first beat of a snapshot's prediction, with no earlier phase running and the output register free, is
 offered 18 + 4 G_P + T_A + T_S + ((2 - f_P) mod 4) cycles after its tlast beat is taken, with T_A and T_S the busy
 cycles of its ABSORB and SOLVE and f_P the frame cycle of its PREDICT's first cycle.
-
-Lane counts
------------
-
-The figures that depend on L, at each accepted L, without the frame terms ((1 - f) mod 4) and ((2 - f) mod 4) of
-the phase table.
-
-.. list-table::
-   :header-rows: 1
-
-   * - L
-     - G_A, R, G_P
-     - ABSORB busy cycles
-     - ABSORB ends in frame cycle
-     - ABSORB writes entry e in cycle
-     - PREDICT busy cycles
-     - beat after its commit, beat spacing
-     - first beat after tlast
-   * - 2
-     - 5, 1, 4
-     - 1,280 U + 45
-     - 1
-     - 124 + 80 e
-     - 1,024 U + 16
-     - 28, 16
-     - 34 + T_A + T_S
-   * - 3
-     - 3, 3, 3
-     - 768 U + 49
-     - 1
-     - 96 + 48 e
-     - 768 U + 16
-     - 24, 12
-     - 30 + T_A + T_S
-   * - 4
-     - 3, 1, 2
-     - 768 U + 45
-     - 1
-     - 92 + 48 e
-     - 512 U + 16
-     - 20, 8
-     - 26 + T_A + T_S
-   * - 5
-     - 2, 4, 2
-     - 512 U + 51
-     - 3
-     - 82 + 32 e
-     - 512 U + 16
-     - 20, 8
-     - 26 + T_A + T_S
 
 Configuration lag
 -----------------

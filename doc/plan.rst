@@ -505,9 +505,7 @@ change reaches the first stage of a synchronizer in the other domain within D, t
 constraints bound to one core period (813.8 ps) on every path between clk and hclk. A signal that reaches the
 first stage at time t reaches the output of the synchronizer at the second or third edge of the receiving clock
 after t, that is more than one and at most three receiving periods later. The third edge covers a first stage that
-samples the change while it is still settling and resolves to the old value. hresetn has a bound of its own from
-its port, 2,063.8 ps after the hclk edge that launches it outside (1,250 ps outside and one core period inside),
-so it reaches the core's first stage 436.2 ps before the first hclk edge that samples it.
+samples the change while it is still settling and resolves to the old value.
 
 Core reset
 ----------
@@ -540,7 +538,9 @@ AHB reset
 
 If hresetn is low at the hclk edges H1 to HM, every hclk register is reset at each of these edges, hreadyout is
 high from H1, and no transfer is taken. The first edge that can take a transfer or start a handshake is H(M+1).
-hresetn reaches the core's first stage by H1 - 0.44 ns, and the core sees it at most 3 Tc later, by H1 + 2.01 ns.
+hresetn has a bound of its own from its port, 2,063.8 ps after the hclk edge that launches it outside (1,250 ps
+outside and one core period inside), so it reaches the core's first stage by H1 - 0.44 ns, and the core sees it at
+most 3 Tc later, by H1 + 2.01 ns.
 
 The length is set by the status handshake. The core withdraws its status request at the next clk edge, by
 H1 + 2.82 ns, and the withdrawn request reaches the register port's first stage by H1 + 3.63 ns (1.45 Th), before
