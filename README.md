@@ -215,7 +215,8 @@ pytest (for `make test`), numpy, matplotlib and klayout, KLayout's Python module
 the sign-off command `signoff`, which is the project's sign-off. `make signoff` first checks that python3 imports
 numpy, matplotlib and klayout, and stops at once, naming the missing package, where one does not. The tool-specific
 parts (synthesis script, make include, router hooks, simulation and equivalence runners, tool versions and which tool
-runs each step) are in tools/.
+runs each step) are in tools/. CI (.ci/run) installs pytest and numpy for the python3 that PATH gives, from the
+distribution's packages or else from PyPI, and stops where that python3 still cannot import them.
 
 ## Open points
 
