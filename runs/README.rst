@@ -582,3 +582,27 @@ before the clock tree. Area is cells, taps and macros.
      - 0 router, 0 DRC beyond stock rules
      - as release 1.2
      - release_1_2_1.rst
+   * - ci-5d127f5
+     - 5d127f5
+     - CI failed after 391 s (exit 2) in the model tests: ``python3: No module named pytest``. The distribution's
+       python3-pytest had gone to the system's Python, while PATH gave pyenv's Python 3.11.7; .ci/run mended in 384c51d
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none; the excerpt is in this row
+   * - ci-384c51d
+     - 384c51d, on a clean clone with an empty HOME and pyenv first on PATH
+     - .ci/run installed pytest 9.2.0 with pip and ``make test`` passed in 1,096 s; DEF md5 e33285fb (1.0), 303de095
+       (1.1.1), f3ee3916 (1.2.1), as before
+     - as chp-r12-9ad
+     - as chp-r12-9ad
+     - as chp-r12-9ad
+     - as chp-r12-9ad
+     - none
+     - 0 router
+     - as release 1.2.1
+     - none; the figures are in this row
