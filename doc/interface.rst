@@ -297,9 +297,10 @@ nothing else holds it.
      - The first word is committed in cycle ((2 - f) mod 4) + 1, the first frame cycle 3 of the phase, and its
        taps are read in the cycle after. A word's beat is offered 4 G_P + 12 cycles after its commit, and the
        beats follow every 4 G_P cycles while the egress takes them. A word is committed in a frame cycle 3 in which
-       the three-beat FIFO has room for its beat, counting the beats on their way to it. After m_axis_tready has
-       been low, the beats waiting in the FIFO are offered in the cycles after the handover that frees the output
-       register, one a cycle while m_axis_tready stays 1, and the words after them keep the schedule above.
+       fewer than three beats are on their way to the three-beat FIFO, in it, or first offered in that cycle. After
+       m_axis_tready has been low, the beats waiting in the FIFO are offered in the cycles after the handover that
+       frees the output register, one a cycle while m_axis_tready stays 1, and the words after them keep the
+       schedule above.
 
 The first beat of a snapshot's prediction, with no earlier phase running and the output register free, is
 offered 18 + 4 G_P + T_A + T_S + ((2 - f_P) mod 4) cycles after its tlast beat is taken, with T_A and T_S the busy
